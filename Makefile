@@ -6,6 +6,8 @@ SHELL       := /bin/bash
 
 LEVEL   ?= ioc_slice
 THREADS ?= 4
+# The clock tree and routing stages run at their own fixed thread count
+ROUTE_THREADS ?= 7
 LEVELS  := ioc_slice ioc_fabric illite_ioc
 BLOCKS  := ioc_slice ioc_fabric
 
@@ -14,22 +16,23 @@ export LEVEL THREADS BUILD_DIR
 
 YOSYS    := yosys -c
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 
-.PHONY: all synth floorplan scan pdn place abstract blocks ci-place ci \
+.PHONY: all synth floorplan scan pdn place cts grt route final abstract blocks signoff ci-place ci \
         bench model check-floorplan check-floorplan-bad clean
 
-all: place
+all: final
 
 # ---------------------------------------------------------------------------
 # Stage inputs
 # ---------------------------------------------------------------------------
 RTL := $(wildcard $(shell echo 'set synth_only 1; source flow/config/$(LEVEL).tcl; puts $$rtl_files' | tclsh))
 
-SETTINGS := flow/common.tcl $(wildcard flow/config/*.tcl)
+SETTINGS := flow/common.tcl flow/config/strip_plan.tcl flow/config/$(LEVEL).tcl flow/config/$(LEVEL)_floorplan.tcl
 
 ifeq ($(LEVEL),illite_ioc)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef \
@@ -44,8 +47,16 @@ SCAN_IN      := $(SETTINGS) flow/scan.tcl $(BUILD_DIR)/floorplan/floorplan.odb $
 PDN_IN       := $(SETTINGS) flow/pdn.tcl $(BUILD_DIR)/scan/scan.odb $(BLOCK_VIEWS)
 PLACE_IN     := $(SETTINGS) flow/place.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
                 $(BUILD_DIR)/pdn/pdn.odb $(BLOCK_VIEWS)
+CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/clone_gates.tcl flow/restitch.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/place/place.odb $(BLOCK_VIEWS)
+GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
+ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
+FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS) \
+                $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
 ABSTRACT_IN  := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
-                $(BUILD_DIR)/place/place.odb
+                $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef
 
 # ---------------------------------------------------------------------------
 # Stage runner
@@ -89,7 +100,19 @@ pdn: scan
 place: pdn
 	$(call run_stage,place,$(PLACE_IN),$(OPENROAD) flow/place.tcl,$(BUILD_DIR)/place/place.odb)
 
-abstract: place
+cts: place
+	$(call run_stage,cts,$(CTS_IN),$(OPENROAD_ROUTE) flow/cts.tcl && $(OPENROAD_ROUTE) flow/cts_repair.tcl,$(BUILD_DIR)/cts/cts.odb)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_IN),$(OPENROAD_ROUTE) flow/grt.tcl,$(BUILD_DIR)/grt/grt.odb)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_IN),$(OPENROAD_ROUTE) flow/route.tcl,$(BUILD_DIR)/route/route.odb)
+
+final: route
+	$(call run_stage,final,$(FINAL_IN),$(OPENROAD_ROUTE) flow/final.tcl && flow/gds.sh $(LEVEL),$(BUILD_DIR)/final/final.gds)
+
+abstract: final
 ifeq ($(LEVEL),illite_ioc)
 	@echo "abstract: the top is not abstracted"; exit 1
 else
@@ -99,6 +122,11 @@ endif
 # Partition views that the top reads
 blocks:
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block abstract || exit 1; done
+
+# Every level to GDS, then the sign-off command and the own checks
+signoff:
+	$(MAKE) --no-print-directory LEVEL=illite_ioc final
+	scripts/signoff.sh
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -133,6 +161,10 @@ else
 model:
 	@echo "model: model/model.mk is missing"; exit 1
 endif
+
+# Value of a make variable, for scripts
+print-%:
+	@echo $($*)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -144,9 +144,10 @@ section 3).
 
 Each DMA write returns one completion with its tag, once its line has been
 ordered at the home. A write combined into an entry returns its completion with
-that entry's other tags. The order of completions is free, for writes to one
-line as well as for writes to different lines, and the root port orders its
-writes by their completions. The root port must not reuse a ``dma_tag`` before
+that entry's other tags. Apart from the one rule of section 8.7 for entries
+that complete together in one slice, the order of completions is free, for
+writes to one line as well as for writes to different lines, and the root port
+orders its writes by their completions. The root port must not reuse a ``dma_tag`` before
 the completion of that tag has returned (*Illite-IOC Integration Notes*,
 section 3).
 
@@ -618,7 +619,13 @@ granted to it. An overrun is outside the protocol (section 4.2).
 
 Each slice returns at most one completion a cycle, and the top merges the four
 slices round robin into ``cpl_``. Completions from different slices can
-therefore leave in any order. A combined entry returns one completion for each
+therefore leave in any order.
+
+When the homes return the credits of the second ``wr`` beats of several
+entries of one slice in the same cycle, the slice returns their completions in
+round-robin order of their home ports. The order starts with the port after
+the home of the slice's entry that completed last, and with port 0 after a core
+reset. No home can therefore hold back the completions of another. A combined entry returns one completion for each
 tag. While ``cpl_ready`` is low, completions wait and none is dropped.
 
 An entry is freed once its completions have been handed to the top (rule 14).

@@ -20,7 +20,13 @@ puts "abstract: views of $level from $database"
 # The partition SDCs leave clk without a driving cell here, which the timing
 # model would otherwise add to every arc
 set ::abstract_view 1
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$level.func.sdc
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
 
 if {[file exists $build_dir/$stage/$stage.spef]} {
   read_spef $build_dir/$stage/$stage.spef

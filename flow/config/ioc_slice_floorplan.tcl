@@ -2,9 +2,7 @@
 # ioc_slice_floorplan.tcl : tracker slice floorplan settings
 # ---------------------------------------------------------------------------
 
-set strip_plan_only 1
-source flow/config/illite_ioc_floorplan.tcl
-unset strip_plan_only
+source flow/config/strip_plan.tcl
 
 # ---------------------------------------------------------------------------
 # Outline

@@ -7,7 +7,7 @@
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
-source flow/config/illite_ioc_floorplan.tcl
+source flow/config/strip_plan.tcl
 
 # ---------------------------------------------------------------------------
 # Port lists

@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------------------
 # scripts/scan_shift/run.sh LEVEL [STAGE]
 # scripts/scan_shift/run.sh expect-fail [CASE...]
-# STAGE is place (the default) or gpl, the landing check's database
+# STAGE is place (the default), gpl (the landing check's database) or final.
+# The clock tree stage stitches the chains again, so a final database
+# takes that stage's list.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -59,8 +61,14 @@ shift_test() {
 
   local blocks
   blocks=$(echo "set synth_only 1; source flow/config/$level.tcl; puts \$hard_blocks" | tclsh) || return 2
+  local block_stage=$stage chain_stage=place
+  if [ "$stage" = gpl ]; then
+    block_stage=place
+  elif [ "$stage" = final ]; then
+    chain_stage=cts
+  fi
   for block in $blocks; do
-    if ! SCAN_DB=build/$block/place/place.odb SCAN_NETLIST=$dir/$block.v SCAN_CHAINS=build/$block/place/chains.txt \
+    if ! SCAN_DB=build/$block/$block_stage/$block_stage.odb SCAN_NETLIST=$dir/$block.v SCAN_CHAINS=build/$block/$chain_stage/chains.txt \
          openroad -exit -no_init -threads 1 scripts/scan_shift/write_netlist.tcl > "$dir/write_$block.log" 2>&1; then
       echo "scan $name: the netlist of partition $block could not be written (log in $dir/write_$block.log)"
       return 2
@@ -124,11 +132,13 @@ shift
 
 if [ "$mode" != expect-fail ]; then
   stage=${1:-place}
-  if [ "$stage" != place ] && [ "$stage" != gpl ]; then
-    echo "scan: STAGE is place or gpl"
-    exit 2
-  fi
-  shift_test "${mode}_$stage" "$mode" "$stage" "build/$mode/$stage/chains.txt" ""
+  case $stage in
+    place)       chains=build/$mode/place/chains.txt ;;
+    final)       chains=build/$mode/cts/chains.txt ;;
+    gpl)         chains=build/$mode/gpl/chains.txt ;;
+    *)           echo "scan: STAGE is place, gpl or final"; exit 2 ;;
+  esac
+  shift_test "${mode}_$stage" "$mode" "$stage" "$chains" ""
   if [ $? = 0 ]; then
     echo "SCAN PASS"
     exit 0

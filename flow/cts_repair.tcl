@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# cts_repair.tcl : repair against the built clock tree
+# ---------------------------------------------------------------------------
+source flow/common.tcl
+source flow/reports.tcl
+read_db $build_dir/cts/tree.odb
+prepare_design
+
+set out $build_dir/cts
+
+# The port budgets count from the mean clock arrival at the registers once
+# the tree is built
+set ::clock_tree_built 1
+read_flow_sdc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner ss > $out/skew_ss.rpt
+report_clock_skew -hold  -corner ff > $out/skew_ff.rpt
+report_clock_min_period >> $out/skew_ss.rpt
+
+# ---------------------------------------------------------------------------
+# Repair against the built tree
+# ---------------------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+write_stage_reports $out cts
+write_db $out/cts.odb

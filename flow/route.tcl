@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# route.tcl : detailed route and filler cells
+# ---------------------------------------------------------------------------
+source flow/common.tcl
+read_db $build_dir/grt/grt.odb
+prepare_design
+
+set out $build_dir/route
+file mkdir $out
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+if {![info exists route_iterations]} {
+  set route_iterations 64
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route \
+  -output_drc $out/route_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $out/antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+set tag [lindex $vt_list 1]
+set fillers {}
+foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fillers ${cell}_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+set block [ord::get_db_block]
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+puts "route: $open_nets signal nets without wires"
+if {$open_nets} {
+  error "route: $open_nets nets are not routed"
+}
+write_db $out/route.odb
