@@ -622,10 +622,12 @@ slices round robin into ``cpl_``. Completions from different slices can
 therefore leave in any order.
 
 When the homes return the credits of the second ``wr`` beats of several
-entries of one slice in the same cycle, the slice returns their completions in
-round-robin order of their home ports. The order starts with the port after
-the home of the slice's entry that completed last, and with port 0 after a core
-reset. No home can therefore hold back the completions of another. A combined entry returns one completion for each
+entries of one slice in the same cycle, and no completion of that slice is
+waiting for the top's merge, the slice returns their completions in round-robin
+order of their home ports. The order starts with the port after the home of
+the slice's entry that completed last, and with port 0 after a core reset. No
+home can therefore hold back the completions of another. While completions of
+the slice wait for the merge, their order is free. A combined entry returns one completion for each
 tag. While ``cpl_ready`` is low, completions wait and none is dropped.
 
 An entry is freed once its completions have been handed to the top (rule 14).

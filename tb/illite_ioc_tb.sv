@@ -510,6 +510,7 @@ module illite_ioc_tb;
     dma_step(low_edges != 0);
     if (low_edges == 0) completion_step();
     else cpl_ready = 1'b0;
+    model.lines_closed(sockets.closed_now, sockets.closed_home_now, cycle);
 
     if (cycle >= cycle_limit) fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
     if (errors >= max_errors && !finished) stop_failed();
@@ -1455,12 +1456,13 @@ module illite_ioc_tb;
 
     // Homes that return the last wr credits of one slice's packets in the
     // same cycle, so that the fabric has two or more done reports for the
-    // slice at once
+    // slice at once. Every group must complete in order of its homes.
     begin
       logic [3:0] groups [7] = '{4'b1111, 4'b0011, 4'b0110, 4'b1100, 4'b1001, 4'b0101, 4'b1010};
       line_addr_t lines [$];
       int         next_line [SOCKETS];
       set_apply(1, 1);
+      model.order_checks = 1'b1;
       for (int slice = 0; slice < SLICES; slice++) begin
         line_addr_t home_lines [SOCKETS][$];
         for (int home = 0; home < SOCKETS; home++) begin
@@ -1469,6 +1471,7 @@ module illite_ioc_tb;
         end
         foreach (groups[group]) begin
           longint waited;
+          longint checked;
           for (int home = 0; home < SOCKETS; home++) sockets.config_of[home].hold_writes = groups[group][home];
           for (int home = 0; home < SOCKETS; home++) begin
             if (groups[group][home]) push_full(home_lines[home][group]);
@@ -1484,11 +1487,17 @@ module illite_ioc_tb;
             if (ready) break;
           end
           if (cycle - waited >= 300) fail($sformatf("wrhold: the wr packets of slice %0d for homes %b never reached their homes", slice, groups[group]));
+          checked = model.groups_checked;
           for (int home = 0; home < SOCKETS; home++) sockets.config_of[home].hold_writes = 1'b0;
           drain(1000);
+          if (model.groups_checked != checked + 1) begin
+            fail($sformatf("wrhold: slice %0d, homes %b: no group of second wr credits returned in one cycle was checked", slice, groups[group]));
+          end
         end
       end
+      model.order_checks = 1'b0;
       set_apply(6, 24);
+      note($sformatf("wrhold: %0d groups of entries closed in one cycle completed in order of their homes", model.groups_checked));
     end
 
     // An incoming snoop held in each slice, and snoops from every port to
@@ -1650,8 +1659,84 @@ module illite_ioc_tb;
     wait_linked(400);
     mixed_traffic(base + 46'h5000, 100, 30, 15);
     drain(3000);
+
+    reset_between_beats(base + 46'h6000);
     wait_core_visible();
+    expect_register(REG_ERROR, 32'h0, "ERROR after a reset between forwarded beats");
     check_counters();
+  endtask
+
+  function automatic bit one_beat_sent(line_addr_t line);
+    line_state_t state;
+    if (!sockets.states.exists(line)) return 1'b0;
+    state = sockets.states[line];
+    return !state.ordered && state.beats_due == 1;
+  endfunction
+
+  // Fourth reset while every entry of every slice holds an FWDM with one of
+  // its two beats written. The lines offered from the first cycle after the
+  // reset must be tallied from a clean state: each entry waits for both
+  // beats of its own FWDM before its write leaves.
+  task automatic reset_between_beats(input line_addr_t base);
+    line_addr_t lines [SLICES][$];
+    longint     waited;
+    bit         ready;
+    set_answers(1, 8);
+    set_beats(1, 4);
+    for (int socket = 0; socket < SOCKETS; socket++) begin
+      sockets.config_of[socket].gap_min = 2000;
+      sockets.config_of[socket].gap_max = 2000;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_lines(base + (line_addr_t'(slice) << 10), slice, -1, ENTRIES, lines[slice]);
+      foreach (lines[slice][index]) begin
+        sockets.give_line((slice + index) % SOCKETS, lines[slice][index], rng.line());
+        push_write(lines[slice][index], random_mask(), rng.line());
+      end
+    end
+
+    waited = cycle;
+    do begin
+      @(posedge clk);
+      ready = dma_queue.size() == 0 && !presenting;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (lines[slice][index]) begin
+          if (!one_beat_sent(lines[slice][index])) ready = 1'b0;
+        end
+      end
+    end while (!ready && cycle - waited < 1500);
+    if (!ready) fail("core_reset: the FWDM lines never all had exactly one forwarded beat sent");
+
+    // Past the fabric's stages, so that each first beat is merged
+    wait_cycles(24);
+    note($sformatf("core_reset: reset while %0d lines wait for their second forwarded beat", SLICES * ENTRIES));
+    core_reset(20);
+
+    // Fresh lines of every slice, each forwarded modified, offered from the
+    // first cycle after the reset, with the second beat well behind the first
+    for (int socket = 0; socket < SOCKETS; socket++) begin
+      sockets.config_of[socket].gap_min = 12;
+      sockets.config_of[socket].gap_max = 40;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_lines(base + 46'h8000 + (line_addr_t'(slice) << 10), slice, -1, ENTRIES + 8, lines[slice]);
+    end
+    for (int index = 0; index < ENTRIES + 8; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        sockets.give_line((slice + index + 1) % SOCKETS, lines[slice][index], rng.line());
+        push_urgent(lines[slice][index], random_mask(), rng.line(), cycle);
+      end
+    end
+    drain(3000);
+    if (sockets.fwdm_count < SLICES * (ENTRIES + 8)) begin
+      fail($sformatf("core_reset: %0d FWDM answers after the reset between beats, expected %0d", sockets.fwdm_count, SLICES * (ENTRIES + 8)));
+    end
+    for (int socket = 0; socket < SOCKETS; socket++) begin
+      sockets.config_of[socket].gap_min = -1;
+      sockets.config_of[socket].gap_max = -1;
+    end
+    set_beats(1, 10);
+    set_answers(1, 64);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2116,10 +2201,14 @@ module illite_ioc_tb;
     sockets.final_check();
     if (ring_received.size() != 0) fail($sformatf("%0d ring packets arrived unasked", ring_received.size()));
     $display("FIGURE cycles %0d", cycle);
+    // $finish ends the run only once this process blocks, so the pass line
+    // must not follow a failure
     if (errors != 0) stop_failed();
-    finished = 1'b1;
-    $display("BENCH PASS");
-    $finish;
+    else begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

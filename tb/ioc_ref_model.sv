@@ -15,7 +15,20 @@ package ioc_ref_model_pkg;
     bit         busy;
     line_addr_t line;
     int         number;
+    logic [1:0] home;
   } tag_state_t;
+
+  // Entries of one slice whose second wr beats had their credits returned
+  // in one cycle, by home port
+  typedef struct {
+    logic [3:0] homes;
+    line_addr_t lines [SOCKETS];
+    longint     closed_at;
+    int         start;
+    int         order [SOCKETS];
+    int         seen;
+    bit         mixed;
+  } closed_group_t;
 
   class ioc_ref_model;
 
@@ -35,6 +48,14 @@ package ioc_ref_model_pkg;
     tag_state_t tags [256];
     int         outstanding;
 
+    // Completion order of entries closed together, grouped while
+    // order_checks is set
+    bit            order_checks;
+    int            last_home [SLICES];
+    closed_group_t groups [SLICES][$];
+    longint        closed [line_addr_t];
+    longint        groups_checked;
+
     // Totals for the event counters
     longint     lines_accepted;
     longint     completions;
@@ -45,7 +66,10 @@ package ioc_ref_model_pkg;
       lines_accepted = 0;
       completions    = 0;
       line_writes    = 0;
-      foreach (tags[tag]) tags[tag] = '{busy: 1'b0, line: '0, number: 0};
+      foreach (tags[tag]) tags[tag] = '{busy: 1'b0, line: '0, number: 0, home: '0};
+      order_checks   = 1'b0;
+      groups_checked = 0;
+      clear_order();
     endfunction
 
     function line_data_t value(line_addr_t line);
@@ -85,7 +109,7 @@ package ioc_ref_model_pkg;
       write.data = data;
       write.home = home;
       pending[line].push_back(write);
-      tags[tag] = '{busy: 1'b1, line: line, number: accepted[line]};
+      tags[tag] = '{busy: 1'b1, line: line, number: accepted[line], home: home};
       last_tags[line] = tag;
       outstanding++;
       lines_accepted++;
@@ -160,6 +184,102 @@ package ioc_ref_model_pkg;
       tags[tag].busy = 1'b0;
       outstanding--;
       completions++;
+      return check_order(tags[tag].line, int'(tags[tag].home), why);
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Completion order of entries closed together
+    // ----------------------------------------------------------------------
+    // Entries of one slice whose second wr credits return in one cycle
+    // complete in round-robin order of their homes, from the port after the
+    // home of the slice's last completion (port 0 after a core reset). A
+    // group is left unchecked when an entry closed before it has not
+    // completed at its first completion, or another entry completes inside
+    // it.
+    function void clear_order();
+      foreach (last_home[slice]) begin
+        last_home[slice] = SOCKETS - 1;
+        groups[slice].delete();
+      end
+      closed.delete();
+    endfunction
+
+    // lines and homes name the second beats whose credits return in cycle at
+    function void lines_closed(line_addr_t lines [$], int homes [$], longint at);
+      closed_group_t group [SLICES];
+      foreach (group[slice]) begin
+        group[slice].homes     = '0;
+        group[slice].closed_at = at;
+        group[slice].start     = -1;
+        group[slice].seen      = 0;
+        group[slice].mixed     = 1'b0;
+      end
+
+      foreach (lines[index]) begin
+        int slice;
+        slice = int'(slice_hash(lines[index]));
+        closed[lines[index]] = at;
+        group[slice].homes[homes[index]] = 1'b1;
+        group[slice].lines[homes[index]] = lines[index];
+      end
+
+      if (!order_checks) return;
+      foreach (group[slice]) begin
+        if ($countones(group[slice].homes) > 1) groups[slice].push_back(group[slice]);
+      end
+    endfunction
+
+    function bit check_order(line_addr_t line, int home, output string why);
+      int slice;
+      bit first;
+      why   = "";
+      slice = int'(slice_hash(line));
+      first = closed.exists(line);
+      if (first) closed.delete(line);
+
+      foreach (groups[slice][index]) begin
+        closed_group_t group;
+        group = groups[slice][index];
+        if (group.homes[home] && group.lines[home] == line) begin
+          if (first && group.seen == 0) begin
+            group.start = (last_home[slice] + 1) % SOCKETS;
+            foreach (closed[other]) begin
+              if (int'(slice_hash(other)) == slice && closed[other] < group.closed_at) group.mixed = 1'b1;
+            end
+          end
+          if (first) begin
+            group.order[group.seen] = home;
+            group.seen++;
+          end
+        end
+        else if (group.seen != 0) group.mixed = 1'b1;
+        groups[slice][index] = group;
+      end
+      last_home[slice] = home;
+
+      for (int index = 0; index < groups[slice].size(); index++) begin
+        closed_group_t group;
+        string         seen_homes;
+        string         due_homes;
+        group = groups[slice][index];
+        if (group.seen < $countones(group.homes)) continue;
+        groups[slice].delete(index);
+        index--;
+        if (group.mixed) continue;
+
+        groups_checked++;
+        seen_homes = "";
+        due_homes  = "";
+        for (int count = 0; count < group.seen; count++) seen_homes = {seen_homes, $sformatf(" %0d", group.order[count])};
+        for (int step = 0; step < SOCKETS; step++) begin
+          if (group.homes[(group.start + step) % SOCKETS]) due_homes = {due_homes, $sformatf(" %0d", (group.start + step) % SOCKETS)};
+        end
+        if (seen_homes != due_homes) begin
+          why = $sformatf("slice %0d: entries closed together in cycle %0d completed by homes%s, expected%s (first home due %0d)",
+                          slice, group.closed_at, seen_homes, due_homes, group.start);
+          return 1'b0;
+        end
+      end
       return 1'b1;
     endfunction
 
@@ -192,6 +312,7 @@ package ioc_ref_model_pkg;
         end
       end
       foreach (tags[tag]) tags[tag].busy = 1'b0;
+      clear_order();
       outstanding    = 0;
       lines_accepted = 0;
       completions    = 0;

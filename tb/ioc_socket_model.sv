@@ -48,6 +48,13 @@ package ioc_socket_pkg;
     longint     due;
   } home_beat_t;
 
+  // What a wr credit pulse returns: an initial grant or an ordered beat
+  typedef struct {
+    bit         ordered;
+    bit         beat;
+    line_addr_t line;
+  } wr_credit_t;
+
   // A socket that holds a line modified, and whether it is staged for the agent
   typedef struct {
     int         socket;
@@ -158,6 +165,9 @@ package ioc_socket_pkg;
     int        wr_grants [SOCKETS];
     int        isr_grants [SOCKETS];
 
+    // What each wr credit pulse still to send returns
+    wr_credit_t wr_pulses [SOCKETS][$];
+
     // Work queues
     answer_t    answers [SOCKETS][$];
     beat_t      beats [SOCKETS][$];
@@ -196,6 +206,10 @@ package ioc_socket_pkg;
     // Lines whose INV or first wr beat the ports showed this cycle
     line_addr_t snooped_now [$];
     line_addr_t written_now [$];
+
+    // Second wr beats whose credits the homes return this cycle
+    line_addr_t closed_now [$];
+    int         closed_home_now [$];
 
     function new(ioc_ref_model reference_model);
       model = reference_model;
@@ -247,6 +261,7 @@ package ioc_socket_pkg;
         snp_grants[socket]    = 0;
         wr_grants[socket]     = 0;
         isr_grants[socket]    = 0;
+        wr_pulses[socket].delete();
         answers[socket].delete();
         beats[socket].delete();
         home_queue[socket].delete();
@@ -511,6 +526,8 @@ package ioc_socket_pkg;
       port_in_t next [SOCKETS];
       snooped_now.delete();
       written_now.delete();
+      closed_now.delete();
+      closed_home_now.delete();
 
       for (int socket = 0; socket < SOCKETS; socket++) begin
         next[socket] = '0;
@@ -848,6 +865,7 @@ package ioc_socket_pkg;
           home_queue[socket][0].due <= cycle) begin
         item = home_queue[socket].pop_front();
         wr_grants[socket]++;
+        wr_pulses[socket].push_back('{ordered: 1'b1, beat: item.beat, line: item.line});
         if (item.beat == 1'b0) staged_beat[socket] = item;
         else order_line(socket, staged_beat[socket], item);
       end
@@ -940,8 +958,14 @@ package ioc_socket_pkg;
           snp_grants[socket]--;
         end
         if (wr_grants[socket] > 0) begin
+          wr_credit_t pulse;
           next.wr_credit = 1'b1;
           wr_grants[socket]--;
+          pulse = wr_pulses[socket].pop_front();
+          if (pulse.ordered && pulse.beat) begin
+            closed_now.push_back(pulse.line);
+            closed_home_now.push_back(socket);
+          end
         end
         if (isr_grants[socket] > 0) begin
           next.isr_credit = 1'b1;
@@ -957,6 +981,7 @@ package ioc_socket_pkg;
     function void grant_initial(int socket);
       snp_grants[socket] += config_of[socket].snp_credits;
       wr_grants[socket]  += config_of[socket].wr_credits;
+      repeat (config_of[socket].wr_credits) wr_pulses[socket].push_back('{ordered: 1'b0, beat: 1'b0, line: '0});
       isr_grants[socket] += config_of[socket].isr_credits;
     endfunction
 
