@@ -22,7 +22,7 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 
-.PHONY: all synth floorplan scan pdn place cts grt route final abstract blocks signoff ci-place ci \
+.PHONY: all synth floorplan scan pdn place cts grt route final abstract handoff blocks signoff ci-place ci \
         bench model check-floorplan check-floorplan-bad clean
 
 all: final
@@ -56,6 +56,8 @@ FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constrai
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS) \
                 $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
 ABSTRACT_IN  := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
+                $(BUILD_DIR)/cts/cts.odb
+HANDOFF_IN   := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
                 $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef
 
 # ---------------------------------------------------------------------------
@@ -112,11 +114,20 @@ route: grt
 final: route
 	$(call run_stage,final,$(FINAL_IN),$(OPENROAD_ROUTE) flow/final.tcl && flow/gds.sh $(LEVEL),$(BUILD_DIR)/final/final.gds)
 
-abstract: final
+# Views of the clock tree stage, which the top is built on
+abstract: cts
 ifeq ($(LEVEL),illite_ioc)
 	@echo "abstract: the top is not abstracted"; exit 1
 else
 	$(call run_stage,abstract,$(ABSTRACT_IN),$(foreach corner,ss ff tt,CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) true,$(BUILD_DIR)/abstract/$(LEVEL)_tt.lib)
+endif
+
+# Hand-off views of the routed partition
+handoff: final
+ifeq ($(LEVEL),illite_ioc)
+	@echo "handoff: the top is not abstracted"; exit 1
+else
+	$(call run_stage,handoff,$(HANDOFF_IN),$(foreach corner,ss ff tt,VIEW_STAGE=final CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) true,$(BUILD_DIR)/handoff/$(LEVEL)_tt.lib)
 endif
 
 # Partition views that the top reads
@@ -126,6 +137,7 @@ blocks:
 # Every level to GDS, then the sign-off command and the own checks
 signoff:
 	$(MAKE) --no-print-directory LEVEL=illite_ioc final
+	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block handoff || exit 1; done
 	scripts/signoff.sh
 
 # ---------------------------------------------------------------------------

@@ -3,16 +3,17 @@
 # ---------------------------------------------------------------------------
 source flow/common.tcl
 
+# The top is built on views of the partitions' clock tree stage, so that it
+# can start while they route. The hand-off views come from the final
+# database (VIEW_STAGE=final) into handoff/.
+set stage cts
 set out $build_dir/abstract
-file mkdir $out
-
-# Latest database of the partition
-foreach stage {final route cts place} {
-  set database $build_dir/$stage/$stage.odb
-  if {[file exists $database]} {
-    break
-  }
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "final"} {
+  set stage final
+  set out $build_dir/handoff
 }
+file mkdir $out
+set database $build_dir/$stage/$stage.odb
 read_db $database
 prepare_design
 puts "abstract: views of $level from $database"

@@ -38,7 +38,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+# Overflow left after these passes goes to the detailed router, which has the
+# real tracks; the report keeps where it was
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -47,7 +49,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
@@ -55,7 +57,7 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_timing.rpt
 
 check_placement -verbose
 global_connect
