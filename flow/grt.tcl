@@ -40,24 +40,28 @@ foreach {layer adjustment} $route_adjustments {
 }
 # Overflow left after these passes goes to the detailed router, which has the
 # real tracks; the report keeps where it was
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
+# On the slice and the top, repair_design on these parasitics had not ended
+# after 30 minutes, so they keep the repair of the clock tree stage.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_design.rpt
+if {[dict get {ioc_slice 0 ioc_fabric 1 illite_ioc 0} $level]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_timing.rpt
+}
 
 check_placement -verbose
 global_connect

@@ -359,8 +359,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 detailed_placement
 estimate_parasitics -placement
 
-unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin $hold_margin
+# The top leaves hold to the clock tree stage, see its settings
+if {![info exists hold_after_tree]} {
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $hold_margin
+}
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring

@@ -46,10 +46,13 @@ partitions grey, flip-flops orange, logic blue, buffers green, clock gates red.
 
 The following are known and not yet closed.
 
-* Two mutants of the latest draw survive the bench: bit 0 of ``next_last`` in
-  slice 0's done-report arbiter in the fabric stuck at 0, which appears to skew
-  only the round-robin order, and a lost reset of the written-beat count of a
-  slice 1 entry, which needs a core reset between the two beats of one FWDM.
+* One mutant of the latest draw survives the bench: a lost reset of the
+  written-beat count of a slice 1 entry. The count is read only while the
+  entry's tally is open, and the INV that opens the tally clears it in the
+  same cycle, so no output can show it. The core_reset run resets the core
+  between the two beats of every entry's FWDM and passes with and without
+  the mutant. The mutant of the fabric's done-report arbiter is killed by the
+  completion-order check of the wrhold run.
 * The bench has one agent. The two-agent case rests on the message model
   alone.
 * The flow's own SDC gives paths from ``scan_en`` eight core cycles, so that

@@ -32,6 +32,10 @@ set hold_margin   15
 set repair_tns    20
 set rebuffer_fanout 40
 
+# The partitions' views carry their clock insertion delay, which only the
+# top's tree offsets, so hold is repaired once that tree is built
+set hold_after_tree 1
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
