@@ -662,6 +662,14 @@ The macros need 50 ps of hold and give their read data 218 ps after the clock
 (typical view, so signed off with 10% derates). Their clock pins are clocked
 ahead of the launching flops to absorb the hold requirement.
 
+A clock gate's enable must arrive a setup time ahead of the gate's own clock.
+A gate that drives a whole bank would be clocked one subtree ahead of its
+registers, so the clock tree stage copies each gate once for every 24
+registers it drives and places each copy among its registers. An enable that
+comes from an input port still has only the receiver's share of the budget,
+less the gate's setup (about 70 ps at SS) and the wire to copies up to 200 um
+away.
+
 10. Test
 ========
 
@@ -672,7 +680,10 @@ its ``ring_clk`` flops, all with their own ports (``scan_in[44:0]`` and
 fabric, 40 to 43 for the top's ``clk`` chains and 44 for the ``ring_clk``
 chain). No chain crosses a clock domain. The two flops of each reset
 synchronizer keep their asynchronous clear and are left off the chains.
-Clock gates are ``ICGx2`` cells whose SE is driven by ``scan_en``.
+Clock gates are ``ICGx2`` cells whose SE is driven by ``scan_en``. Chains are
+stitched at placement by location and again after the clock tree, so that
+flops of one clock leaf follow one another and a shift path between them sees
+no skew.
 
 11. Floorplan
 =============

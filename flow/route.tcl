@@ -11,8 +11,10 @@ file mkdir $out
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+# The slice's global route leaves horizontal overflow beside its macros, so
+# its passes stop early and the rest is left as DRC misses
 if {![info exists route_iterations]} {
-  set route_iterations 64
+  set route_iterations [dict get {ioc_slice 6 ioc_fabric 64} $level]
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \

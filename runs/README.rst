@@ -19,11 +19,24 @@ R03   803b544     illite_ioc   bench        n/a         n/a        n/a
 R04   9a2fca7     illite_ioc   floorplan    n/a         n/a        n/a
 R05   9a2fca7     ioc_slice    place        +6.4        0.0        14.7                      5,665
 R06   9a2fca7     ioc_fabric   place        -4.3        -16.2      16.3                      10,725
+R07   f13b379     ioc_slice    cts          -155.7      -9,785     10.2                      6,303
+R08   f13b379     ioc_fabric   cts          -12.5       -54.2      8.6                       12,517
+R09   d39838d     illite_ioc   place        +69.9       0.0        n/a                       2,098
+R10   d39838d     illite_ioc   cts          -171.5      -47,587    14.5                      2,697
+R11   d39838d     ioc_fabric   grt          -59.6       -297.6     -60.3      0                  12,592
+R12   d39838d     ioc_slice    grt          -234.8      -48,141    -31.2      33,049             6,303
+R13   d39838d     illite_ioc   grt          -210.9      -58,238    -9.5       137,849            2,697
 ====  ==========  ===========  ===========  ==========  =========  =========  ========  ===  =========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
 94578b9). R04 stopped in detailed placement with DPL-0033, and a trial global
 route of the top was over capacity.
+
+R09 and R10 exclude hold at placement, which the top repairs after its tree.
+The top's figures at R10 and R13 include the paths from ``scan_en`` that only
+the flow's own SDC times (-171.5 ps); the worst other path is -104.8 ps at
+R10. R11 ran with twenty congestion passes against three for R12 and R13,
+which makes no difference without overflow.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -33,6 +46,8 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R02: *R02 Fabric size and crossbar timing*
 * R03: *R03 Sustained rate and the entry count*
 * R04, R05, R06: *R04 First placement of every level*
+* R07, R08: *R07, R08 Clock trees of the partitions*
+* R09 to R13: *R09 to R13 Top placement and global routes*
 
 2. Pictures
 ===========
