@@ -8,47 +8,53 @@ its home socket and returns a completion once the home has ordered the write.
 It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
-**Status: not signed off.** The slice and the fabric are placed at 850 MHz;
-the top is floorplanned but not yet placed. Clock trees, routing, the full
-sign-off run and the B0 ECO have not been run. The open items are in
-`signoff/pending` and in the table below.
+**Status: not signed off. RTL frozen.** Every level is placed at 850 MHz and
+has its clock tree and global route. Detailed routing of the partitions and of
+the top is running, so no level has reached GDS or a full sign-off run yet.
+The open items are in `signoff/pending` and in the table below.
 
-![Placed slice, 411 x 34 um: macros grey, flip-flops orange, logic blue, buffers green, clock gates red](runs/layout_ioc_slice.png)
+![Placed top, 418 x 209 um: the fabric, the top strip and four slices; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
 ## Targets and results
 
-Placement figures are from runs R05 and R06 on the inputs of commit 9a2fca7
-(`runs/README.rst`); bench figures from commit e6381f6; synthesis counts from
-the same RTL. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
+Figures name their run in `runs/README.rst` and the commit whose inputs made
+it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | slice WNS +6.4 ps, fabric WNS -4.3 ps after placement; top not placed | R05, R06 |
-| Placed WNS at SS, every level | no worse than -59 ps | slice +6.4 ps, fabric -4.3 ps (TNS -16.2 ps); top open | R05, R06 |
-| Hold after placement (FF) | no violation | slice +14.7 ps, fabric +16.3 ps | R05, R06 |
+| Placed WNS at SS, every level | no worse than -59 ps | slice +6.4 ps, fabric -4.3 ps, top +69.9 ps | R05, R06 (9a2fca7), R09 (d39838d) |
+| Core clock after the tree | 850 MHz (1.176 ns) | slice -155.7 ps, fabric -12.5 ps, top -104.8 ps (flow SDC's `scan_en` paths aside) | R07, R08 (f13b379), R10 (d39838d) |
+| Hold after the tree (FF) | no violation | slice +10.2 ps, fabric +8.6 ps, top +14.5 ps | R07, R08, R10 |
+| Global route overflow | none | fabric 0, slice 33,049, top 137,849 | R11, R12, R13 (d39838d) |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0 | bench run workload, e6381f6 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | bench runs random, onehome, e6381f6 |
-| Slice cells | about 22,000 | 26,417 synthesized, 34,038 placed (7,635 buffers) at `ENTRIES` = 32 | R05 |
-| Fabric cells | about 20,000 | 43,057 synthesized, 57,162 placed (14,231 buffers) | R06 |
-| Top cells of its own | about 10,000 | 7,309 synthesized | synthesis, 9a2fca7 |
-| Unique / all placed cells | 52,000 / 118,000 | 98,509 / 200,623 (top counted at synthesis) | R05, R06 |
+| Slice cells | about 22,000 | 26,417 synthesized, 36,441 after the tree at `ENTRIES` = 32 | R07 |
+| Fabric cells | about 20,000 | 43,057 synthesized, 64,049 after the tree | R08 |
+| Top cells of its own | about 10,000 | 7,309 synthesized, 17,191 after the tree | R10 |
+| Unique / all placed cells | 52,000 / 118,000 | 117,681 / 227,004 after the tree | R07, R08, R10 |
 | Macros | 24 | 24 (six in each slice) | R05 |
-| Utilization | slice 52%, fabric 50% | slice 51.8%, fabric 50.2% | R05, R06 |
+| Utilization | slice 52%, fabric 50% | slice 51.8% placed, 56.5% after the tree; fabric 50.2% placed, 58.6% after the tree | R05 to R08 |
 | Outline | 2:1, long edge north | 417.96 x 208.98 um (87,345 um2) | floorplan, 9a2fca7 |
 | Channels between strips | at most 12 um | 2.70 um | floorplan, 9a2fca7 |
-| SLVT share | at most 28% of cells | slice 8.6%, fabric 1.3% | R05, R06 |
-| Hold buffers | under 10% of cell area | not measured (no clock tree yet) | open |
-| Signal / clock slew | 150 ps / 80 ps | not measured (no clock tree yet) | open |
-| Static IR drop | 1% partition, 2% top | not run | open |
+| SLVT share | at most 28% of cells | slice 9.7%, fabric 1.8%, top 3.4% | R07, R08, R10 |
+| Hold buffers | under 10% of cell area | slice 2.4%, fabric 4.2%, top 5.7% | R07, R08, R10 |
+| Signal / clock slew | 150 ps / 80 ps | not yet measured on routed levels | open |
+| Static IR drop | 3% per rail | not run | open |
 | Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | sign-off coverage, e6381f6 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, e6381f6 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, d113f78 |
 | Protocol models | no error | 5 checks pass, 15 replays find their counterexample | `make model` |
 | Sign-off (`signoff run`, every level) | SIGNOFF PASS | not run in full; CI runs lock, design, bench, coverage, mutants and early | open |
 | B0 ECO | 10 ps hold, 120 ps slew | not started | open |
 
 The cell counts are well over the plan's estimates. The fabric holds its
-socket and slice credits in flip-flops (18,700), and placement repair adds
-about a quarter in buffers at every level. They are reported, not cut.
+socket and slice credits in flip-flops (18,700), and repair and the clock tree
+add about a third in buffers at every level. They are reported, not cut.
+
+RTL freeze holds at the RTL of commit 803b544. A later RTL change needs a
+reason from a report, a review finding or a failing test. The outline that the
+utilization targets and the 2:1 ratio give, from the areas after the clock
+tree, is about 441.6 x 220.8 um (97,500 um2); the die has not yet been moved
+to it.
 
 ## Layout of the repository
 
@@ -85,7 +91,10 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make LEVEL=ioc_slice place` | one level through placement (stages `synth`, `floorplan`, `scan`, `pdn`, `place`) |
+| `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`) |
+| `make LEVEL=ioc_slice abstract` | a partition's LEF and Liberty views from its clock tree stage, which the top is built on |
+| `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty from its final database |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
 | `make bench` | the testbench on the RTL at every level, through sign-off |
 | `make model` | the protocol models (outside CI) |
 | `make LEVEL=ioc_slice check-floorplan` | floorplan and scan targets of a placed level |
