@@ -49,14 +49,32 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R07, R08: *R07, R08 Clock trees of the partitions*
 * R09 to R13: *R09 to R13 Top placement and global routes*
 
-2. Pictures
+2. Own checks
+=============
+
+``scripts/targets/run.sh`` holds a level to the utilization, channel, SLVT,
+hold-buffer and register-file clock targets, and ``scripts/targets/ir_shares.sh``
+adds the partitions' IR drop to the top's. Both read final databases and
+sign-off outputs, which no level has yet. Run on the clock-tree databases of
+R07, R08 and R10 with ``--expect-fail``, each of the seven bad cases under
+``tests/cases/targets/`` failed its own target, for example::
+
+  PASS channels_tight: TARGET channels 3.456um 1.000um FAIL
+  PASS hold_buffers_none: TARGET hold_buffer_area 2.44% 0.00% FAIL
+  PASS ir_over: TARGET ir_drop_VDD 3.120% 3.000% FAIL
+
+On the slice's clock-tree database (R07), without SPEF, the register files
+were clocked 4.9 to 67.1 ps ahead of the mean of their launching flops at SS,
+but one was 1.7 ps behind at FF, and utilization read 56.55% against 52%.
+
+3. Pictures
 ===========
 
 The layout pictures are drawn from the databases of R05 and R06 and from the
 top's floorplan of R04 by the project's picture script: macros and hardened
 partitions grey, flip-flops orange, logic blue, buffers green, clock gates red.
 
-3. Known weaknesses
+4. Known weaknesses
 ===================
 
 The following are known and not yet closed.
