@@ -63,6 +63,18 @@ R07, R08 and R10 with ``--expect-fail``, each of the seven bad cases under
   PASS hold_buffers_none: TARGET hold_buffer_area 2.44% 0.00% FAIL
   PASS ir_over: TARGET ir_drop_VDD 3.120% 3.000% FAIL
 
+``scripts/flat_timing/run.sh`` links the three final netlists into one
+design, reads each level's SPEF in place and times it with the top's
+functional SDC, one corner a session. On stand-in views built from the
+clock-tree databases with estimated parasitics (not sign-off figures), its
+four bad cases under ``tests/cases/flat_timing/`` each failed for their own
+reason (``EXPECTED FAILURES PASS``): a 300 ps clock raised setup misses from
+1,561 to 45,749, a 400 ps hold uncertainty took worst hold from -89.5 to
+-484.5 ps, swapped SPEF left 23,925 loaded drivers without parasitics, and a
+missing SPEF stopped at the input check. A run takes about five minutes and
+3.2 GB a corner. Those views read 50.8 ps between the mean clock arrivals of
+slice 0 and the top, which the routed views must confirm.
+
 On the slice's clock-tree database (R07), without SPEF, the register files
 were clocked 4.9 to 67.1 ps ahead of the mean of their launching flops at SS,
 but one was 1.7 ps behind at FF, and utilization read 56.55% against 52%.
