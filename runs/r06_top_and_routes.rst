@@ -65,9 +65,17 @@ this stage, and the slice and the top keep their clock-tree repair.
 4. Detailed routing
 ===================
 
-The first detailed routing pass of the fabric took over an hour at seven
-threads, with 11,334 violations when it was half done. The top's first pass
-was stopped at 20% with 38,754 violations, after 30 minutes at four threads,
-to keep the partitions' routers within the machine's memory (19 GB for the
-fabric alone). The slice's first pass had 43,314 violations at 40%, and the
-slice now stops after six passes and leaves what remains as DRC misses.
+The first detailed routing pass of each partition ended as follows (seven
+threads each, both running at once)::
+
+  ioc_fabric   2 h 30 min   43,258 violations (M2 end-of-line keep-out 11,544,
+                            M2 and M3 shorts and spacing)   peak 24.4 GB
+  ioc_slice    1 h 25 min  162,871 violations (shorts on M2 to M6, 10,294 on M5,
+                            cut spacing on V3 to V5)         peak 15.0 GB
+
+Both then started their second pass. The fabric's violations are of the kinds
+that later passes usually clear, since its global route had no overflow. The
+slice's are spread over every layer and follow its global-route overflow, so
+the slice stops after six passes and what remains will be DRC misses. The
+top's first pass was stopped at 20% with 38,754 violations, after 30 minutes
+at four threads, to keep the partitions' routers within the machine's memory.
