@@ -82,14 +82,25 @@ but one was 1.7 ps behind at FF, and utilization read 56.55% against 52%.
 3. Pictures
 ===========
 
-The layout pictures are drawn from the databases of R05 and R06 and from the
-top's floorplan of R04 by the project's picture script: macros and hardened
-partitions grey, flip-flops orange, logic blue, buffers green, clock gates red.
+The layout pictures are drawn from the databases of R05 and R06, from the
+top's floorplan of R04 (``layout_illite_ioc_floorplan.png``) and from the
+top's placement of R09 (``layout_illite_ioc.png``) by the project's picture
+script: macros and hardened partitions grey, flip-flops orange, logic blue,
+buffers green, clock gates red.
 
 4. Known weaknesses
 ===================
 
 The following are known and not yet closed.
+
+* The slice's centre (x = 120 to 300 um) needs more horizontal tracks than
+  its 34 um of height give, so its global route overflows and its detailed
+  route leaves many violations (R12, *R09 to R13 Top placement and global
+  routes*).
+* Gate enables fed from a partition input have only the receiver's share of
+  the port budget, which does not cover the gate's setup and the wire across
+  the strip (R07). A new split of the partition budgets is planned.
+* Repair on global-route parasitics runs on the fabric only.
 
 * One mutant of the latest draw survives the bench: a lost reset of the
   written-beat count of a slice 1 entry. The count is read only while the
