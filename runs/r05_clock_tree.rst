@@ -65,7 +65,11 @@ the slice, which cannot hold both. The sending side of these paths is a
 register with a buffer behind it, which needs far less than 350 ps, so the
 fix is a split of the partition budgets with more of the period at the
 receiver (for example 600 ps outside on inputs and 900 ps on outputs). That
-change reruns both partitions from placement and was not made in this pass.
+change reruns both partitions from placement and was not made in this pass. A
+trial placement of the slice with 600 ps outside on those inputs and 900 ps
+on those outputs, outside the committed flow, met timing as before (WNS +6.4
+ps at SS, on an internal path into ``u_bank3``); its clock tree stage had not
+finished when this pass ended.
 
 Hold repair added a buffer on most shift paths because the chains were
 stitched before the tree, by location, and consecutive flops often sat on
