@@ -7,17 +7,19 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 mkdir -p "$out"
 levels="ioc_slice ioc_fabric illite_ioc"
-results=()
+rm -f "$out"/*.verdict "$out"/*.started
 
-# record NAME COMMAND...: runs one check, keeps its log and its verdict
+# record NAME COMMAND...: runs one check, keeps its log and its verdict in a
+# file of its own, since the partitions' runs go on in a background shell
 record() {
   local name=$1
   shift
   local start=$(date +%s)
+  touch "$out/$name.started"
   if "$@" > "$out/$name.log" 2>&1; then
-    results+=("PASS $name ($(( $(date +%s) - start )) s)")
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > "$out/$name.verdict"
   else
-    results+=("FAIL $name ($(( $(date +%s) - start )) s)")
+    echo "FAIL $name ($(( $(date +%s) - start )) s)" > "$out/$name.verdict"
   fi
 }
 
@@ -57,5 +59,11 @@ done
 record xreset_rtl scripts/xreset/run.sh rtl
 record xreset_netlist scripts/xreset/run.sh netlist
 
-printf '%s\n' "${results[@]}" | tee $out/summary.txt
+# Every check that started must have left a verdict
+cat "$out"/*.verdict > $out/summary.txt
+for started in "$out"/*.started; do
+  name=$(basename "$started" .started)
+  [ -f "$out/$name.verdict" ] || echo "FAIL $name (no verdict)" >> $out/summary.txt
+done
+cat $out/summary.txt
 ! grep -q '^FAIL' $out/summary.txt

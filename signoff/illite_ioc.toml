@@ -29,15 +29,15 @@ model = ["sim/fakeregfile_32x46.v"]
 # Hardened partitions
 [[macro]]
 name  = "ioc_slice"
-lef   = "build/ioc_slice/abstract/ioc_slice.lef"
+lef   = "build/ioc_slice/handoff/ioc_slice.lef"
 gds   = "build/ioc_slice/final/final.gds"
-lib   = { slow = "build/ioc_slice/abstract/ioc_slice_ss.lib", typical = "build/ioc_slice/abstract/ioc_slice_tt.lib", fast = "build/ioc_slice/abstract/ioc_slice_ff.lib" }
+lib   = { slow = "build/ioc_slice/handoff/ioc_slice_ss.lib", typical = "build/ioc_slice/handoff/ioc_slice_tt.lib", fast = "build/ioc_slice/handoff/ioc_slice_ff.lib" }
 
 [[macro]]
 name  = "ioc_fabric"
-lef   = "build/ioc_fabric/abstract/ioc_fabric.lef"
+lef   = "build/ioc_fabric/handoff/ioc_fabric.lef"
 gds   = "build/ioc_fabric/final/final.gds"
-lib   = { slow = "build/ioc_fabric/abstract/ioc_fabric_ss.lib", typical = "build/ioc_fabric/abstract/ioc_fabric_tt.lib", fast = "build/ioc_fabric/abstract/ioc_fabric_ff.lib" }
+lib   = { slow = "build/ioc_fabric/handoff/ioc_fabric_ss.lib", typical = "build/ioc_fabric/handoff/ioc_fabric_tt.lib", fast = "build/ioc_fabric/handoff/ioc_fabric_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -44,10 +44,6 @@ set clock_layers  {M4 M7}
 set supply_layers {M1 M9}
 set guard_layer   M8
 
-# Detailed routing of the top stops after two passes, because its first pass
-# alone takes hours
-set route_iterations 2
-
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
