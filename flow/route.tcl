@@ -11,11 +11,11 @@ file mkdir $out
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-# One pass at every level for the first full pass: the first pass alone took
-# 1.4 hours on the slice and 2.5 on the fabric at seven threads, and the slice's
-# misses follow its global-route overflow. What is left goes to sign-off as DRC
-# misses.
-set route_iterations [dict get {ioc_slice 1 ioc_fabric 1 illite_ioc 1} $level]
+# detailed_route runs passes 0 to droute_end_iter, so 0 gives one pass. The
+# first pass alone took 1.4 hours on the slice and 2.5 on the fabric at seven
+# threads; the partitions run two passes and the top one. What is left goes to
+# sign-off as DRC misses.
+set route_iterations [dict get {ioc_slice 1 ioc_fabric 1 illite_ioc 0} $level]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt \

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 include = ["signoff/illite_ioc.limits.toml", "flow/pins/power_sources.toml"]
 design = "designs/illite_ioc.json"
+# Full-size level: every tool time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/illite_ioc/synth/synth.v"

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 include = "signoff/ioc_fabric.limits.toml"
 design = "designs/ioc_fabric.json"
+# Full-size level: every tool time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/ioc_fabric/synth/synth.v"

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 include = "signoff/ioc_slice.limits.toml"
 design = "designs/ioc_slice.json"
+# Full-size level: every tool time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/ioc_slice/synth/synth.v"
