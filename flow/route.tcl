@@ -13,9 +13,10 @@ file mkdir $out
 # ---------------------------------------------------------------------------
 # detailed_route runs passes 0 to droute_end_iter, so 0 gives one pass. The
 # first pass alone took 1.4 hours on the slice and 2.5 on the fabric at seven
-# threads; the partitions run two passes and the top one. What is left goes to
+# threads, and a second pass 2.1 hours more on the slice (162,871 violations
+# down to 73,272), so every level runs one pass for now. What is left goes to
 # sign-off as DRC misses.
-set route_iterations [dict get {ioc_slice 1 ioc_fabric 1 illite_ioc 0} $level]
+set route_iterations [dict get {ioc_slice 0 ioc_fabric 0 illite_ioc 0} $level]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt \
@@ -23,14 +24,20 @@ detailed_route \
   -drc_report_iter_step 10 \
   -verbose 1
 check_antennas -report_file $out/antennas.rpt
+# The routed database is kept before fill, so that a failure in fill does not
+# cost the route
+write_db $out/routed_unfilled.odb
 
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-set tag [lindex $vt_list 1]
+# Fill of every threshold voltage in use: the filler placer matches each gap's
+# implant, and stops with DPL-0050 when a flavour has no filler
 set fillers {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fillers ${cell}_ASAP7_75t_$tag
+foreach vt $vt_list {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement -verbose
