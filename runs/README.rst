@@ -10,23 +10,27 @@ at SS with 5% derates and 35 ps of setup uncertainty, and hold at FF. Area is
 the standard-cell area without taps or macros. Overflow and DRC are blank
 until a run reaches global and detailed routing.
 
-====  ==========  ===========  ===========  ==========  =========  =========  ========  ===  =========
-Run   Commit      Level        Stage        WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC  Area um2
-====  ==========  ===========  ===========  ==========  =========  =========  ========  ===  =========
-R01   30c1549     ioc_slice    place        -252.5      n/a        n/a
-R02   e697e58     ioc_fabric   place        -10.6       -120.5     16.0
-R03   803b544     illite_ioc   bench        n/a         n/a        n/a
-R04   9a2fca7     illite_ioc   floorplan    n/a         n/a        n/a
-R05   9a2fca7     ioc_slice    place        +6.4        0.0        14.7                      5,665
-R06   9a2fca7     ioc_fabric   place        -4.3        -16.2      16.3                      10,725
-R07   f13b379     ioc_slice    cts          -155.7      -9,785     10.2                      6,303
-R08   f13b379     ioc_fabric   cts          -12.5       -54.2      8.6                       12,517
-R09   d39838d     illite_ioc   place        +69.9       0.0        n/a                       2,098
-R10   d39838d     illite_ioc   cts          -171.5      -47,587    14.5                      2,697
-R11   d39838d     ioc_fabric   grt          -59.6       -297.6     -60.3      0                  12,592
-R12   d39838d     ioc_slice    grt          -234.8      -48,141    -31.2      33,049             6,303
-R13   d39838d     illite_ioc   grt          -210.9      -58,238    -9.5       137,849            2,697
-====  ==========  ===========  ===========  ==========  =========  =========  ========  ===  =========
+===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
+Run  Commit   Level       Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area um2
+===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
+R01  30c1549  ioc_slice   place       -252.5    n/a       n/a
+R02  e697e58  ioc_fabric  place       -10.6     -120.5    16.0
+R03  803b544  illite_ioc  bench       n/a       n/a       n/a
+R04  9a2fca7  illite_ioc  floorplan   n/a       n/a       n/a
+R05  9a2fca7  ioc_slice   place       +6.4      0.0       14.7                          5,665
+R06  9a2fca7  ioc_fabric  place       -4.3      -16.2     16.3                          10,725
+R07  f13b379  ioc_slice   cts         -155.7    -9,785    10.2                          6,303
+R08  f13b379  ioc_fabric  cts         -12.5     -54.2     8.6                           12,517
+R09  d39838d  illite_ioc  place       +69.9     0.0       n/a                           2,098
+R10  d39838d  illite_ioc  cts         -171.5    -47,587   14.5                          2,697
+R11  d39838d  ioc_fabric  grt         -59.6     -297.6    -60.3      0                  12,592
+R12  d39838d  ioc_slice   grt         -234.8    -48,141   -31.2      33,049             6,303
+R13  d39838d  illite_ioc  grt         -210.9    -58,238   -9.5       137,849            2,697
+R14  b987005  ioc_slice   route       n/a       n/a       n/a                  73,272
+R15  b987005  ioc_fabric  route       n/a       n/a       n/a                  43,258
+R16  b987005  illite_ioc  grt, route  -209.1    -58,057   -77.3      134,991   258,158  2,697
+R17  trial    ioc_slice   cts         -31.5     -70.2     10.2
+===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
 94578b9). R04 stopped in detailed placement with DPL-0033, and a trial global
@@ -37,6 +41,13 @@ The top's figures at R10 and R13 include the paths from ``scan_en`` that only
 the flow's own SDC times (-171.5 ps); the worst other path is -104.8 ps at
 R10. R11 ran with twenty congestion passes against three for R12 and R13,
 which makes no difference without overflow.
+
+R14 ran two detailed passes (162,871 violations after the first) and stopped
+in fill, so it left no database; R15 and R16 are first passes, stopped in
+their second. R16's hold figure is at global route, where the top does not
+repair. R17 is a trial outside the committed flow, with the slice's port
+budgets split 600 ps outside on inputs and 900 ps on outputs. The record is
+*R14 to R18 First full pass: detailed routes*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and

@@ -9,11 +9,12 @@ It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
 **Status: not signed off. RTL frozen.** Every level is placed at 850 MHz and
-has its clock tree and global route. No level has finished detailed routing,
-so none has reached GDS or a full sign-off run: after their first passes the
-fabric has 43,258 routing violations and the slice 162,871, and the top's
-first pass was stopped. The open items are in `signoff/pending` and in the
-table below.
+has its clock tree and global route. The first full pass to GDS is under way:
+the slice's detailed route ran two passes (162,871 violations after the first,
+73,272 after the second) but stopped in fill, the fabric's first pass left
+43,258 and the top's 258,158, and no level has yet reached GDS or a full
+sign-off run (`runs/r07_first_full_pass.rst`). The open items are in
+`signoff/pending` and in the table below.
 
 ![Placed top, 418 x 209 um: the fabric, the top strip and four slices; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -28,7 +29,8 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 | Core clock after the tree | 850 MHz (1.176 ns) | slice -155.7 ps, fabric -12.5 ps, top -104.8 ps (flow SDC's `scan_en` paths aside) | R07, R08 (f13b379), R10 (d39838d) |
 | Hold after the tree (FF) | no violation | slice +10.2 ps, fabric +8.6 ps, top +14.5 ps | R07, R08, R10 |
 | Global route overflow | none | fabric 0, slice 33,049, top 137,849 | R11, R12, R13 (d39838d) |
-| Detailed route | no violation | after the first pass: fabric 43,258, slice 162,871; top stopped in its first pass | `runs/r06_top_and_routes.rst` |
+| Detailed route | no violation | after one pass: slice 162,871, fabric 43,258, top 258,158; slice after two passes 73,272 | R14, R15, R16 (b987005) |
+| Slice WNS after the tree, port budgets split 600 / 900 ps | 850 MHz | -31.5 ps (trial outside the committed flow; -155.7 ps with 791 ps) | R17 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0 | bench run workload, e6381f6 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | bench runs random, onehome, e6381f6 |
 | Slice cells | about 22,000 | 26,417 synthesized, 36,441 after the tree at `ENTRIES` = 32 | R07 |
