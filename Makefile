@@ -22,7 +22,7 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 
-.PHONY: all synth floorplan scan pdn place cts grt route final abstract handoff blocks signoff ci-place ci \
+.PHONY: all synth floorplan scan pdn place cts grt route fill final abstract handoff blocks signoff ci-place ci \
         bench model check-floorplan check-floorplan-bad clean
 
 all: final
@@ -52,8 +52,9 @@ CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/clone_gates.tc
 GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
+FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
 FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
-                /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS) \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/fill/fill.odb $(BLOCK_VIEWS) \
                 $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
 ABSTRACT_IN  := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
                 $(BUILD_DIR)/cts/cts.odb
@@ -111,7 +112,10 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_IN),$(OPENROAD_ROUTE) flow/route.tcl,$(BUILD_DIR)/route/route.odb)
 
-final: route
+fill: route
+	$(call run_stage,fill,$(FILL_IN),$(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/fill/fill.odb)
+
+final: fill
 	$(call run_stage,final,$(FINAL_IN),$(OPENROAD_ROUTE) flow/final.tcl && flow/gds.sh $(LEVEL),$(BUILD_DIR)/final/final.gds)
 
 # Views of the clock tree stage, which the top is built on

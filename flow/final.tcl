@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/common.tcl
 source flow/reports.tcl
-read_db $build_dir/route/route.odb
+read_db $build_dir/fill/fill.odb
 prepare_design
 
 set out $build_dir/final
