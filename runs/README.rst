@@ -30,6 +30,8 @@ R14  b987005  ioc_slice   route       n/a       n/a       n/a                  7
 R15  b987005  ioc_fabric  route       n/a       n/a       n/a                  43,258
 R16  b987005  illite_ioc  grt, route  -209.1    -58,057   -77.3      134,991   258,158  2,697
 R17  trial    ioc_slice   cts         -31.5     -70.2     10.2
+R18  a7cc50a  ioc_slice   final       -337.2    -94,134   -31.5                162,871  6,303
+R19  a7cc50a  illite_ioc  route       n/a       n/a       n/a                  271,056  2,697
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -46,8 +48,10 @@ R14 ran two detailed passes (162,871 violations after the first) and stopped
 in fill, so it left no database; R15 and R16 are first passes, stopped in
 their second. R16's hold figure is at global route, where the top does not
 repair. R17 is a trial outside the committed flow, with the slice's port
-budgets split 600 ps outside on inputs and 900 ps on outputs. The record is
-*R14 to R18 First full pass: detailed routes*.
+budgets split 600 ps outside on inputs and 900 ps on outputs. R18 and R19
+are one detailed pass each; R18's timing is the flow's own extraction at the
+final stage, before any sign-off run. The record is *R14 to R19 First full
+pass: detailed routes*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -93,11 +97,12 @@ but one was 1.7 ps behind at FF, and utilization read 56.55% against 52%.
 3. Pictures
 ===========
 
-The layout pictures are drawn from the databases of R05 and R06, from the
-top's floorplan of R04 (``layout_illite_ioc_floorplan.png``) and from the
-top's placement of R09 (``layout_illite_ioc.png``) by the project's picture
-script: macros and hardened partitions grey, flip-flops orange, logic blue,
-buffers green, clock gates red.
+The layout pictures are drawn by the project's picture script from the
+slice's final database of R18 (``layout_ioc_slice.png``, filler light grey),
+the fabric's placement of R06, the top's floorplan of R04
+(``layout_illite_ioc_floorplan.png``) and the top's placement of R09
+(``layout_illite_ioc.png``): macros and hardened partitions grey, flip-flops
+orange, logic blue, buffers green, clock gates red.
 
 4. Known weaknesses
 ===================

@@ -1,5 +1,5 @@
 ==============================================
-R14 to R18 First full pass: detailed routes
+R14 to R19 First full pass: detailed routes
 ==============================================
 
 1. Runs
@@ -17,9 +17,11 @@ of the top through ``make LEVEL=<level> route``, at seven threads each:
 * R17: a trial of the slice's clock tree repair with the partition port
   budgets split 600 ps outside on inputs and 900 ps on outputs, outside the
   committed flow, on the trial placement of R07's record.
-* R18: the slice again with one detailed pass and fill of every threshold
-  voltage, commit d051d32 for the stage's inputs (see the run table
-  for its result).
+* R18: the slice again with one detailed pass, commit d051d32 for the
+  stage's inputs, then fill and the final stage as stages of their own
+  (commit a7cc50a).
+* R19: the top's detailed route, one pass, beside R18, commit d051d32 for the
+  stage's inputs, then fill (commit a7cc50a).
 
 2. What the tools reported
 ==========================
@@ -94,17 +96,107 @@ against 441 ps before. The split needs the slice's constraints, its sign-off
 budgets and the specification's derivation changed together, and reruns the
 slice from placement.
 
+The second round (R18 and R19), with two routers on the machine::
+
+  ioc_slice   [INFO DRT-0199]   Number of violations = 162871.
+              [INFO DRT-0267] cpu time = 07:01:53, elapsed time = 01:01:47, memory = 13960.30 (MB), peak = 15051.00 (MB)
+  illite_ioc  [INFO DRT-0199]   Number of violations = 271056.
+              [INFO DRT-0267] cpu time = 05:19:42, elapsed time = 00:47:11, memory = 10311.70 (MB), peak = 11946.14 (MB)
+              Total wire length = 560573 um.
+              Total number of vias = 338219.
+
+  Viol/Layer  (top)   M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0   6666      0   7080      0  17289      0  17950      0
+  Metal Spacing      185      0    501      0    362      0   2033      0   1410      0  11784
+  Short             1476    136   8121    889  15133   1218  17886   1608  36325   2483   7535
+  eolKeepOut        1149      0   1125      0   8552      0  13172      0  31015      0  38967
+
+The top's route stage then stopped on its own check::
+
+  route: 2992 signal nets without wires
+
+Each of those nets joins a top socket port to the fabric's pin under it, and
+the two pins overlap, so no wire is needed. The fill stage now counts such
+nets apart::
+
+  fill: 2992 nets joined by overlapping pins, 0 signal nets without wires
+
 4. What this pass changed
 =========================
 
-* ``flow/route.tcl``: one pass at every level (``-droute_end_iter 0``),
-  fillers of every flavour, the routed database kept before fill.
+* ``flow/route.tcl``: one pass at every level (``-droute_end_iter 0``).
+* ``flow/fill.tcl``: fill with every flavour and the routed-net check, as a
+  stage of its own between route and final, so that a fault there costs no
+  route. The routed databases of R18 and R19 were written by the route
+  script of commit d051d32 before its fill, with the same commands as the
+  route stage of commit a7cc50a, and were taken over as that stage's output
+  (their digests rewritten) rather than routed again.
 * ``scripts/signoff.sh``: each check's verdict is kept in a file, since the
   partitions' sign-off runs in a background shell, whose verdicts were lost.
 * ``signoff/*.toml``: four times the tool time-outs (``patience``) for these
   full-size levels, and the top reads the partitions' hand-off views.
 
-5. Not done in this pass
+5. Slice at the final stage
+===========================
+
+R18 went on through fill and the final stage (extraction, netlists, DEF and
+GDS through KLayout) without error. The flow's own reports at the final stage,
+with its one extraction for both corners::
+
+  wns_setup_ss               -337.2 ps
+  tns_setup_ss             -94133.9 ps
+  whs_hold_ff                 -31.5 ps
+  utilization                  56.5 %
+  cells                       36441
+  fill                        41851
+  hold_buffer_area             2.44 %
+  slvt_share                    9.7 %
+
+Setup is 100 ps worse than at global route (R12, -234.8 ps), since the slice
+repairs nothing after its tree and its wires detour round the overflow.
+Reading the flow's SPEF back prints STA-1652 for the internal nodes of port
+nets (``pin ev_stale[0]:8 not found``), so the flow's own figures and the
+hand-off views leave out part of those nets' wire; sign-off extracts its own.
+
+6. Slice sign-off, first full run
+=================================
+
+``signoff run signoff/ioc_slice.toml`` on the final database of R18 (and the
+same checks in two ``--only`` runs beside it, to read the layout and timing
+groups early) reported, among others::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  corners      11 of 11 items passed
+  FAIL  structure    4 of 6 items passed
+          fail constant_output: 3 constant outputs not listed under [[allow]] what = "constant_output": isr_kind[0], snp_entry[5], wr_entry[5]
+          fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+  FAIL  slack        27 of 36 items passed
+          fail setup/func/SS: -0.33722 ns (at least 0), u_complete.free_entry[2]/QN to u_ingress.u_lookup_gate.u_icg_clone1/ENA; 978 of 15954 endpoints miss
+          fail setup/func/FF: -0.052136 ns (at least 0), fwd_valid to u_forward.g_slot[2].u_gate.u_icg/ENA; 21 of 15954 endpoints miss
+          fail hold/func/FF: -0.031498 ns (at least 0), u_tracker.youngest[23]/QN to u_tracker.g_addr[13].line_addr[19]/SI; 126 of 15954 endpoints miss
+  FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 2016 pins over; worst u_bank0.u_macro/raddr_in[3] 0.6454 ns (at most 0.15)
+  FAIL  parasitics   0 of 3 items passed
+          fail SS: 3 of 37456 loaded nets have no or partial parasitics (unrouted or open?): ev_stale[0], ev_stale[1], ev_stale[2]
+  FAIL  routing      4 of 42 items passed
+          opens 0 of 37467 signal nets open; shorts 18036; rule violations 109430 in all
+  FAIL  lvs          5 of 7 items passed
+          fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 135.654 1.035 um ...
+          fail shorts: 985 shorts: VDD to VSS to _00002_ to _00004_, done_valid to net1674, ...
+
+The structure misses are facts of the design, now listed under ``[[allow]]``
+with their reasons (three outputs constant at ``ENTRIES`` = 32, ``test_mode``
+unread in the partitions), and the structure check then passed in a run of
+its own. The slack, slew, routing and LVS misses follow from the slice
+repairing nothing after its tree and from the congestion of its centre; they
+are in ``signoff/pending``. The missing parasitics of the three ``ev_stale``
+nets and the 16 wires missing from the GDS have no cause found yet.
+
+7. Not done in this pass
 ========================
 
 The fabric has no routed database, so neither it nor the top has reached GDS,

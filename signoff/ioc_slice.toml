@@ -82,3 +82,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["isr_kind[0]", "snp_entry[5]", "wr_entry[5]"]
+reason = "with ENTRIES = 32 no entry index reaches the top bit of the 6-bit entry fields, and an incoming-snoop answer is only I (0) or CNFLT (2), so the low bit of its kind is 0; the ports keep the interface widths, and the top holds them by case analysis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no reset bypass or clock mux; test_mode belongs to the partitions' common test interface and is read at the top"

@@ -8,13 +8,13 @@ its home socket and returns a completion once the home has ordered the write.
 It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
-**Status: not signed off. RTL frozen.** Every level is placed at 850 MHz and
-has its clock tree and global route. The first full pass to GDS is under way:
-the slice's detailed route ran two passes (162,871 violations after the first,
-73,272 after the second) but stopped in fill, the fabric's first pass left
-43,258 and the top's 258,158, and no level has yet reached GDS or a full
-sign-off run (`runs/r07_first_full_pass.rst`). The open items are in
-`signoff/pending` and in the table below.
+**Status: not signed off. RTL frozen.** The first full pass to GDS is under
+way. The slice is routed (one detailed pass), filled and streamed to GDS, and
+its first full sign-off run fails on timing, slew, routing and LVS, as its
+congested global route predicted; the top is routed in one pass; the fabric
+has not yet kept a routed database. No level has SIGNOFF PASS
+(`runs/r07_first_full_pass.rst`). The open items are in `signoff/pending` and
+in the table below.
 
 ![Placed top, 418 x 209 um: the fabric, the top strip and four slices; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -29,7 +29,8 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 | Core clock after the tree | 850 MHz (1.176 ns) | slice -155.7 ps, fabric -12.5 ps, top -104.8 ps (flow SDC's `scan_en` paths aside) | R07, R08 (f13b379), R10 (d39838d) |
 | Hold after the tree (FF) | no violation | slice +10.2 ps, fabric +8.6 ps, top +14.5 ps | R07, R08, R10 |
 | Global route overflow | none | fabric 0, slice 33,049, top 137,849 | R11, R12, R13 (d39838d) |
-| Detailed route | no violation | after one pass: slice 162,871, fabric 43,258, top 258,158; slice after two passes 73,272 | R14, R15, R16 (b987005) |
+| Detailed route | no violation | after one pass: slice 162,871, fabric 43,258, top 271,056; slice after two passes 73,272 | R14, R15 (b987005), R18, R19 (a7cc50a) |
+| Slice at sign-off (first run) | SIGNOFF PASS | setup -337.2 ps SS, hold -31.5 ps FF, 2,016 slew misses, 18,036 shorts and 109,430 rule violations, 985 LVS shorts | R18 sign-off run (a7cc50a) |
 | Slice WNS after the tree, port budgets split 600 / 900 ps | 850 MHz | -31.5 ps (trial outside the committed flow; -155.7 ps with 791 ps) | R17 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0 | bench run workload, e6381f6 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | bench runs random, onehome, e6381f6 |
@@ -43,12 +44,12 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 | Channels between strips | at most 12 um | 2.70 um | floorplan, 9a2fca7 |
 | SLVT share | at most 28% of cells | slice 9.7%, fabric 1.8%, top 3.4% | R07, R08, R10 |
 | Hold buffers | under 10% of cell area | slice 2.4%, fabric 4.2%, top 5.7% | R07, R08, R10 |
-| Signal / clock slew | 150 ps / 80 ps | not yet measured on routed levels | open |
+| Signal / clock slew | 150 ps / 80 ps | slice: 2,016 pins over 150 ps at SS, worst 645 ps (no repair after the tree) | R18 sign-off run |
 | Static IR drop | 3% per rail | not run | open |
 | Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | sign-off coverage, e6381f6 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, d113f78 |
 | Protocol models | no error | 5 checks pass, 15 replays find their counterexample | `make model` |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | not run in full; CI runs lock, design, bench, coverage, mutants and early | open |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice: first full run started on R18 (see the slice row); fabric and top not yet at GDS; CI runs lock, design, bench, coverage, mutants and early | open |
 | B0 ECO | 10 ps hold, 120 ps slew | not started | open |
 
 The cell counts are well over the plan's estimates. The fabric holds its
@@ -96,7 +97,7 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`) |
+| `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `final`) |
 | `make LEVEL=ioc_slice abstract` | a partition's LEF and Liberty views from its clock tree stage, which the top is built on |
 | `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty from its final database |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
