@@ -15,8 +15,11 @@
 #
 # Each partition strip spans the die less a side channel at each end and has a
 # 0.54 um core margin on every side; the top's first row stands one row
-# (0.27 um) above slice 0. The result is the exact solution, before the strips
-# are snapped to the row and track grid. It is a derivation, not a check.
+# (0.27 um) above slice 0. The exact solution comes first; the snapped one
+# rounds each partition's height up to whole rows (0.27 um) and each strip's
+# origin up to the 2.16 um step of the strip plan. It is a derivation, not a
+# check.
+import math
 import re
 import sys
 
@@ -27,6 +30,8 @@ SIDE_CHANNEL = 3.456
 CHANNEL = 2.16
 MARGIN = 0.54
 FIRST_ROW = 0.27
+ROW = 0.27
+ORIGIN_STEP = 2.16
 
 folder = sys.argv[1] if len(sys.argv) > 1 else "build/targets"
 
@@ -69,7 +74,34 @@ for _ in range(200):
     height, slice_height, fabric_height, top_height = height_for(width)
     width = 2 * height
 
+exact = (width, height, slice_height, fabric_height, top_height)
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-6) * step
+
+
+def snapped_height(width):
+    _, slice_height, fabric_height, top_height = height_for(width)
+    slice_height = snap_up(slice_height, ROW)
+    fabric_height = snap_up(fabric_height, ROW)
+    slice_step = snap_up(slice_height + CHANNEL, ORIGIN_STEP)
+    fabric_origin = snap_up(3 * slice_step + slice_height + top_height, ORIGIN_STEP)
+    return fabric_origin + fabric_height, slice_height, fabric_height
+
+
+snap_width = width
+for _ in range(200):
+    snap_height, snap_slice, snap_fabric = snapped_height(snap_width)
+    new_width = 2 * snap_height
+    if abs(new_width - snap_width) < 1e-9:
+        break
+    snap_width = new_width
+
+width, height, slice_height, fabric_height, top_height = exact
 print(f"inputs: slice {slice_db}, fabric {fabric_db}, top {top_db}")
 print(f"areas: slice core {slice_core:.1f} um2, fabric core {fabric_core:.1f} um2, top rows {top_rows:.1f} um2")
 print(f"strips: slice {slice_height:.2f} um, fabric {fabric_height:.2f} um, top strip {top_height:.2f} um")
-print(f"OUTLINE {width:.1f} x {height:.1f} um, {width * height:.0f} um2")
+print(f"OUTLINE exact {width:.1f} x {height:.1f} um, {width * height:.0f} um2")
+print(f"OUTLINE snapped {snap_width:.2f} x {snap_height:.2f} um, {snap_width * snap_height:.0f} um2 "
+      f"(slice {snap_slice:.2f} um, fabric {snap_fabric:.2f} um)")

@@ -39,11 +39,11 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 | Top cells of its own | about 10,000 | 7,309 synthesized, 17,191 after the tree | R10 |
 | Unique / all placed cells | 52,000 / 118,000 | 117,681 / 227,004 after the tree | R07, R08, R10 |
 | Macros | 24 | 24 (six in each slice) | R05 |
-| Utilization | slice 52%, fabric 50% | slice 51.8% placed, 56.5% after the tree; fabric 50.2% placed, 58.6% after the tree | R05 to R08 |
+| Utilization | slice 52%, fabric 50% | slice 56.55% on its final database; fabric 58.6% after the tree | R18, R08 |
 | Outline | 2:1, long edge north | 417.96 x 208.98 um (87,345 um2) | floorplan, 9a2fca7 |
 | Channels between strips | at most 12 um | 2.70 um | floorplan, 9a2fca7 |
-| SLVT share | at most 28% of cells | slice 9.7%, fabric 1.8%, top 3.4% | R07, R08, R10 |
-| Hold buffers | under 10% of cell area | slice 2.4%, fabric 4.2%, top 5.7% | R07, R08, R10 |
+| SLVT share | at most 28% of cells | slice 9.75% final; fabric 1.8%, top 3.4% after the tree | R18, R08, R10 |
+| Hold buffers | under 10% of cell area | slice 2.44% final; fabric 4.2%, top 5.7% after the tree | R18, R08, R10 |
 | Signal / clock slew | 150 ps / 80 ps | slice: 2,016 pins over 150 ps at SS, worst 645 ps (no repair after the tree) | R18 sign-off run |
 | Static IR drop | 3% per rail | not run | open |
 | Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | sign-off coverage, e6381f6 |
@@ -58,9 +58,11 @@ add about a third in buffers at every level. They are reported, not cut.
 
 RTL freeze holds at the RTL of commit 803b544. A later RTL change needs a
 reason from a report, a review finding or a failing test. The outline that the
-utilization targets and the 2:1 ratio give, from the areas after the clock
-tree, is about 441.6 x 220.8 um (97,500 um2); the die has not yet been moved
-to it.
+utilization targets (slice 52%, fabric 50%, top strip 70%) and the 2:1 ratio
+give is 442.26 x 221.13 um (97,797 um2) on the strip plan's row and origin
+grid, or 434.9 x 217.5 um (94,590 um2) before snapping, from the slice's final
+database (R18), the fabric's clock tree (R08) and the top's route (R19)
+(`scripts/targets/outline.py`). The die has not yet been moved to it.
 
 ## Layout of the repository
 
