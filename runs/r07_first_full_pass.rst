@@ -188,13 +188,51 @@ groups early) reported, among others::
           fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 135.654 1.035 um ...
           fail shorts: 985 shorts: VDD to VSS to _00002_ to _00004_, done_valid to net1674, ...
 
+Later in the same run::
+
+  PASS  gatesim      24 of 24 items passed, 1051 s
+  FAIL  drc          2 of 24 items passed, 1081 s
+          fail rule/M2.S.6: 524 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+          (5,291 violations over 21 rules, and the 16 wires missing from the GDS)
+  FAIL  mutants      1 of 2 items passed, 1236 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  ERROR power        0 of 1 items passed, 1060 s
+          error run: the parasitics do not fit the layout (pin ev_stale[1]:8 not found)
+  ERROR ir           0 of 1 items passed, 1060 s
+  PASS  rtl
+  FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 113.15 ps (at most 60), u_ingress.u_grant.credit/CLK; 15 of 7449 pins over
+  PASS  sdc          22 of 22 items passed
+  PASS  constrained
+  PASS  exceptions
+
+The own checks on the same final database::
+
+  scripts/targets/run.sh ioc_slice
+    TARGET utilization 56.55% 52.00% FAIL
+    TARGET slvt_share 9.75% 28.00% PASS
+    TARGET hold_buffer_area 2.44% 10.00% PASS
+    TARGET macro_clock_offset_ss 2.7ps 0.0ps FAIL
+    TARGET macro_clock_offset_ff 5.1ps 0.0ps FAIL
+    REPORT latency_ss clk registers: 7449 pins, min 328.9, mean 361.8, max 425.4 ps, skew 96.4 ps
+  scripts/scan_shift/run.sh ioc_slice final
+    scan flops: 7449 in the netlist, 7449 on the chains, 0 listed names not found
+    scan ioc_slice_final: PASS in 279 s
+
 The structure misses are facts of the design, now listed under ``[[allow]]``
 with their reasons (three outputs constant at ``ENTRIES`` = 32, ``test_mode``
 unread in the partitions), and the structure check then passed in a run of
 its own. The slack, slew, routing and LVS misses follow from the slice
 repairing nothing after its tree and from the congestion of its centre; they
-are in ``signoff/pending``. The missing parasitics of the three ``ev_stale``
-nets and the 16 wires missing from the GDS have no cause found yet.
+are in ``signoff/pending``, as are the six surviving mutants of the slice's
+own draw (the top's draw catches all 30) and the register file ``u_bank1``,
+whose clock pin now sits 2.7 ps after its launching flops at SS. The missing
+parasitics of the three ``ev_stale`` nets, and the power and IR runs that
+stopped on them, have one cause: the flops that drive those ports are named
+like the ports (``SDFHx1_ASAP7_75t_L \ev_stale[1]`` in the final netlist), so
+a parasitic node such as ``ev_stale[1]:8`` reads as pin ``8`` of that
+instance. The flow must rename instances whose names equal a port's. The 16
+wires missing from the GDS have no cause found yet.
 
 7. Not done in this pass
 ========================
