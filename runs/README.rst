@@ -116,7 +116,18 @@ The following are known and not yet closed.
 * Gate enables fed from a partition input have only the receiver's share of
   the port budget, which does not cover the gate's setup and the wire across
   the strip (R07). A new split of the partition budgets is planned.
-* Repair on global-route parasitics runs on the fabric only.
+* Repair on global-route parasitics runs on the fabric only, and no level
+  repairs after its detailed route, so the slice's final database misses
+  setup by 337.2 ps and slew at 2,016 pins (R18).
+* Flops named like the ports they drive (``ev_stale[0]`` to ``[2]`` in the
+  slice) make parasitic nodes of those nets read as instance pins, so those
+  nets lack parasitics and sign-off's power and IR runs stop (R18). The flow
+  does not yet rename them.
+* Sixteen wires on M2 of the slice's database are missing from its GDS; the
+  cause is not yet found (R18).
+* The slice's own mutant draw catches 24 of 30 (R18), against 30 of 30 for
+  the top's draw; the survivors are in ``u_tracker`` and ``u_commit``'s
+  arbiter.
 
 * One mutant of the latest draw survives the bench: a lost reset of the
   written-beat count of a slice 1 entry. The count is read only while the
