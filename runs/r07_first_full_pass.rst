@@ -205,6 +205,14 @@ Later in the same run::
   PASS  sdc          22 of 22 items passed
   PASS  constrained
   PASS  exceptions
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for ioc_slice: run once with --record, and commit it
+  SIGNOFF FAIL ioc_slice (not signed off): 16 passed; failed: mutants, structure, routing, power, ir, drc,
+    lvs, parasitics, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The routing check also noted that no wire has a patch, since
+``extract_parasitics`` drops them: the final stage writes its database and
+DEF after extraction, and must write them before it.
 
 The own checks on the same final database::
 
