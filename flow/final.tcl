@@ -10,6 +10,16 @@ set out $build_dir/final
 file mkdir $out
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Written before extraction, which drops the router's patch wires from the
+# database
+write_verilog $out/final.v
+write_verilog -include_pwr_gnd $out/final_pg.v
+write_def $out/final.def
+write_db $out/final.odb
+
+# ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 # The kit has one extraction rule set, used for both corners
@@ -23,15 +33,7 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
-
-# ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-write_verilog $out/final.v
-write_verilog -include_pwr_gnd $out/final_pg.v
-write_def $out/final.def
 write_sdc -no_timestamp $out/final.sdc
-write_db $out/final.odb
 
 # ---------------------------------------------------------------------------
 # Reports
