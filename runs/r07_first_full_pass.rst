@@ -212,7 +212,7 @@ Later in the same run::
 
 The routing check also noted that no wire has a patch, since
 ``extract_parasitics`` drops them: the final stage wrote its database and DEF
-after extraction. It now writes them before (commit after 7ba9b96); the
+after extraction. It now writes them before (commit e35e38b); the
 slice's final stage, run again on R18's routed database, wrote a GDS of
 85.2 MB against 76.9 MB before. The sign-off figures above are those of the
 earlier final database.
