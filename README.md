@@ -10,8 +10,8 @@ times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
 **Status: not signed off. RTL frozen.** The first full pass to GDS is under
 way. The slice is routed (one detailed pass), filled and streamed to GDS, and
-its first full sign-off run fails on timing, slew, routing and LVS, as its
-congested global route predicted; the top is routed in one pass; the fabric
+its first full sign-off run (SIGNOFF FAIL, 16 checks passing) misses timing,
+slew, routing, DRC and LVS, as its congested global route predicted; the top is routed in one pass; the fabric
 has not yet kept a routed database. No level has SIGNOFF PASS
 (`runs/r07_first_full_pass.rst`). The open items are in `signoff/pending` and
 in the table below.
@@ -49,7 +49,7 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF.
 | Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | sign-off coverage, e6381f6 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, d113f78 |
 | Protocol models | no error | 5 checks pass, 15 replays find their counterexample | `make model` |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice: first full run started on R18 (see the slice row); fabric and top not yet at GDS; CI runs lock, design, bench, coverage, mutants and early | open |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice: first full run SIGNOFF FAIL, 16 checks pass, each miss a row in `signoff/pending` (R18); fabric and top not yet at GDS; CI runs lock, design, bench, coverage, mutants and early | open |
 | B0 ECO | 10 ps hold, 120 ps slew | not started | open |
 
 The cell counts are well over the plan's estimates. The fabric holds its
