@@ -123,8 +123,6 @@ The following are known and not yet closed.
   slice) make parasitic nodes of those nets read as instance pins, so those
   nets lack parasitics and sign-off's power and IR runs stop (R18). The flow
   does not yet rename them.
-* Sixteen wires on M2 of the slice's database are missing from its GDS; the
-  cause is not yet found (R18).
 * The slice's own mutant draw catches 24 of 30 (R18), against 30 of 30 for
   the top's draw; the survivors are in ``u_tracker`` and ``u_commit``'s
   arbiter.

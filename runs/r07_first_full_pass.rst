@@ -215,7 +215,11 @@ The routing check also noted that no wire has a patch, since
 after extraction. It now writes them before (commit e35e38b); the
 slice's final stage, run again on R18's routed database, wrote a GDS of
 85.2 MB against 76.9 MB before. The sign-off figures above are those of the
-earlier final database.
+earlier final database. An LVS run of its own on the new one passed
+``gds/wires`` (the 16 missing wires were those patches) and left 982 shorts::
+
+  OPEN  lvs          6 of 7 items passed, 144 s
+          fail shorts: 982 shorts: VDD to VSS to _00002_ to _00004_, done_valid to net1674, ...
 
 The own checks on the same final database::
 
@@ -243,7 +247,7 @@ stopped on them, have one cause: the flops that drive those ports are named
 like the ports (``SDFHx1_ASAP7_75t_L \ev_stale[1]`` in the final netlist), so
 a parasitic node such as ``ev_stale[1]:8`` reads as pin ``8`` of that
 instance. The flow must rename instances whose names equal a port's. The 16
-wires missing from the GDS have no cause found yet.
+wires missing from the GDS are explained below.
 
 7. Not done in this pass
 ========================
