@@ -10,6 +10,36 @@ set out $build_dir/final
 file mkdir $out
 
 # ---------------------------------------------------------------------------
+# Instances named like a net
+# ---------------------------------------------------------------------------
+# Synthesis names a register after the port that it drives (ev_stale[1] in
+# the slice). In the SPEF, that net's internal node ev_stale[1]:8 then reads
+# as a pin of the instance, and the parasitics do not load. Such instances
+# take '_reg' ahead of their bit index (ev_stale_reg[1]).
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  # odb keeps an escaped name's brackets escaped (ev_stale\[1\])
+  set name [$inst getName]
+  set plain [string map {\\ ""} $name]
+  if {[$block findNet $plain] eq "NULL"} { continue }
+  if {[regexp {^(.*)\\\[([0-9]+)\\\]$} $name -> base index]} {
+    set new_name "${base}_reg\\\[${index}\\\]"
+  } else {
+    set new_name "${name}_reg"
+  }
+  set new_plain [string map {\\ ""} $new_name]
+  if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_plain] ne "NULL"} {
+    puts "ERROR: cannot rename instance $name: $new_name is taken"
+    exit 1
+  }
+  $inst rename $new_name
+  puts "final: instance $name renamed $new_name"
+  incr renamed
+}
+puts "final: $renamed instances named like a net renamed"
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Written before extraction, which drops the router's patch wires from the
