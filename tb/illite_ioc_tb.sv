@@ -1319,6 +1319,11 @@ module illite_ioc_tb;
     while (accepted_total < first_accept + 256) @(posedge clk);
     $display("FIGURE record_rate_pct %0.1f", 100.0 * 256.0 / real'(cycle - start));
     drain(3000);
+
+    // Every entry number, alone in its slice and behind a freed entry
+    entry_rounds(base + 46'h10_0000);
+    chain_sweep(base + 46'h30_0000);
+    chain_timing(base + 46'h20_0000, 8);
     check_counters();
     if (model.lines_accepted - model.line_writes < 200) begin
       fail($sformatf("combine: only %0d writes were combined", model.lines_accepted - model.line_writes));
@@ -1545,6 +1550,7 @@ module illite_ioc_tb;
     if (sockets.ret_count == 0 || sockets.rel_count == 0) begin
       fail($sformatf("retry: the run gave %0d RET and %0d REL", sockets.ret_count, sockets.rel_count));
     end
+    cnflt_rounds(base + 46'h10_0000);
     check_counters();
   endtask
 
@@ -2157,6 +2163,317 @@ module illite_ioc_tb;
       for (int socket = 0; socket < SOCKETS; socket++) sockets.config_of[socket].hold_answers = 1'b0;
       drain(3000);
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Every entry number
+  // ------------------------------------------------------------------------
+  // Entry number of a line's active entry, from the snp_id of its INV
+  function automatic int entry_of(line_addr_t line);
+    int id;
+    id = sockets.active_id(line);
+    return id < 0 ? -1 : id % 64;
+  endfunction
+
+  function automatic bit line_open(line_addr_t line);
+    for (int tag = 0; tag < 256; tag++) begin
+      if (model.tags[tag].busy && model.tags[tag].line == line) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void hold_lines(line_addr_t lines [$], bit hold);
+    foreach (lines[index]) begin
+      if (hold) sockets.held_lines[lines[index]] = 1'b1;
+      else sockets.held_lines.delete(lines[index]);
+    end
+  endfunction
+
+  task automatic wait_taken(input int limit, input string what);
+    longint waited;
+    waited = cycle;
+    while (dma_queue.size() != 0 || dma_urgent.size() != 0 || presenting || triggers.size() != 0) begin
+      if (cycle - waited >= limit) begin
+        fail($sformatf("%s: writes still queued after %0d cycles", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_snooped(input line_addr_t lines [$], input int limit, input string what);
+    longint waited;
+    waited = cycle;
+    while (snooped_lines(lines) != lines.size()) begin
+      if (cycle - waited >= limit) begin
+        fail($sformatf("%s: %0d of %0d lines showed their INV within %0d cycles", what, snooped_lines(lines), lines.size(), limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_closed(input line_addr_t lines [$], input int limit, input string what);
+    longint waited;
+    waited = cycle;
+    foreach (lines[index]) begin
+      while (line_open(lines[index])) begin
+        if (cycle - waited >= limit) begin
+          fail($sformatf("%s: a write to line %s never completed", what, hex_line(lines[index])));
+          sockets.report_busy();
+          return;
+        end
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // ENTRIES fresh lines of each slice, each with its answers held, so that
+  // every entry of every slice is taken and stays in SNOOP
+  task automatic take_every_entry(input line_addr_t base, output line_addr_t lines [SLICES][$], output line_addr_t all [$]);
+    all.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_lines(base + (line_addr_t'(slice) << 12), slice, -1, ENTRIES, lines[slice]);
+      foreach (lines[slice][index]) all.push_back(lines[slice][index]);
+    end
+    hold_lines(all, 1'b1);
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) push_full(lines[slice][index]);
+    end
+    wait_taken(1000, "entries");
+    wait_snooped(all, 1000, "entries");
+  endtask
+
+  // One entry of each slice is left alone in its tracker in each round, so
+  // that the rounds cover every entry number. Before that, the entries of
+  // the round hold one, two or three tags, by entry number.
+  task automatic entry_rounds(input line_addr_t base);
+    for (int round = 0; round < ENTRIES / SLICES; round++) begin
+      line_addr_t lines [SLICES][$];
+      line_addr_t all [$];
+      line_addr_t released [$];
+      line_addr_t kept [$];
+      take_every_entry(base + (line_addr_t'(round) << 16), lines, all);
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (lines[slice][index]) begin
+          int entry;
+          entry = entry_of(lines[slice][index]);
+          repeat ((entry + round) % 4 == 3 ? 0 : (entry + round) % 4) push_write(lines[slice][index], random_mask(), rng.line());
+          if (entry == SLICES * round + slice) kept.push_back(lines[slice][index]);
+          else released.push_back(lines[slice][index]);
+        end
+      end
+      if (kept.size() != SLICES) fail($sformatf("entries: %0d of %0d slices showed entry %0d to %0d in snp_id", kept.size(), SLICES,
+                                                SLICES * round, SLICES * round + SLICES - 1));
+      wait_taken(1000, "entries");
+      hold_lines(released, 1'b0);
+      wait_closed(released, 2000, "entries");
+
+      // Four more writes fill the tags of the entry left and chain a new
+      // entry behind it
+      foreach (kept[index]) repeat (4) push_write(kept[index], random_mask(), rng.line());
+      wait_taken(1000, "entries");
+      hold_lines(kept, 1'b0);
+      drain(1000);
+    end
+  endtask
+
+  // A write chained behind an entry that is freed near the cycle in which
+  // the write's fill ends. The delay after the entry's first wr beat is
+  // swept over a window that holds that cycle. Each pass frees eight more
+  // entries of the full tracker, so that the chained entries of the passes
+  // cover four bands of entry numbers.
+  task automatic chain_timing(input line_addr_t base, input int window);
+    line_addr_t lines [SLICES][$];
+    line_addr_t all [$];
+    take_every_entry(base, lines, all);
+    set_answers(2, 2);
+    set_apply(2, 2);
+    for (int pass = 0; pass < 4; pass++) begin
+      line_addr_t released [$];
+      line_addr_t trials [SLICES][$];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (lines[slice][index]) begin
+          int entry;
+          entry = entry_of(lines[slice][index]);
+          if (entry >= ENTRIES - 5 - 8 * pass + slice && sockets.held_lines.exists(lines[slice][index])) released.push_back(lines[slice][index]);
+        end
+        slice_lines(base + (line_addr_t'(pass + 1) << 16) + (line_addr_t'(slice) << 12), slice, -1, window, trials[slice]);
+      end
+      hold_lines(released, 1'b0);
+      wait_closed(released, 2000, "chain");
+
+      for (int delay = 0; delay < window; delay++) begin
+        line_addr_t trial [$];
+        for (int slice = 0; slice < SLICES; slice++) begin
+          trial.push_back(trials[slice][delay]);
+          add_trigger(trials[slice][delay], ON_WRITE, delay, DO_WRITE, 0, random_mask(), rng.line());
+          push_full(trials[slice][delay]);
+        end
+        wait_taken(1000, "chain");
+        wait_closed(trial, 1000, $sformatf("chain, write %0d cycles after the first wr beat", delay));
+      end
+    end
+    hold_lines(all, 1'b0);
+    drain(1000);
+    set_answers(1, 64);
+    set_apply(1, 4);
+  endtask
+
+  // A write chained behind a head with four tags, first behind the lowest
+  // entry with the entries below the chained one taken, then behind the
+  // highest entry with all others taken. The other entries hold lines
+  // whose answers wait, so the chained entry can only start when its own
+  // head is freed. Each slice takes every fourth chained entry number, so
+  // that the four slices together cover them all.
+  task automatic chain_sweep(input line_addr_t base);
+    line_addr_t pool [SLICES][$];
+    line_addr_t lines [SLICES][$];
+    line_addr_t all [$];
+    line_addr_t heads [SLICES];
+    line_addr_t fillers [$];
+    line_addr_t by_entry [SLICES][ENTRIES];
+    int         first [SLICES];
+    set_answers(2, 2);
+
+    // Behind the lowest entry
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_lines(base + (line_addr_t'(slice) << 12), slice, -1, 2 * ENTRIES, pool[slice]);
+      first[slice] = slice == 0 ? SLICES : slice;
+      heads[slice] = pool[slice].pop_front();
+      sockets.held_lines[heads[slice]] = 1'b1;
+      repeat (TAGS_PER_LINE) push_write(heads[slice], random_mask(), rng.line());
+      for (int entry = 1; entry < first[slice]; entry++) fillers.push_back(pool[slice].pop_front());
+    end
+    hold_lines(fillers, 1'b1);
+    foreach (fillers[index]) push_full(fillers[index]);
+    wait_taken(1000, "chain sweep");
+    for (int step = 0; step < ENTRIES / SLICES; step++) begin
+      line_addr_t chained_heads [$];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (first[slice] + SLICES * step >= ENTRIES) continue;
+        chained_heads.push_back(heads[slice]);
+        push_write(heads[slice], random_mask(), rng.line());
+      end
+      wait_taken(1000, "chain sweep");
+      hold_lines(chained_heads, 1'b0);
+      wait_closed(chained_heads, 1000, $sformatf("chain sweep, step %0d behind the lowest entry", step));
+
+      // New head first, so that it takes the lowest entry again, then four
+      // fillers up to the next chained entry
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (first[slice] + SLICES * (step + 1) >= ENTRIES) continue;
+        heads[slice] = pool[slice].pop_front();
+        sockets.held_lines[heads[slice]] = 1'b1;
+        push_full(heads[slice]);
+        repeat (SLICES) begin
+          fillers.push_back(pool[slice].pop_front());
+          sockets.held_lines[fillers[$]] = 1'b1;
+          push_full(fillers[$]);
+        end
+        repeat (TAGS_PER_LINE - 1) push_write(heads[slice], random_mask(), rng.line());
+      end
+      wait_taken(1000, "chain sweep");
+    end
+    hold_lines(fillers, 1'b0);
+    drain(1000);
+
+    // Behind the highest entry
+    take_every_entry(base + 46'h8000, lines, all);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (lines[slice][index]) by_entry[slice][entry_of(lines[slice][index])] = lines[slice][index];
+      heads[slice] = by_entry[slice][ENTRIES - 1];
+      slice_lines(base + 46'h10000 + (line_addr_t'(slice) << 12), slice, -1, 2 * ENTRIES / SLICES, pool[slice]);
+      repeat (TAGS_PER_LINE - 1) push_write(heads[slice], random_mask(), rng.line());
+    end
+    wait_taken(1000, "chain sweep");
+    for (int step = 0; step < ENTRIES / SLICES; step++) begin
+      line_addr_t released [$];
+      line_addr_t chained_heads [$];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice + SLICES * step >= ENTRIES - 1) continue;
+        released.push_back(by_entry[slice][slice + SLICES * step]);
+        chained_heads.push_back(heads[slice]);
+      end
+      hold_lines(released, 1'b0);
+      wait_closed(released, 1000, "chain sweep");
+      foreach (chained_heads[index]) push_write(chained_heads[index], random_mask(), rng.line());
+      wait_taken(1000, "chain sweep");
+      hold_lines(chained_heads, 1'b0);
+      wait_closed(chained_heads, 1000, $sformatf("chain sweep, step %0d behind the highest entry", step));
+
+      // Filler first, so that the new head takes the highest entry again
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice + SLICES * (step + 1) >= ENTRIES - 1) continue;
+        fillers.push_back(pool[slice].pop_front());
+        heads[slice] = pool[slice].pop_front();
+        sockets.held_lines[fillers[$]] = 1'b1;
+        sockets.held_lines[heads[slice]] = 1'b1;
+        push_full(fillers[$]);
+        repeat (TAGS_PER_LINE) push_write(heads[slice], random_mask(), rng.line());
+      end
+      wait_taken(1000, "chain sweep");
+    end
+    hold_lines(fillers, 1'b0);
+    hold_lines(all, 1'b0);
+    drain(1000);
+    set_answers(1, 64);
+  endtask
+
+  // Every entry meets a CNFLT from each socket in turn, from a socket whose
+  // own request it answered I before its INV, so every entry must retry
+  task automatic cnflt_rounds(input line_addr_t base);
+    set_requests(4000, 4000);
+    for (int round = 0; round < SOCKETS; round++) begin
+      line_addr_t lines [SLICES][$];
+      line_addr_t all [$];
+      longint     waited;
+      bit         answered;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_lines(base + (line_addr_t'(round) << 16) + (line_addr_t'(slice) << 12), slice, -1, ENTRIES, lines[slice]);
+        foreach (lines[slice][index]) begin
+          all.push_back(lines[slice][index]);
+          void'(sockets.request((index + round) % SOCKETS, lines[slice][index], cycle));
+        end
+      end
+      hold_lines(all, 1'b1);
+
+      // Every request answered I before its line has an entry
+      waited = cycle;
+      do begin
+        @(posedge clk);
+        answered = 1'b1;
+        foreach (lines[slice]) begin
+          foreach (lines[slice][index]) begin
+            if (!sockets.request_at_home((index + round) % SOCKETS, lines[slice][index])) answered = 1'b0;
+          end
+        end
+      end while (!answered && cycle - waited < 1000);
+      if (!answered) fail("cnflt: the incoming snoops were not all answered I");
+
+      for (int index = 0; index < ENTRIES; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) push_write(lines[slice][index], random_mask(), rng.line());
+      end
+      wait_taken(1000, "cnflt");
+      wait_snooped(all, 1000, "cnflt");
+      hold_lines(all, 1'b0);
+
+      // The requests are served once every entry has sent its INV again
+      waited = cycle;
+      foreach (all[index]) begin
+        while (sockets.retries_of(all[index]) == 0 && cycle - waited < 2000) @(posedge clk);
+        if (sockets.retries_of(all[index]) == 0) begin
+          fail($sformatf("cnflt: entry 0x%02h of line %s never sent its INV again after a CNFLT that it had not excused",
+                         sockets.active_id(all[index]), hex_line(all[index])));
+          break;
+        end
+      end
+      foreach (all[index]) sockets.serve_now(all[index]);
+      drain(2000);
+    end
+    set_requests(2, 8);
   endtask
 
   // ------------------------------------------------------------------------

@@ -73,13 +73,15 @@ package ioc_socket_pkg;
 
   // What the ports have shown of the line's active entry
   typedef struct {
-    int     id;
-    longint snooped;
-    longint written;
-    bit     ordered;
-    longint ordered_at;
-    int     answers_due;
-    int     beats_due;
+    int         id;
+    longint     snooped;
+    longint     written;
+    bit         ordered;
+    longint     ordered_at;
+    int         answers_due;
+    int         beats_due;
+    int         retries;
+    logic [3:0] retry_due;
   } line_state_t;
 
   // ------------------------------------------------------------------------
@@ -186,6 +188,9 @@ package ioc_socket_pkg;
     logic [3:0]  sharers [line_addr_t];
     line_data_t  shared_data [line_addr_t];
     packet_t     packets [line_addr_t][$];
+
+    // Lines whose INV answers wait until the bench lets them go
+    bit          held_lines [line_addr_t];
 
     // Totals
     longint inv_count;
@@ -351,7 +356,8 @@ package ioc_socket_pkg;
 
     function line_state_t state_of(line_addr_t line);
       if (!states.exists(line)) begin
-        states[line] = '{id: -1, snooped: 0, written: -1, ordered: 1'b1, ordered_at: 0, answers_due: 0, beats_due: 0};
+        states[line] = '{id: -1, snooped: 0, written: -1, ordered: 1'b1, ordered_at: 0, answers_due: 0, beats_due: 0,
+                        retries: 0, retry_due: '0};
       end
       return states[line];
     endfunction
@@ -390,6 +396,27 @@ package ioc_socket_pkg;
       item.read           = read;
       requests[socket].push_back(item);
       return 1'b1;
+    endfunction
+
+    function int retries_of(line_addr_t line);
+      if (!states.exists(line)) return 0;
+      return states[line].retries;
+    endfunction
+
+    function bit request_at_home(int socket, line_addr_t line);
+      foreach (requests[socket][index]) begin
+        if (requests[socket][index].line == line && requests[socket][index].state == REQUEST_AT_HOME) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Requests of the line that wait at their homes are served now
+    function void serve_now(line_addr_t line);
+      for (int socket = 0; socket < SOCKETS; socket++) begin
+        foreach (requests[socket][index]) begin
+          if (requests[socket][index].line == line && requests[socket][index].state == REQUEST_AT_HOME) requests[socket][index].ready = cycle;
+        end
+      end
     endfunction
 
     function int free_request_id(int socket);
@@ -620,7 +647,11 @@ package ioc_socket_pkg;
       if (!state.ordered && state.written >= 0) begin
         fail($sformatf("INV id 0x%02h for line %s after its write began", id, hex_line(line)));
       end
-      if (!state.ordered && state.id == id) retry_count++;
+      if (!state.ordered && state.id == id) begin
+        retry_count++;
+        state.retries++;
+      end
+      state.retry_due = '0;
       if (state.ordered) begin
         if (staged_line(line) && !other_staged(line)) begin
           fail($sformatf("INV id 0x%02h for line %s before the REL of the previous write to socket %0d",
@@ -630,6 +661,7 @@ package ioc_socket_pkg;
         state.snooped   = cycle;
         state.written   = -1;
         state.ordered   = 1'b0;
+        state.retries   = 0;
       end
       state.answers_due += SOCKETS;
       states[line] = state;
@@ -773,6 +805,11 @@ package ioc_socket_pkg;
         fail($sformatf("port %0d: write of line %s while %0d answers and %0d forwarded beats were not yet sent",
                        socket, hex_line(line), state.answers_due, state.beats_due));
       end
+      if (state.retry_due != '0) begin
+        fail($sformatf("port %0d: write of line %s by entry 0x%02h although sockets %b answered its INV CNFLT without being answered CNFLT first; the entry must retry",
+                       socket, hex_line(line), state.id, state.retry_due));
+      end
+
       // Every CNFLT that the agent answered on the line must be named
       for (int other = 0; other < SOCKETS; other++) begin
         foreach (requests[other][index]) begin
@@ -994,6 +1031,7 @@ package ioc_socket_pkg;
       if (config_of[socket].hold_answers) return;
       foreach (answers[socket][index]) begin
         if (answers[socket][index].kind < 0 && held_for_other(socket, answers[socket][index].line)) continue;
+        if (answers[socket][index].kind < 0 && held_lines.exists(answers[socket][index].line)) continue;
         if (answers[socket][index].due <= cycle && (chosen < 0 || answers[socket][index].due < answers[socket][chosen].due)) chosen = index;
       end
       if (chosen < 0) return;
@@ -1020,6 +1058,13 @@ package ioc_socket_pkg;
         if (requests[socket][index].line == line &&
             (requests[socket][index].state != REQUEST_QUEUED || requests[socket][index].start <= cycle)) begin
           if (requests[socket][index].state == REQUEST_PAIRING) excused_count++;
+
+          // A request that the agent never saw, or answered I, was not
+          // answered CNFLT by this entry, so the answer cannot excuse it
+          if (requests[socket][index].state inside {REQUEST_QUEUED, REQUEST_AT_HOME}) begin
+            state.retry_due[socket] = 1'b1;
+            states[line] = state;
+          end
           return KIND_CNFLT;
         end
       end
