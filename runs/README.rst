@@ -119,13 +119,19 @@ The following are known and not yet closed.
 * Repair on global-route parasitics runs on the fabric only, and no level
   repairs after its detailed route, so the slice's final database misses
   setup by 337.2 ps and slew at 2,016 pins (R18).
-* Flops named like the ports they drive (``ev_stale[0]`` to ``[2]`` in the
-  slice) make parasitic nodes of those nets read as instance pins, so those
-  nets lack parasitics and sign-off's power and IR runs stop (R18). The flow
-  does not yet rename them.
-* The slice's own mutant draw catches 24 of 30 (R18), against 30 of 30 for
-  the top's draw; the survivors are in ``u_tracker`` and ``u_commit``'s
-  arbiter.
+* The slice's own mutant draw catches 28 of 30 and 20 of 20 of its control
+  draw, with the bench of commit d1cc7b7 (24 of 30 and 17 of 20 before it).
+  One survivor holds entry 9's retry count in reset. That count reaches only
+  bits 37:36 of the record write, which no read uses, and the RETRIES
+  register counts retry events, so all twelve runs pass with the same cycle
+  counts. The other clears bits of the commit arbiter's mask of requests
+  above the last grant. It never blocks a grant, and only changes which of
+  several waiting entries commits first, an order that the specification
+  leaves free, so a test could kill it only by inventing an order rule.
+* The slice's register files see a static drop of 3.38% on VSS and 1.89% on
+  VDD at their supply pins (R20), against at most 0.7% at any standard cell.
+  Their M4 supply stripes meet only the core's M5 straps that happen to cross
+  them.
 
 * One mutant of the latest draw survives the bench: a lost reset of the
   written-beat count of a slice 1 entry. The count is read only while the
