@@ -46,3 +46,23 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ---------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ---------------------------------------------------------------------------
+# Register accesses from the ring use a four-phase request and acknowledge
+# handshake, each level through a two-flop ioc_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_registers.core_acknowledge", "u_registers.core_up"]
+reason = "request, acknowledge and the core's up level of the ring handshake, each through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.slot_header", "u_ring.request_write_data"]
+reason = "address, write flag and write data are held by the ring from before the request rises until it falls, and the core takes them under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.core_read_data", "u_registers.core_bad_address"]
+reason = "read data and the bad-address flag are held by the core while its acknowledge is high, and the ring takes them under the synchronised acknowledge"
