@@ -47,13 +47,13 @@ shift_test() {
   done
 
   # Netlist of the level, then of each partition that it holds
-  if ! SCAN_DB=$db SCAN_NETLIST=$dir/netlist.v SCAN_CHAINS=$chains SCAN_SKIP=$skip \
+  if ! SCAN_DB=$db SCAN_NETLIST=$dir/netlist.v SCAN_CHAINS=$chains SCAN_CHAINS_OUT=$dir/chains.txt SCAN_SKIP=$skip \
        openroad -exit -no_init -threads 1 scripts/scan_shift/write_netlist.tcl > "$dir/write_netlist.log" 2>&1; then
     tail -n 20 "$dir/write_netlist.log"
     echo "scan $name: the netlist could not be written from $db"
     return 2
   fi
-  grep -E "^(case|listed|scan flops):" "$dir/write_netlist.log"
+  grep -E "^(case|listed|renamed at the final stage|scan flops):" "$dir/write_netlist.log"
   if ! grep -qE "^scan flops: ([0-9]+) in the netlist, \1 on the chains, 0 listed names not found" "$dir/write_netlist.log"; then
     echo "scan $name: the chains of $chains do not hold every scan flop of the netlist"
     return 1
@@ -82,7 +82,7 @@ shift_test() {
     cat "$dir/gate_netlist.log"
     return 2
   fi
-  if ! tclsh scripts/scan_shift/scan_tb.tcl "$dir/netlist_rvt.v" "$chains" "$dir/scan_tb.sv" > "$dir/scan_tb.log" 2>&1; then
+  if ! tclsh scripts/scan_shift/scan_tb.tcl "$dir/netlist_rvt.v" "$dir/chains.txt" "$dir/scan_tb.sv" > "$dir/scan_tb.log" 2>&1; then
     cat "$dir/scan_tb.log"
     echo "scan $name: no testbench"
     return 2

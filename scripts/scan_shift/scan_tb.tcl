@@ -13,6 +13,8 @@ close $handle
 if {![regexp {(?n)^module\s+(\S+)} $text -> top]} {
   error "no module in $netlist_file"
 }
+# Partitions' modules follow the level's own, with ports of their own
+set text [string range $text 0 [string first "\nendmodule" $text]]
 set ports {}
 foreach {line direction high low name} [regexp -all -inline \
     {(?n)^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $text] {

@@ -22,6 +22,49 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # ---------------------------------------------------------------------------
+# Names given at the final stage
+# ---------------------------------------------------------------------------
+# The final stage renames a register named like a net (ev_stale[1] becomes
+# ev_stale_reg[1]), so a listed name that is missing is looked up in that
+# form, and the chains are written again with the names of this database
+set renamed 0
+dict for {bit members} $chains {
+  set names {}
+  foreach name $members {
+    if {[$block findInst $name] eq "NULL"} {
+      if {[regexp {^(.*)\\\[([0-9]+)\\\]$} $name -> base index]} {
+        set final_name "${base}_reg\\\[${index}\\\]"
+      } else {
+        set final_name "${name}_reg"
+      }
+      if {[$block findInst $final_name] ne "NULL"} {
+        puts "renamed at the final stage: $name is $final_name"
+        set name $final_name
+        incr renamed
+      }
+    }
+    lappend names $name
+  }
+  dict set chains $bit $names
+}
+if {[info exists ::env(SCAN_CHAINS_OUT)] && $::env(SCAN_CHAINS_OUT) ne ""} {
+  set in [open $::env(SCAN_CHAINS)]
+  set out [open $::env(SCAN_CHAINS_OUT) w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^chain scan_in\[(\d+)\]} $line -> bit]} {
+      puts $out $line
+      foreach name [dict get $chains $bit] {
+        puts $out "  $name"
+      }
+    } elseif {![regexp {^\s+\S+\s*$} $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+}
+
+# ---------------------------------------------------------------------------
 # Failure case
 # ---------------------------------------------------------------------------
 # The flop at POSITION takes the scan input of the flop before it, so the
