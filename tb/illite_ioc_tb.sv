@@ -1253,6 +1253,7 @@ module illite_ioc_tb;
     end
     drain(3000);
     if (sockets.fwdm_count < 200) fail($sformatf("merge: only %0d FWDM answers were given", sockets.fwdm_count));
+    note($sformatf("merge: a waiting fwd beat saw at most %0d beats of other ports go to its slice first", sockets.fwd_passed_max));
     check_counters();
   endtask
 

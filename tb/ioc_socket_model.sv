@@ -6,6 +6,11 @@ package ioc_socket_pkg;
   import ioc_tb_pkg::*;
   import ioc_ref_model_pkg::*;
 
+  // A forwarded beat counts as waiting at the head of the agent's fwd buffer
+  // from this many cycles after it was sent, which covers the input register
+  // and the buffer write with two cycles to spare
+  localparam int FORWARD_SETTLE = 5;
+
   typedef enum int {
     REQUEST_QUEUED,
     REQUEST_ISSUED,
@@ -38,6 +43,13 @@ package ioc_socket_pkg;
     longint     due;
     line_addr_t line;
   } beat_t;
+
+  // A forwarded beat on its way through the agent's fwd buffer, with the
+  // slice from bits 7:6 of its id
+  typedef struct {
+    longint sent;
+    int     slice;
+  } forwarded_t;
 
   typedef struct {
     line_addr_t line;
@@ -162,6 +174,13 @@ package ioc_socket_pkg;
     int        first_left [SOCKETS][3];
     longint    first_last [SOCKETS][3];
 
+    // Forwarded beats not yet credited back, oldest first, and how many
+    // beats of other ports to the same slice have passed each port's oldest
+    forwarded_t forwarded [SOCKETS][$];
+    longint     fwd_returned_at [SOCKETS];
+    int         fwd_passed [SOCKETS];
+    int         fwd_passed_max;
+
     // Credit pulses still to send
     int        snp_grants [SOCKETS];
     int        wr_grants [SOCKETS];
@@ -246,6 +265,7 @@ package ioc_socket_pkg;
       excused_count  = 0;
       shared_count   = 0;
       slowest_answer = 0;
+      fwd_passed_max = 0;
     endfunction
 
     function void clear_links();
@@ -263,6 +283,9 @@ package ioc_socket_pkg;
           first_left[socket][channel] = AGENT_CREDITS[channel];
           first_last[socket][channel] = 0;
         end
+        forwarded[socket].delete();
+        fwd_returned_at[socket] = 0;
+        fwd_passed[socket]      = 0;
         snp_grants[socket]    = 0;
         wr_grants[socket]     = 0;
         isr_grants[socket]    = 0;
@@ -536,6 +559,36 @@ package ioc_socket_pkg;
       end
     endfunction
 
+    // A returned fwd credit stands for the port's oldest beat leaving the
+    // agent's buffer towards its slice, which takes beats round robin
+    // between ports. A port whose oldest beat has surely reached the head of
+    // its buffer (FORWARD_SETTLE cycles after it was sent and after the
+    // port's last return) may see at most one beat of each other port go to
+    // its slice first.
+    function void forward_returned(int socket);
+      forwarded_t left;
+      if (forwarded[socket].size() == 0) begin
+        fail($sformatf("port %0d: fwd credit returned with no forwarded beat in the agent", socket));
+        return;
+      end
+      left = forwarded[socket].pop_front();
+      for (int other = 0; other < SOCKETS; other++) begin
+        forwarded_t waiting;
+        if (other == socket || forwarded[other].size() == 0) continue;
+        waiting = forwarded[other][0];
+        if (waiting.slice != left.slice) continue;
+        if (cycle < waiting.sent + FORWARD_SETTLE || cycle < fwd_returned_at[other] + 2) continue;
+        fwd_passed[other]++;
+        if (fwd_passed[other] > fwd_passed_max) fwd_passed_max = fwd_passed[other];
+        if (fwd_passed[other] > SOCKETS - 1) begin
+          fail($sformatf("port %0d: fwd beat for slice %0d, sent at cycle %0d, passed over by %0d beats of other ports to the slice (last from port %0d)",
+                         other, waiting.slice, waiting.sent, fwd_passed[other], socket));
+        end
+      end
+      fwd_passed[socket]      = 0;
+      fwd_returned_at[socket] = cycle;
+    endfunction
+
     function void spend_credit(int socket, string channel, ref int count);
       if (count <= 0) begin
         fail($sformatf("port %0d: %s transfer without a credit", socket, channel));
@@ -678,6 +731,7 @@ package ioc_socket_pkg;
 
       // Credits from the agent for the socket's channels
       take_credit(socket, 0, port.rsp_credit, rsp_count[socket]);
+      if (port.fwd_credit === 1'b1 && cycle >= ignore_until && peer_up[socket] && first_left[socket][1] == 0) forward_returned(socket);
       take_credit(socket, 1, port.fwd_credit, fwd_count[socket]);
       take_credit(socket, 2, port.isn_credit, isn_count[socket]);
 
@@ -1111,6 +1165,7 @@ package ioc_socket_pkg;
       if (fwd_count[socket] == 0 || beats[socket].size() == 0 || beats[socket][0].due > cycle) return;
       item = beats[socket].pop_front();
       fwd_count[socket]--;
+      forwarded[socket].push_back('{sent: cycle, slice: (item.id >> 6) & 3});
       next.fwd_valid = 1'b1;
       next.fwd_id    = 8'(item.id);
       next.fwd_beat  = item.beat;
