@@ -1506,6 +1506,34 @@ module illite_ioc_tb;
       note($sformatf("wrhold: %0d groups of entries closed in one cycle completed in order of their homes", model.groups_checked));
     end
 
+    // Four packets of one slice held at every home and let go together. The
+    // homes then close two of the slice's packets a cycle, and the slice
+    // returns one completion a cycle, so closed packets wait on every port.
+    set_apply(1, 1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line_addr_t home_lines [$];
+      longint     waited;
+      bit         ready;
+      for (int home = 0; home < SOCKETS; home++) begin
+        sockets.config_of[home].hold_writes = 1'b1;
+        slice_lines(base + 46'hC000 + (line_addr_t'(slice) << 10), slice, home, 4, home_lines);
+        foreach (home_lines[index]) push_full(home_lines[index]);
+      end
+      waited = cycle;
+      ready  = 1'b0;
+      while (!ready && cycle - waited < 400) begin
+        @(posedge clk);
+        ready = 1'b1;
+        for (int home = 0; home < SOCKETS; home++) begin
+          if (sockets.home_queue[home].size() != 8) ready = 1'b0;
+        end
+      end
+      if (!ready) fail($sformatf("wrhold: the four packets of slice %0d for each home never reached their homes", slice));
+      for (int home = 0; home < SOCKETS; home++) sockets.config_of[home].hold_writes = 1'b0;
+      drain(1000);
+    end
+    set_apply(6, 24);
+
     // An incoming snoop held in each slice, and snoops from every port to
     // other lines of the slice waiting behind it
     for (int slice = 0; slice < SLICES; slice++) begin
