@@ -1404,6 +1404,39 @@ module illite_ioc_tb;
     end
     drain(3000);
 
+    // Every port's isn buffer full at once: all four sockets request the
+    // same eight lines of home 3 in each slice, whose INVs are out and held
+    // unanswered, so every snoop must be answered CNFLT. Each socket asks for two lines of
+    // a slice and then moves to the next slice, so queued snoops of different
+    // slices follow one another in the agent's buffers.
+    begin
+      line_addr_t lines [SLICES][$];
+      line_addr_t all [$];
+      longint     waited;
+      longint     answered;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_lines(base + 46'h800 + (line_addr_t'(slice) << 8), slice, 3, 8, lines[slice]);
+        all = {all, lines[slice]};
+      end
+      hold_lines(all, 1'b1);
+      foreach (all[index]) push_write(all[index], random_mask(), rng.line());
+      wait_snooped(all, 400, "isnrace");
+      answered = sockets.cnflt_count;
+      for (int socket = 0; socket < SOCKETS; socket++) begin
+        for (int index = 0; index < all.size(); index++) begin
+          void'(sockets.request(socket, lines[(index / 2) % SLICES][(index / 8) * 2 + index % 2], cycle));
+        end
+      end
+      waited = cycle;
+      while (sockets.cnflt_count < answered + SOCKETS * all.size() && cycle - waited < 400) @(posedge clk);
+      if (sockets.cnflt_count != answered + SOCKETS * all.size()) begin
+        fail($sformatf("isnrace: %0d of %0d snoops against lines in SNOOP answered CNFLT", sockets.cnflt_count - answered,
+                       SOCKETS * all.size()));
+      end
+      hold_lines(all, 1'b0);
+      drain(3000);
+    end
+
     // With nothing else going on, the answer leaves within nine cycles
     for (int trial = 0; trial < 16; trial++) begin
       void'(sockets.request(trial % SOCKETS, base + line_addr_t'(1024 + trial), cycle + 12 * trial, 1'b1));
