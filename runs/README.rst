@@ -128,6 +128,22 @@ The following are known and not yet closed.
   above the last grant. It never blocks a grant, and only changes which of
   several waiting entries commits first, an order that the specification
   leaves free, so a test could kill it only by inventing an order rule.
+* The fabric's mutant draw catches 28 of 30 and 20 of 20 of its control draw,
+  with the bench of commit 79e5c89 (25 of 30 and 19 of 20 before it). One
+  survivor clears bit 3 of port 0's count of closed ``wr`` packets not yet
+  reported to their slice. The count reaches eight only when all eight
+  packets that a port can hold have closed unreported. The youngest of them
+  closes at least four cycles after it joined the port's queue, and the
+  oldest at least fourteen cycles before it, because a packet takes two
+  credits. For at least four cycles in which no packet can join, the port
+  therefore has a closed packet waiting, and the round robin of done reports
+  over the four ports grants it one, so the count drops.
+  The other survivor makes port 1's ``fwd`` credit return leave reset owing
+  one credit. Its six initial credits then start one cycle earlier, in the
+  cycle after it sees the registered ``skt1_peer_up``, and their number,
+  their consecutive cycles and the wait for the socket's level are unchanged.
+  The specification fixes no cycle for the first initial credit, so no
+  specified behaviour shows it.
 * The slice's register files see a static drop of 3.38% on VSS and 1.89% on
   VDD at their supply pins (R20), against at most 0.7% at any standard cell.
   Their M4 supply stripes meet only the core's M5 straps that happen to cross
