@@ -1253,6 +1253,7 @@ module illite_ioc_tb;
     end
     drain(3000);
     if (sockets.fwdm_count < 200) fail($sformatf("merge: only %0d FWDM answers were given", sockets.fwdm_count));
+    note($sformatf("merge: a waiting fwd beat saw at most %0d beats of other ports go to its slice first", sockets.fwd_passed_max));
     check_counters();
   endtask
 
@@ -1403,6 +1404,39 @@ module illite_ioc_tb;
     end
     drain(3000);
 
+    // Every port's isn buffer full at once: all four sockets request the
+    // same eight lines of home 3 in each slice, whose INVs are out and held
+    // unanswered, so every snoop must be answered CNFLT. Each socket asks for two lines of
+    // a slice and then moves to the next slice, so queued snoops of different
+    // slices follow one another in the agent's buffers.
+    begin
+      line_addr_t lines [SLICES][$];
+      line_addr_t all [$];
+      longint     waited;
+      longint     answered;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_lines(base + 46'h800 + (line_addr_t'(slice) << 8), slice, 3, 8, lines[slice]);
+        all = {all, lines[slice]};
+      end
+      hold_lines(all, 1'b1);
+      foreach (all[index]) push_write(all[index], random_mask(), rng.line());
+      wait_snooped(all, 400, "isnrace");
+      answered = sockets.cnflt_count;
+      for (int socket = 0; socket < SOCKETS; socket++) begin
+        for (int index = 0; index < all.size(); index++) begin
+          void'(sockets.request(socket, lines[(index / 2) % SLICES][(index / 8) * 2 + index % 2], cycle));
+        end
+      end
+      waited = cycle;
+      while (sockets.cnflt_count < answered + SOCKETS * all.size() && cycle - waited < 400) @(posedge clk);
+      if (sockets.cnflt_count != answered + SOCKETS * all.size()) begin
+        fail($sformatf("isnrace: %0d of %0d snoops against lines in SNOOP answered CNFLT", sockets.cnflt_count - answered,
+                       SOCKETS * all.size()));
+      end
+      hold_lines(all, 1'b0);
+      drain(3000);
+    end
+
     // With nothing else going on, the answer leaves within nine cycles
     for (int trial = 0; trial < 16; trial++) begin
       void'(sockets.request(trial % SOCKETS, base + line_addr_t'(1024 + trial), cycle + 12 * trial, 1'b1));
@@ -1504,6 +1538,34 @@ module illite_ioc_tb;
       set_apply(6, 24);
       note($sformatf("wrhold: %0d groups of entries closed in one cycle completed in order of their homes", model.groups_checked));
     end
+
+    // Four packets of one slice held at every home and let go together. The
+    // homes then close two of the slice's packets a cycle, and the slice
+    // returns one completion a cycle, so closed packets wait on every port.
+    set_apply(1, 1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line_addr_t home_lines [$];
+      longint     waited;
+      bit         ready;
+      for (int home = 0; home < SOCKETS; home++) begin
+        sockets.config_of[home].hold_writes = 1'b1;
+        slice_lines(base + 46'hC000 + (line_addr_t'(slice) << 10), slice, home, 4, home_lines);
+        foreach (home_lines[index]) push_full(home_lines[index]);
+      end
+      waited = cycle;
+      ready  = 1'b0;
+      while (!ready && cycle - waited < 400) begin
+        @(posedge clk);
+        ready = 1'b1;
+        for (int home = 0; home < SOCKETS; home++) begin
+          if (sockets.home_queue[home].size() != 8) ready = 1'b0;
+        end
+      end
+      if (!ready) fail($sformatf("wrhold: the four packets of slice %0d for each home never reached their homes", slice));
+      for (int home = 0; home < SOCKETS; home++) sockets.config_of[home].hold_writes = 1'b0;
+      drain(1000);
+    end
+    set_apply(6, 24);
 
     // An incoming snoop held in each slice, and snoops from every port to
     // other lines of the slice waiting behind it
