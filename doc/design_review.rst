@@ -111,8 +111,11 @@ The following were worked through and found within budget: the north-edge pins
 1,090 ps at SS), the nine-cycle incoming snoop answer (7 register stages), the
 port budgets, wire delay down the strips (about 12 ps over 115 um of M7), macro
 hold with one delay cell on each input (about 1.1% of slice cell area) and the
-SLVT share at 1,176 ps. M7 over slice 0 reaches about 75% of global-route
-capacity, which the first global route of the top must confirm.
+SLVT share at 1,176 ps. M7 over slice 0 was estimated at about 75% of
+global-route capacity. The top's global routes do not confirm it: they
+overflow on M7 (11,699 of 135,044 in R23), on M6 in the top strip and on M3
+and M5 at the partitions' pin edges, and this row stays open with the top's
+routing.
 
 3. Status
 =========
@@ -121,3 +124,15 @@ The table names the covering test or run of each row. Every covering bench run
 passes on the design as committed, and every model run passes (the message
 model in one and two agents, the pipeline model), with each earlier rule that
 a row replaced failing its replay (*Illite-IOC Protocol Models*).
+
+DR-10 and DR-11 have been run on the routed design. The scan shift
+simulation flushes every chain of every level's final database, the top's
+``ring_clk`` chain of 311 flops among them, and sign-off's shift mode shows no
+setup miss. Its hold misses in shift mode are the same paths as in ``func``
+(R21 to R24). The partition IR runs with supplies at the via-stack landing
+points pass at the fabric and fail at the slice's register files (3.38% on
+VSS against 1%), where the drop is at the macro's own supply pins rather
+than across the grid (R21, R22). The top's IR run fails on VSS at a stretch of
+its strip's M1 rail that is not joined to the grid (317%), and the drops of
+slice and top added at the slices' terminals reach 3.37% on VDD and 5.57% on
+VSS against the 3% of the chip (R23, R24).

@@ -32,6 +32,11 @@ R16  b987005  illite_ioc  grt, route  -209.1    -58,057   -77.3      134,991   2
 R17  trial    ioc_slice   cts         -31.5     -70.2     10.2
 R18  a7cc50a  ioc_slice   final       -337.2    -94,134   -31.5                162,871  6,303
 R19  a7cc50a  illite_ioc  route       n/a       n/a       n/a                  271,056  2,697
+R20  c3c304f  ioc_slice   sign-off    -337.2    n/a       -31.5                         6,303
+R21  d69d7f4  ioc_slice   sign-off    -336.8    -85,680   -31.5      33,049    162,926  6,303
+R22  d69d7f4  ioc_fabric  sign-off    -32.1     -779      +2.6       9         40,033   12,586
+R23  d69d7f4  illite_ioc  sign-off    -184.6    -702      -40.7      135,044   281,734  2,697
+R24  d69d7f4  illite_ioc  flat        -354.8    -304,491  -59.8
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -53,6 +58,14 @@ are one detailed pass each; R18's timing is the flow's own extraction at the
 final stage, before any sign-off run. The record is *R14 to R19 First full
 pass: detailed routes*.
 
+R20 to R23 are full ``signoff run`` results: setup at SS, hold at the worst
+corner, and TNS as the command's total over the endpoints that miss. R21 to
+R23 rebuilt every level from a clean checkout, each with one detailed pass,
+and their overflow and DRC columns are the global route's overflow and the
+router's count after its pass. R24 is the project's flat timing of the three
+final databases (setup at SS, hold at FF). The record is *R20 to R24 Every
+level at GDS and through sign-off*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -63,46 +76,83 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R04, R05, R06: *R04 First placement of every level*
 * R07, R08: *R07, R08 Clock trees of the partitions*
 * R09 to R13: *R09 to R13 Top placement and global routes*
+* R14 to R19: *R14 to R19 First full pass: detailed routes*
+* R20 to R24: *R20 to R24 Every level at GDS and through sign-off*
 
 2. Own checks
 =============
 
-``scripts/targets/run.sh`` holds a level to the utilization, channel, SLVT,
-hold-buffer and register-file clock targets, and ``scripts/targets/ir_shares.sh``
-adds the partitions' IR drop to the top's. Both read final databases and
-sign-off outputs, which no level has yet. Run on the clock-tree databases of
-R07, R08 and R10 with ``--expect-fail``, each of the seven bad cases under
-``tests/cases/targets/`` failed its own target, for example::
+The project's own checks of R24 ran on the three final databases of R21 to
+R23 and the sign-off outputs of those runs. Their results:
 
-  PASS channels_tight: TARGET channels 3.456um 1.000um FAIL
-  PASS hold_buffers_none: TARGET hold_buffer_area 2.44% 0.00% FAIL
-  PASS ir_over: TARGET ir_drop_VDD 3.120% 3.000% FAIL
+======================================  ===========================================================  ======
+Check                                   Result                                                       Target
+======================================  ===========================================================  ======
+``scripts/targets/run.sh ioc_slice``    utilization 56.55%, SLVT 9.75%, hold buffers 2.44%,          FAIL
+                                        u_bank1 clocked 2.7 ps after its flops at SS, u_bank3
+                                        5.0 ps after at FF
+``scripts/targets/run.sh ioc_fabric``   utilization 58.88%, SLVT 2.13%, hold buffers 4.58%           FAIL
+``scripts/targets/run.sh illite_ioc``   channels 3.456 um, SLVT 3.35% (chip 7.10%), hold buffers     PASS
+                                        5.72% (chip 3.32%)
+``scripts/targets/ir_shares.sh``        VDD 3.37% at slice 2, VSS 5.57% at slice 3 (slice and top     FAIL
+                                        added at the partition's terminal), against 3%
+``scripts/flat_timing/run.sh ss``       setup -354.8 ps (3,064 endpoints), hold -58.2 ps (195),      FAIL
+                                        2,992 drivers with partial parasitics
+``scripts/flat_timing/run.sh ff``       setup +162.0 ps, hold -59.8 ps (562), the same 2,992         FAIL
+``scripts/scan_shift/run.sh LEVEL``     every chain flushed at every level (slice 8 chains, 76 s;    PASS
+                                        fabric 8, 583 s; top 5, 249 s)
+``scripts/xreset/run.sh rtl``           no control output unknown after reset                        PASS
+``scripts/xreset/run.sh netlist``       the same on each level's final netlist                       PASS
+======================================  ===========================================================  ======
 
-``scripts/flat_timing/run.sh`` links the three final netlists into one
-design, reads each level's SPEF in place and times it with the top's
-functional SDC, one corner a session. On stand-in views built from the
-clock-tree databases with estimated parasitics (not sign-off figures), its
-four bad cases under ``tests/cases/flat_timing/`` each failed for their own
-reason (``EXPECTED FAILURES PASS``): a 300 ps clock raised setup misses from
-1,561 to 45,749, a 400 ps hold uncertainty took worst hold from -89.5 to
--484.5 ps, swapped SPEF left 23,925 loaded drivers without parasitics, and a
-missing SPEF stopped at the input check. A run takes about five minutes and
-3.2 GB a corner. Those views read 50.8 ps between the mean clock arrivals of
-slice 0 and the top, which the routed views must confirm.
+Insertion delay and skew at the register clock pins, as the targets script
+reads them from each level's own final database and SPEF, are:
 
-On the slice's clock-tree database (R07), without SPEF, the register files
-were clocked 4.9 to 67.1 ps ahead of the mean of their launching flops at SS,
-but one was 1.7 ps behind at FF, and utilization read 56.55% against 52%.
+==========  =========  ==================  ==================
+Level       Clock      SS mean / skew      FF mean / skew
+==========  =========  ==================  ==================
+ioc_slice   clk        361.8 / 96.4 ps     244.8 / 91.0 ps
+ioc_fabric  clk        357.0 / 72.7 ps     225.9 / 59.8 ps
+illite_ioc  clk        652.6 / 117.0 ps    408.4 / 79.6 ps
+illite_ioc  ring_clk   125.7 / 11.0 ps     76.5 / 11.6 ps
+==========  =========  ==================  ==================
+
+Flat timing links the three final netlists into one design and reads each
+level's SPEF in place. Its clock arrivals at the slices' registers are 604.7
+to 662.9 ps (means) at SS, at the fabric's 584.5 ps and at the top's 652.6 ps,
+so the levels differ by 78.4 ps between means and 176.9 ps between extremes
+(FF: 71.6 and 163.7 ps). Every setup miss at SS lies inside a slice (the
+worst from ``u_complete.free_entry[2]`` to a copy of the lookup gate's
+enable). The worst path across a partition boundary is -2.8 ps, from
+``skt2_fwd_valid`` to a copy of the fabric's port 2 arrival gate. The hold
+misses across boundaries are scan inputs into the slices (``scan_in[23]`` to
+slice 2, -59.8 ps at FF) and the top's line bus into slice 1 (-37.0 ps). A
+run takes about five minutes and 4.6 GB a corner.
+
+Each check was also run with ``--expect-fail`` (``expect-fail`` for scan
+shift and the reset simulation) on its bad cases under ``tests/cases/``, and
+each case failed its own check (``EXPECTED FAILURES PASS``, ``SCAN EXPECTED
+FAILURES SEEN``, ``XRESET EXPECTED FAILURES SEEN``). Since the final
+databases already miss setup, hold and parasitics, the flat timing cases are
+judged by their counts too: a 300 ps clock raised the setup misses from 3,064
+to 47,290, a 400 ps hold uncertainty raised the hold misses at FF from 562 to
+108,478, the slice's SPEF read for the fabric left 28,265 loaded drivers
+without parasitics (none before), and a missing SPEF stopped at the input
+check. The seven target cases each failed their own target, among them
+channels held to 1 um (3.456 um measured) and an IR share over 3% (3.120%).
+The utilization and register-file clock cases run on the slice, which misses
+both targets already, so they show that the case's limit is read, not that a
+level within its target passes.
 
 3. Pictures
 ===========
 
-The layout pictures are drawn by the project's picture script from the
-slice's final database of R18 (``layout_ioc_slice.png``, filler light grey),
-the fabric's placement of R06, the top's floorplan of R04
-(``layout_illite_ioc_floorplan.png``) and the top's placement of R09
-(``layout_illite_ioc.png``): macros and hardened partitions grey, flip-flops
-orange, logic blue, buffers green, clock gates red.
+The layout pictures are drawn by the project's picture script from the final
+databases of R21 (``layout_ioc_slice.png``), R22 (``layout_ioc_fabric.png``)
+and R23 (``layout_illite_ioc.png``), and from the top's floorplan of R04
+(``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey,
+flip-flops orange, logic blue, buffers green, clock gates red, filler light
+grey.
 
 4. Known weaknesses
 ===================
@@ -110,17 +160,19 @@ orange, logic blue, buffers green, clock gates red.
 The following are known and not yet closed.
 
 * The slice's centre (x = 120 to 300 um) needs more horizontal tracks than
-  its 34 um of height give, so its global route overflows and its detailed
-  route leaves many violations (R12, *R09 to R13 Top placement and global
-  routes*).
+  its 34 um of height give, so its global route overflows (33,049 in R12 and
+  R21) and its detailed route leaves 19,469 shorts and 67,796 rule
+  violations at sign-off (R21).
 * Gate enables fed from a partition input have only the receiver's share of
   the port budget, which does not cover the gate's setup and the wire across
   the strip (R07). A new split of the partition budgets is planned.
 * Repair on global-route parasitics runs on the fabric only, and no level
-  repairs after its detailed route, so the slice's final database misses
-  setup by 337.2 ps and slew at 2,016 pins (R18).
+  repairs after its detailed route, so at sign-off the slice misses setup
+  by 336.8 ps and slew at 2,024 pins (R21), and the fabric misses setup by
+  32.1 ps and slew at 124 pins (R22).
 * The slice's own mutant draw catches 28 of 30 and 20 of 20 of its control
-  draw, with the bench of commit d1cc7b7 (24 of 30 and 17 of 20 before it).
+  draw, with the bench of commit d1cc7b7 (24 of 30 and 17 of 20 before it),
+  as R21's sign-off run confirmed.
   One survivor holds entry 9's retry count in reset. That count reaches only
   bits 37:36 of the record write, which no read uses, and the RETRIES
   register counts retry events, so all twelve runs pass with the same cycle
@@ -145,9 +197,23 @@ The following are known and not yet closed.
   The specification fixes no cycle for the first initial credit, so no
   specified behaviour shows it.
 * The slice's register files see a static drop of 3.38% on VSS and 1.89% on
-  VDD at their supply pins (R20), against at most 0.7% at any standard cell.
+  VDD at their supply pins (R20, R21), against at most 0.7% at any standard cell.
   Their M4 supply stripes meet only the core's M5 straps that happen to cross
   them.
+* The top is placed, given its tree and routed on the partitions'
+  clock-tree views and signed off on their hand-off views. Its hold repair
+  therefore left -8.7 ps where sign-off finds -40.7 ps (``scan_in[23]`` into
+  slice 2), and the slice's hand-off LEF differs from the one that it was
+  placed with (R23).
+* Each top socket port overlaps the fabric's pin under it, so its 2,992 nets
+  have no wire: extraction leaves them partial at the top and in flat
+  timing, and sign-off counts those ports as unbuffered (R23, R24).
+* A stretch of the top strip's upper M1 VSS rail (y = 155.52 um, x = 77.7 um
+  to the right edge) is not joined to the grid, which reads as a 317% static
+  drop (R23).
+* The detailed router does not repeat across machines at a pinned thread
+  count: the slice's first pass counted 162,926 here and 162,942 on another
+  machine with the same inputs.
 
 * One mutant of the latest draw survives the bench: a lost reset of the
   written-beat count of a slice 1 entry. The count is read only while the
@@ -166,11 +232,8 @@ The following are known and not yet closed.
   dimension of a packed array before a further select, which three fabric
   files use. The four-state reset simulation therefore runs the fabric as
   Yosys elaborates it, which is more pessimistic about X than the RTL.
-* The scan shift simulation of the fabric takes about 16 minutes in Icarus, so
-  CI runs it on no level. It passed on the slice placement at 24 entries
-  (8 chains of 835 and 836 flops) and on a fabric placement of the RTL of
-  commit 4f12ba9 (8 chains of 2,337 and 2,338 flops), and has not been run on
-  R05 or R06.
+* The scan shift simulation of the fabric takes about 10 minutes in Icarus, so
+  CI runs it on no level. It passes on every level's final database (R24).
 * Global placement is not timing driven. Each timing-driven pass rebuffered
   every net (about 15 minutes a pass on the slice, 45 for the whole step,
   against 3 without), so high-fanout nets get timing-driven buffer trees ahead
