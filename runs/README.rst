@@ -59,7 +59,10 @@ final stage, before any sign-off run. The record is *R14 to R19 First full
 pass: detailed routes*.
 
 R20 to R23 are full ``signoff run`` results: setup at SS, hold at the worst
-corner, and TNS as the command's total over the endpoints that miss. R21 to
+corner, and TNS as the command's total over the endpoints that miss. R23's
+full run was stopped by the kernel for memory in its LVS and DRC checks, once
+every other check had ended, and its routing, IR, coverage, DRC and LVS
+checks were then run alone (``--only``). R21 to
 R23 rebuilt every level from a clean checkout, each with one detailed pass,
 and their overflow and DRC columns are the global route's overflow and the
 router's count after its pass. R24 is the project's flat timing of the three

@@ -118,7 +118,7 @@ The top's (R23)::
           fail hold/func/FF: -0.040693 ns (at least 0), scan_in[23] to u_slice2/scan_in[7]; 139 of 12494 endpoints miss
   OPEN  macros       10 of 11 items passed
           fail lef/ioc_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
-  OPEN  routing      4 of 43 items passed
+  OPEN  routing      4 of 43 items passed      (4,132 shorts, 48,564 rule violations over 38 rules, no open; totals from its --only run)
   OPEN  ir           0 of 2 items passed
           fail drop/VDD: 2.8286 % (at most 2), 19.8 mV at wire1906 (395.388, 144.99)
           fail drop/VSS: 317.32 % (at most 2), 2.22e+03 mV at input569 (408.321, 155.52)
@@ -134,7 +134,15 @@ machine, the kernel stopped the command (exit 137)::
 
   Out of memory: Killed process 28731 (python3) total-vm:51516956kB, anon-rss:47256736kB
 
-The top's drc, lvs and routing checks were then run alone with ``--only``, each in a folder of its own.
+The top's routing, IR, coverage, DRC and LVS checks were then run alone with
+``--only``, each in a folder of its own. Routing ended with 4,132 shorts and
+48,564 rule violations over 38 rules and no open net; IR and coverage gave
+the figures above. LVS alone rose to 42 GB within 26 minutes and was stopped
+with 5 GB of the machine left, before the kernel would have.DRC ended with::
+
+  OPEN  drc          3 of 25 items passed      (65,148 violations over 22 rules; the deck ran on 177 of the die's 882 windows)
+          fail rule/V6.S.1-2-3: 13573 of 'Min. spacing between V6 : 45nm' ...
+          fail rule/V5.S.1-2-3: 10993 of 'Min. spacing between V5 : 33nm' ...
 
 3. Diagnosis
 ============
@@ -195,7 +203,7 @@ The table compares the first full pass (R18 to R20) with this one.
 Figure                              before                  after (R21 to R24)
 ==================================  ======================  ======================
 Levels at GDS                       slice                   every level
-Levels through full sign-off        slice (R20)             slice, fabric; top
+Levels through full sign-off        slice (R20)             slice, fabric; top without LVS
 Slice setup SS / hold FF            -337.2 / -31.5 ps       -336.8 / -31.5 ps
 Fabric setup SS / hold FF           -59.6 / -60.3 ps        -32.1 ps / met
                                     (R11, global route)
@@ -212,14 +220,25 @@ Flat timing on final views          not run                 SS and FF
 5. Not done or not checked
 ==========================
 
+* The top's LVS was not measured. Its full run was stopped by the kernel at
+  47.3 GB, and lvs run alone reached 42 GB within 26 minutes and was stopped
+  with 5 GB of the machine left, before the kernel would have. It is a
+  ``tool:`` row of the pending list, with no own check in its place yet.
+* The top's full run wrote no report and no ``--record`` figures. Its
+  routing, IR, coverage and DRC figures come from ``--only`` runs of those
+  checks, each in a folder of its own.
+* The fabric's run ended SIGNOFF FAIL, not OPEN: the pending list then held
+  one ``ioc_fabric:*`` row, which the command does not read as covering its
+  checks. Each failing check now has a row of its own with R22's figure; the
+  run was not repeated.
 * No level repairs on routed parasitics, and none had a second detailed
-  pass or an ECO. Every level stays SIGNOFF OPEN on timing, slew, routing,
-  LVS and DRC.
+  pass or an ECO. Every level stays open on timing, slew, routing, LVS and
+  DRC.
 * The top was built on the partitions' clock-tree views and signed off on
   their hand-off views, so their clock latency and pins differ (see the
-  top's macros and clocks checks).
+  top's macros, slack and clocks checks).
 * The DRC deck ran on a sample of windows at each level (36 of 168, 51 of
-  252, top not run), as the command draws them; the rest were not checked.
+  252, 177 of 882), as the command draws them; the rest were not checked.
 * The detailed router's count is not the same on another machine with the
   same inputs and threads (162,942 against 162,926 for the slice), so router
   counts in the run table compare only within one machine.

@@ -8,16 +8,19 @@ its home socket and returns a completion once the home has ordered the write.
 It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
-**Status: not signed off. RTL frozen.** Every level has been taken from a
-clean checkout through every stage to GDS (one detailed routing pass each) and
+**Status: not signed off. RTL frozen.** Every level has been taken from a clean
+checkout through every stage to GDS (one detailed routing pass each) and
 through a full `signoff run` in every mode (R21 to R23, commit d69d7f4), and
 every failing check now has a row of `signoff/pending` with its figure. The
 slice's run ended SIGNOFF OPEN, the fabric's SIGNOFF FAIL (its pending rows
-were added after the run) and the top's run was stopped by the kernel for memory in its LVS and DRC checks, after every other check had ended. No level has SIGNOFF
-PASS. The misses are setup, hold, slew, routing, LVS shorts and DRC, the
-slice's and the top's IR drop, clock slew in the partitions, and at the top
-port skew, the socket nets' parasitics and the partitions' views. The record
-is `runs/r08_every_level_signoff.rst`.
+were added after the run) and the top's run was stopped by the kernel for
+memory in its LVS and DRC checks, after every other check had ended. The top's
+LVS needs more memory than this machine has, so it is listed as a fault of the
+command's reach (a `tool:` row) with no own check standing in yet. No level has
+SIGNOFF PASS. The misses are setup, hold, slew, routing, LVS shorts and DRC,
+the slice's and the top's IR drop, clock slew in the partitions, and at the top
+port skew, the socket nets' parasitics and the partitions' views. The record is
+`runs/r08_every_level_signoff.rst`.
 
 ![Routed top, 418 x 209 um: the fabric, the top strip and four slices; partitions grey, flip-flops orange, logic blue, buffers green, filler light grey](runs/layout_illite_ioc.png)
 
@@ -38,7 +41,7 @@ R24 ran on commit d69d7f4.
 | Hold at sign-off, every corner | no violation | slice -31.5 ps FF (125), fabric none, top -40.7 ps FF (139), -16.3 ps TT (50) | R21, R22, R23 sign-off runs |
 | Flat timing across the hierarchy | no violation | SS setup -354.8 ps (3,064 endpoints, all inside slices; worst across a boundary -2.8 ps), hold -58.2 ps; FF setup +162.0 ps, hold -59.8 ps (562 endpoints, worst `scan_in[23]` into slice 2); 2,992 socket nets with partial parasitics | R24 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | signal pins over at SS: slice 2,024 (worst 645.8 ps), fabric 124 (333.3 ps), top 3,495 (503.2 ps); clock at TT: slice 113.5 ps (16 pins), fabric 86.1 ps (15), top within; top port skew 69.5 ps against 58.8 ps at SS (26 registers) | R21, R22, R23 sign-off runs |
-| Routing, LVS, DRC at sign-off | none | slice 19,469 shorts, 67,796 rule violations, 978 LVS shorts, 4,696 DRC; fabric 5,113 shorts, 29,615 rule violations, 2,262 LVS shorts, 930 DRC; top: see R23's routing, LVS and DRC runs | R21, R22, R23 sign-off runs |
+| Routing, LVS, DRC at sign-off | none | slice 19,469 shorts, 67,796 rule violations, 978 LVS shorts, 4,696 DRC; fabric 5,113 shorts, 29,615 rule violations, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 48,564 rule violations, LVS not measured (the command's trace of the whole chip needs more than the machine's 47 GB), 65,148 DRC | R21, R22, R23 sign-off runs |
 | Static IR drop | 3% per rail over the chip, shared as slice 1%, fabric 1%, top 2% | slice VSS 3.38% (23.7 mV) at a register file; fabric 0.53%; top VSS 317.3% on a strip rail not joined to the grid, VDD 2.83%; over the chip, slice and top added at the slices' terminals, VDD 3.37% and VSS 5.57% | R21, R22, R23 sign-off runs, R24 |
 | Clock insertion and skew, SS | recorded; skew within port limits | slice 361.8 ps mean, 96.4 ps skew; fabric 357.0, 72.7; top `clk` 652.6, 117.0, `ring_clk` 125.7, 11.0; across levels 78.4 ps between means (flat) | R24 |
 | Register files clocked ahead of their flops | every macro, SS and FF | u_bank1 2.7 ps after at SS, u_bank3 5.0 ps after at FF | R24 |
@@ -54,12 +57,12 @@ R24 ran on commit d69d7f4.
 | Channels between strips | at most 12 um | 3.456 um | R24 |
 | SLVT share | at most 28% of cells | slice 9.75%, fabric 2.13%, top 3.35%, chip 7.10% | R24 |
 | Hold buffers | under 10% of cell area | slice 2.44%, fabric 4.58%, top 5.72%, chip 3.32% | R24 |
-| Scan shift, every chain | flushes | pass at every level's final database (slice 8 chains, fabric and top) | R24 |
+| Scan shift, every chain | flushes | pass at every level's final database (slice 8 chains, fabric 8, top 5 with one `ring_clk` chain) | R24 |
 | Four-state reset | no control output unknown | pass on the RTL and on each level's final netlist | R24 |
 | Coverage | 90% lines and branches | slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R21, R22, R23 sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 20 of 20, fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the run names one survivor, control mutant 108) | R21, R22, R23 sign-off runs |
 | Protocol models | no error | 5 checks pass, 15 replays find their counterexample | `make model` |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN (20 checks pass), fabric SIGNOFF FAIL (20 checks pass; its failing checks had no rows of their own in the pending list at run time, and have now), top stopped by the kernel for memory in LVS and DRC, after 18 checks passed and 7 were open (every one a pending row); CI runs lock, design, bench, coverage, mutants and early | R21, R22, R23 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN (20 checks pass), fabric SIGNOFF FAIL (20 checks pass; its failing checks had no rows of their own in the pending list at run time, and have now), top stopped by the kernel for memory in LVS and DRC after 18 checks passed and 7 were open (each a pending row), its DRC then open when run alone and its LVS not measured (a `tool:` row); CI runs lock, design, bench, coverage, mutants and early | R21, R22, R23 |
 | B0 ECO | 10 ps hold, 120 ps slew | not started | open |
 
 The cell counts are well over the plan's estimates. The fabric holds its
