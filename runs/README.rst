@@ -184,8 +184,8 @@ The following are known and not yet closed.
   several waiting entries commits first, an order that the specification
   leaves free, so a test could kill it only by inventing an order rule.
 * The fabric's mutant draw catches 28 of 30 and 20 of 20 of its control draw,
-  with the bench of commit 79e5c89 (25 of 30 and 19 of 20 before it). One
-  survivor clears bit 3 of port 0's count of closed ``wr`` packets not yet
+  with the bench of commit 79e5c89 (25 of 30 and 19 of 20 before it), as
+  R22's sign-off run confirmed. One survivor clears bit 3 of port 0's count of closed ``wr`` packets not yet
   reported to their slice. The count reaches eight only when all eight
   packets that a port can hold have closed unreported. The youngest of them
   closes at least four cycles after it joined the port's queue, and the
