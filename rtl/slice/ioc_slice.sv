@@ -106,7 +106,8 @@ module ioc_slice
   localparam int RECORD_TAGS    = 0;
   localparam int RECORD_COUNT   = 32;
   localparam int RECORD_HOME    = 34;
-  localparam int RECORD_RETRIES = 36;
+  // Bits 37:36 are not written: no read used the retry count kept there
+  localparam int RECORD_SPARE   = 36;
   localparam int RECORD_KINDS   = 38;
 
   // The wrappers hold 64 bank rows and 32 records
@@ -217,7 +218,6 @@ module ioc_slice
   logic                          close_write;
   logic [INDEX_BITS-1:0]         close_entry;
   logic [2*SOCKETS-1:0]          close_kinds;
-  logic [1:0]                    close_retries;
   logic                          close_retry;
 
   logic [ENTRIES-1:0]            issue_request;
@@ -373,7 +373,6 @@ module ioc_slice
     .close_write          (close_write),
     .close_entry          (close_entry),
     .close_kinds          (close_kinds),
-    .close_retries        (close_retries),
     .close_retry          (close_retry),
     .issue_request        (issue_request),
     .issue_valid          (issue_valid),
@@ -608,9 +607,7 @@ module ioc_slice
     record_write_mask = '0;
     if (close_valid) begin
       record_write_data[RECORD_KINDS +: 2*SOCKETS]  = close_kinds;
-      record_write_data[RECORD_RETRIES +: 2]        = close_retries;
       record_write_mask[RECORD_KINDS +: 2*SOCKETS]  = '1;
-      record_write_mask[RECORD_RETRIES +: 2]        = '1;
     end else if (write_combine) begin
       for (int slot = 0; slot < TAGS_PER_LINE; slot++) begin
         if (write_tag_slot == 2'(slot)) begin
@@ -645,9 +642,9 @@ module ioc_slice
     .rd_data (record_read_data)
   );
 
-  // Answer kinds and retry count are kept for inspection only
+  // Answer kinds are kept for inspection only, and bits 37:36 are spare
   logic unused_record;
-  assign unused_record = ^record_read_data[45:RECORD_RETRIES];
+  assign unused_record = ^record_read_data[45:RECORD_SPARE];
 
   // ------------------------------------------------------------------------
   // Events

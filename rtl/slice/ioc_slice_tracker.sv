@@ -52,7 +52,6 @@ module ioc_slice_tracker
   output logic                          close_write,
   output logic [INDEX_BITS-1:0]         close_entry,
   output logic [2*SOCKETS-1:0]          close_kinds,
-  output logic [1:0]                    close_retries,
   output logic                          close_retry,
 
   // Snoop issue
@@ -110,7 +109,6 @@ module ioc_slice_tracker
   logic [ADDR_BITS-1:0]    addr            [ENTRIES];
   logic [INDEX_BITS-1:0]   pred            [ENTRIES];
   logic [1:0]              tag_count       [ENTRIES];
-  logic [1:0]              retries         [ENTRIES];
   logic [3:0]              beats           [ENTRIES];
   logic [SOCKETS-1:0]      answered        [ENTRIES];
   logic [SOCKETS-1:0]      fwdm            [ENTRIES];
@@ -347,7 +345,6 @@ module ioc_slice_tracker
   logic                  close_abort;
   logic [SOCKETS-1:0]    closing_fwdm;
   logic [SOCKETS-1:0]    closing_cnflt;
-  logic [1:0]            closing_retries;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -392,12 +389,10 @@ module ioc_slice_tracker
   always_comb begin
     closing_fwdm    = '0;
     closing_cnflt   = '0;
-    closing_retries = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (closing_hot[entry]) begin
         closing_fwdm    = closing_fwdm | fwdm[entry];
         closing_cnflt   = closing_cnflt | cnflt_received[entry];
-        closing_retries = closing_retries | retries[entry];
       end
     end
     for (int socket = 0; socket < SOCKETS; socket++) begin
@@ -405,8 +400,6 @@ module ioc_slice_tracker
                                  : closing_cnflt[socket] ? KIND_CNFLT
                                  : KIND_I;
     end
-    close_retries = (close_retry && closing_retries != 2'd3) ? closing_retries + 2'd1
-                                                             : closing_retries;
   end
 
   // ------------------------------------------------------------------------
@@ -474,7 +467,6 @@ module ioc_slice_tracker
         state[entry]          <= FREE;
         pred[entry]           <= '0;
         tag_count[entry]      <= '0;
-        retries[entry]        <= '0;
         beats[entry]          <= '0;
         answered[entry]       <= '0;
         fwdm[entry]           <= '0;
@@ -509,7 +501,6 @@ module ioc_slice_tracker
         if (alloc_slot[entry]) begin
           pred[entry]            <= encode(tail_match);
           tag_count[entry]       <= '0;
-          retries[entry]         <= '0;
           cnflt_answered[entry]  <= '0;
           cnflt_excused[entry]   <= '0;
           youngest[entry]        <= 1'b1;
@@ -595,7 +586,6 @@ module ioc_slice_tracker
         // Close with commit or retry
         if (close_hot[entry]) begin
           inv_open[entry] <= 1'b0;
-          retries[entry]  <= close_retries;
           if (retry_vector[entry]) begin
             inv_request[entry] <= 1'b1;
             ret_request[entry] <= fwdm[entry] != '0;
