@@ -2,9 +2,9 @@
 # check_floorplan.tcl : floorplan and scan targets of one level
 # ---------------------------------------------------------------------------
 # openroad -exit -no_init scripts/check_floorplan.tcl, from the repository
-# root, with LEVEL set. CHECK_DB names the database (default: the newest
-# stage database of the level), and CHECK_SETTINGS a file sourced after the
-# settings.
+# root, with LEVEL set. CHECK_DB names the database (default: the newest stage
+# database of the level, none: settings and pin files only), and
+# CHECK_SETTINGS a file sourced after the settings.
 
 set level $::env(LEVEL)
 source flow/config/$level.tcl
@@ -34,6 +34,11 @@ proc note {item detail} {
 set partition [expr {$level ne "illite_ioc"}]
 array set target_utilization {ioc_slice 52.0 ioc_fabric 50.0}
 set utilization_tolerance 2.0
+set die_area_limit        111000.0
+set channel_target        12.0
+set top_strip_minimum     24.0
+set grid_x                1.728
+set grid_y                2.16
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 if {$partition} {
   set signal_top M6
@@ -42,8 +47,41 @@ if {$partition} {
   set signal_top M7
   set supply_top M9
 }
+
 proc level_of {layer} {
   expr {[lsearch $::layer_order $layer] + 1}
+}
+
+# Lengths in um agree to the database's 1 nm
+proc same {a b} {
+  expr {abs($a - $b) < 0.0005}
+}
+proc on_grid {value step} {
+  same [expr {round($value / $step) * $step}] $value
+}
+proc format_um {value} {
+  format %.3f $value
+}
+
+# A setting of another level, read in an interpreter of its own
+proc setting_of {other name} {
+  global level settings_of
+  if {$other eq $level} {
+    upvar #0 $name value
+    return [expr {[info exists value] ? $value : ""}]
+  }
+  if {![info exists settings_of($other)]} {
+    set child [interp create]
+    if {[catch {$child eval [list source flow/config/${other}_floorplan.tcl]} message]} {
+      verdict 0 settings:read "flow/config/${other}_floorplan.tcl: $message"
+    }
+    set settings_of($other) $child
+  }
+  set child $settings_of($other)
+  if {[$child eval [list info exists $name]]} {
+    return [$child eval [list set $name]]
+  }
+  return ""
 }
 
 # ---------------------------------------------------------------------------
@@ -62,35 +100,368 @@ foreach {item layers limit} [list signal_layers $signal_layers $signal_top \
 }
 
 set ok [expr {$socket_pin_layer eq "M5" && $dma_pin_layer eq "M7" && $partition_pin_layer eq "M5"}]
-foreach layer [list $partition_pin_layer $west_pin_layer] {
+foreach layer [list $partition_pin_layer $line_pin_layer $side_pin_layer] {
   if {[level_of $layer] < 1 || [level_of $layer] > 6} {
     set ok 0
   }
 }
-verdict $ok settings:pin_layers "socket $socket_pin_layer, DMA $dma_pin_layer, partition $partition_pin_layer, west $west_pin_layer"
+verdict $ok settings:pin_layers "socket $socket_pin_layer, DMA $dma_pin_layer, partition $partition_pin_layer and $line_pin_layer, side $side_pin_layer"
 
-if {$partition} {
-  set ok [expr {[info exists utilization_target] && $utilization_target == $target_utilization($level)}]
-  verdict $ok settings:utilization_target "$utilization_target %, target $target_utilization($level) %"
-  set ok [expr {[lrange $die_area 2 3] == $block_size($level)}]
-  verdict $ok settings:outline "die [join [lmap value [lrange $die_area 2 3] {format %.3f $value}] { x }] um, strip [join [lmap value $block_size($level) {format %.3f $value}] { x }] um"
+# The top has no target of its own, so it holds both partitions' settings
+foreach other {ioc_slice ioc_fabric} {
+  if {$partition && $other ne $level} {
+    continue
+  }
+  set value [setting_of $other utilization_target]
+  set ok [expr {[string is double -strict $value] && $value == $target_utilization($other)}]
+  verdict $ok settings:utilization_target "$other $value %, target $target_utilization($other) %"
 }
 
+if {$partition} {
+  lassign $block_size($level) plan_width plan_height
+} else {
+  set plan_width  $top_die_width
+  set plan_height $top_die_height
+}
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
+set ok [expr {[same $die_left 0] && [same $die_bottom 0] && [same $die_right $plan_width] && [same $die_top $plan_height]}]
+verdict $ok settings:outline "die [format_um $die_right] x [format_um $die_top] um, plan [format_um $plan_width] x [format_um $plan_height] um"
+set ok [expr {$core_left >= $die_left && $core_bottom >= $die_bottom && $core_right <= $die_right && $core_top <= $die_top &&
+              $core_right > $core_left && $core_top > $core_bottom}]
+verdict $ok settings:core "[format_um $core_left] [format_um $core_bottom] [format_um $core_right] [format_um $core_top] um, inside the die"
+
 if {$level eq "ioc_slice"} {
-  # Pins sit on the macro's left edge in R0, so MY faces a west macro east
   set ok [expr {$macro_orient_west eq "MY" && $macro_orient_east eq "R0"}]
   verdict $ok settings:macro_orient "west $macro_orient_west, east $macro_orient_east, target MY and R0"
   set ok [expr {$macro_halo_pin > 0 && $macro_halo_back > 0 && $macro_halo_inner > 0}]
-  verdict $ok settings:macro_halo "pin side $macro_halo_pin, back $macro_halo_back, inner $macro_halo_inner um"
+  verdict $ok settings:macro_halo "pin side $macro_halo_pin, back $macro_halo_back, north and south $macro_halo_inner um"
+}
+
+# ---------------------------------------------------------------------------
+# Plan
+# ---------------------------------------------------------------------------
+# Every level is sized against the same plan, so every level checks it
+lassign $block_size(ioc_slice)  slice_size_x  slice_size_y
+lassign $block_size(ioc_fabric) fabric_size_x fabric_size_y
+lassign $block_origin(u_fabric) fabric_x fabric_y
+set die_width  $top_die_width
+set die_height $top_die_height
+
+set ok [expr {[same $die_width [expr {2 * $die_height}]] && $die_width > $die_height}]
+verdict $ok plan:outline "[format_um $die_width] x [format_um $die_height] um, target 2:1 with the long edge north"
+set die_um2 [expr {$die_width * $die_height}]
+verdict [expr {$die_um2 <= $die_area_limit}] plan:die_area "[format %.0f $die_um2] um2, at most [format %.0f $die_area_limit]"
+
+# Slice columns, west to east on the south edge
+set ok 1
+set columns {}
+set channels {}
+set east_of_last 0.0
+foreach index {0 1 2 3} {
+  lassign $block_origin(u_slice$index) x y
+  lappend columns "[format_um $x] [format_um $y]"
+  if {![same $y 0] || $x < $east_of_last - 0.0005} {
+    set ok 0
+  }
+  lappend channels [expr {$x - $east_of_last}]
+  set east_of_last [expr {$x + $slice_size_x}]
+}
+lappend channels [expr {$die_width - $east_of_last}]
+verdict $ok plan:columns "slice origins [join $columns {, }] um, west to east, flush with the south edge"
+
+set fabric_ends [list $fabric_x [expr {$die_width - $fabric_x - $fabric_size_x}]]
+set ok 1
+foreach channel [concat $channels $fabric_ends] {
+  if {$channel < -0.0005 || $channel > $channel_target + 0.0005} {
+    set ok 0
+  }
+}
+verdict $ok plan:channels "columns [join [lmap channel $channels {format_um $channel}] { / }] um west to east, fabric ends [join [lmap channel $fabric_ends {format_um $channel}] { / }] um, at most $channel_target"
+
+set off_grid {}
+foreach name [lsort [array names block_origin]] {
+  lassign $block_origin($name) x y
+  if {![on_grid $x $grid_x] || ![on_grid $y $grid_y]} {
+    lappend off_grid "$name ([format_um $x] [format_um $y])"
+  }
+}
+verdict [expr {[llength $off_grid] == 0}] plan:grid "[llength $off_grid] origins off the $grid_x x $grid_y um grid [join $off_grid {, }]"
+
+# Top strip, fabric and north row from south to north
+set top_strip [expr {$fabric_y - $slice_size_y}]
+verdict [expr {$top_strip >= $top_strip_minimum - 0.0005}] plan:top_strip "[format_um $top_strip] um between the slices and the fabric, at least $top_strip_minimum"
+set fabric_top [expr {$fabric_y + $fabric_size_y}]
+set north_row [expr {$die_height - $fabric_top}]
+set ok [expr {$fabric_y > $slice_size_y && [same $north_row $north_row_height] && $north_row > 0}]
+verdict $ok plan:fabric "fabric from [format_um $fabric_y] to [format_um $fabric_top] um, north row [format_um $north_row] um (plan $north_row_height)"
+
+lassign $top_strip_band strip_low strip_high
+lassign $north_row_band row_low row_high
+set ok [expr {$strip_low >= $slice_size_y && $strip_high <= $fabric_y && $strip_high > $strip_low &&
+              $row_low >= $fabric_top && $row_high <= $die_height + 0.0005 && $row_high > $row_low}]
+verdict $ok plan:row_bands "top strip [format_um $strip_low] to [format_um $strip_high] um, north row [format_um $row_low] to [format_um $row_high] um"
+
+# Each slice instance sees the same landing points only if the pitch
+# divides the column step, and the fabric shares slice 0's phase.
+set steps {}
+set ok 1
+for {set index 1} {$index < 4} {incr index} {
+  set step [expr {[lindex $block_origin(u_slice$index) 0] - [lindex $block_origin(u_slice[expr {$index - 1}]) 0]}]
+  lappend steps [format_um $step]
+  set count [expr {$step / $landing_pitch}]
+  if {![same [expr {round($count) * $landing_pitch}] $step]} {
+    set ok 0
+  }
+}
+set phase [expr {$fabric_x - [lindex $block_origin(u_slice0) 0]}]
+if {![on_grid $phase $landing_pitch]} {
+  set ok 0
+}
+verdict $ok plan:landing "pitch $landing_pitch um, column steps [join $steps { / }] um, fabric [format_um $phase] um from slice 0"
+
+# ---------------------------------------------------------------------------
+# Pin files
+# ---------------------------------------------------------------------------
+# Each file as a dict: name to {edge layer position}
+proc read_pins {path edge_default} {
+  if {![file readable $path]} {
+    verdict 0 pins:files "$path not found"
+    return {}
+  }
+  set rows {}
+  set unparsed {}
+  set repeated {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] == 4 && $edge_default ne ""} {
+      lassign $fields name layer position
+      set edge $edge_default
+    } elseif {[llength $fields] == 5 && $edge_default eq ""} {
+      lassign $fields name edge layer position
+    } else {
+      lappend unparsed $line
+      continue
+    }
+    if {$edge ni {north south west east} || [level_of $layer] < 1 || ![string is double -strict $position]} {
+      lappend unparsed $line
+      continue
+    }
+    if {[dict exists $rows $name]} {
+      lappend repeated $name
+    }
+    dict set rows $name [list $edge $layer $position]
+  }
+  close $handle
+  set ok [expr {[llength $unparsed] == 0 && [llength $repeated] == 0 && [dict size $rows] > 0}]
+  verdict $ok pins:files "$path: [dict size $rows] pins, [llength $unparsed] lines not read [lrange $unparsed 0 1], [llength $repeated] repeated [lrange $repeated 0 1]"
+  return $rows
+}
+
+set pin_plan(ioc_slice)  [read_pins flow/pins/ioc_slice.csv {}]
+set pin_plan(ioc_fabric) [read_pins flow/pins/ioc_fabric.csv {}]
+set pin_plan(illite_ioc) [dict merge [read_pins flow/pins/north_order.csv north] [read_pins flow/pins/illite_ioc.csv {}]]
+
+# A bad case may move pins: a list of level, pin, field and value
+if {[info exists pin_changes]} {
+  foreach {other name field value} $pin_changes {
+    set row [dict get $pin_plan($other) $name]
+    lset row [lsearch {edge layer position} $field] $value
+    dict set pin_plan($other) $name $row
+  }
+}
+
+# Bits of each port in a pin file
+proc port_widths {plan} {
+  set widths {}
+  foreach name [dict keys $plan] {
+    regexp {^(\w+)} $name -> port
+    dict incr widths $port
+  }
+  return $widths
+}
+set slice_widths  [port_widths $pin_plan(ioc_slice)]
+set fabric_widths [port_widths $pin_plan(ioc_fabric)]
+set slice_chains  [expr {[dict exists $slice_widths scan_in] ? [dict get $slice_widths scan_in] : 0}]
+set fabric_chains [expr {[dict exists $fabric_widths scan_in] ? [dict get $fabric_widths scan_in] : 0}]
+
+# The fabric pin that serves slice pin NAME of slice INDEX: slc_PORT or PORT
+# of four times the slice's width, one slice after another
+proc fabric_pin_of {name index} {
+  global slice_widths fabric_widths
+  if {![regexp {^(\w+?)(?:\[(\d+)\])?$} $name -> port bit]} {
+    return ""
+  }
+  if {$bit eq ""} {
+    set bit 0
+  }
+  set width [dict get $slice_widths $port]
+  foreach candidate [list slc_$port $port] {
+    if {[dict exists $fabric_widths $candidate] && [dict get $fabric_widths $candidate] == 4 * $width} {
+      return "$candidate\[[expr {$index * $width + $bit}]\]"
+    }
+  }
+  return ""
+}
+
+# Slice north pins against the fabric's south pins, for every slice
+set served {}
+foreach index {0 1 2 3} {
+  set slice_x [lindex $block_origin(u_slice$index) 0]
+  set matched 0
+  set apart {}
+  set unserved 0
+  dict for {name row} $pin_plan(ioc_slice) {
+    lassign $row edge layer position
+    if {$edge ne "north"} {
+      continue
+    }
+    set fabric_name [fabric_pin_of $name $index]
+    if {$fabric_name eq ""} {
+      incr unserved
+      continue
+    }
+    dict set served $fabric_name 1
+    if {![dict exists $pin_plan(ioc_fabric) $fabric_name]} {
+      lappend apart "$fabric_name missing"
+      continue
+    }
+    lassign [dict get $pin_plan(ioc_fabric) $fabric_name] fabric_edge fabric_layer fabric_position
+    if {$fabric_edge ne "south" || $fabric_layer ne $layer || ![same [expr {$slice_x + $position}] [expr {$fabric_x + $fabric_position}]]} {
+      lappend apart "$name:$fabric_name"
+    }
+    incr matched
+  }
+  set ok [expr {$matched > 0 && [llength $apart] == 0}]
+  verdict $ok pins:slice_fabric "u_slice$index [expr {$matched - [llength $apart]}] of $matched north pins under the fabric's south pin at the same x and layer, $unserved from the top strip [lrange $apart 0 3]"
+}
+
+set orphans {}
+dict for {name row} $pin_plan(ioc_fabric) {
+  if {[lindex $row 0] eq "south" && [regexp {^(slc_\w+|slice_up)\[} $name] && ![dict exists $served $name]} {
+    lappend orphans $name
+  }
+}
+verdict [expr {[llength $orphans] == 0}] pins:fabric_south "[llength $orphans] slice pins of the fabric's south edge with no slice pin [lrange $orphans 0 3]"
+
+# Socket pins of the fabric under the top's, at the same x and layer
+if {$level ne "ioc_slice"} {
+  set checked 0
+  set apart {}
+  dict for {name row} $pin_plan(illite_ioc) {
+    if {![string match skt* $name]} {
+      continue
+    }
+    incr checked
+    lassign $row edge layer position
+    if {![dict exists $pin_plan(ioc_fabric) $name]} {
+      lappend apart "$name missing"
+      continue
+    }
+    lassign [dict get $pin_plan(ioc_fabric) $name] fabric_edge fabric_layer fabric_position
+    if {$edge ne "north" || $fabric_edge ne "north" || $fabric_layer ne $layer ||
+        ![same [expr {$fabric_x + $fabric_position}] $position]} {
+      lappend apart $name
+    }
+  }
+  set ok [expr {$checked > 0 && [llength $apart] == 0}]
+  verdict $ok pins:fabric_north "[llength $apart] of $checked socket pins of the top not over the fabric's pin of the same x and layer [lrange $apart 0 3]"
+}
+
+# Scan and test pins of the slice in the room above its first west macro
+if {$level ne "ioc_fabric"} {
+  set room_floor [expr {$slice_size_y - [setting_of ioc_slice macro_north_gap]}]
+  set half_width 0.012
+  set count 0
+  set outside {}
+  dict for {name row} $pin_plan(ioc_slice) {
+    if {![regexp {^(scan_|test_mode$)} $name]} {
+      continue
+    }
+    incr count
+    lassign $row edge layer position
+    if {$edge ne "west" || $position - $half_width < $room_floor - 0.0005 || $position > $slice_size_y} {
+      lappend outside "$name:$edge:$position"
+    }
+  }
+  set ok [expr {$count > 0 && [llength $outside] == 0}]
+  verdict $ok pins:slice_scan "[llength $outside] of $count scan and test pins off the west edge above [format_um $room_floor] um [lrange $outside 0 3]"
+}
+
+# Chain ports: the fabric's east half and slices 2 and 3 leave on the east
+# edge, every other chain, scan_en, test_mode and the ring on the west edge
+proc chain_edge {name first_east last_east} {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> way bit]} {
+    return [expr {$bit >= $first_east && $bit <= $last_east ? "east" : "west"}]
+  }
+  return west
+}
+
+if {$level ne "ioc_slice"} {
+  set count 0
+  set wrong {}
+  dict for {name row} $pin_plan(ioc_fabric) {
+    if {[regexp {^(scan_|test_mode$)} $name]} {
+      incr count
+      if {[lindex $row 0] ne [chain_edge $name [expr {$fabric_chains / 2}] [expr {$fabric_chains - 1}]]} {
+        lappend wrong "$name:[lindex $row 0]"
+      }
+    }
+  }
+  set ok [expr {$fabric_chains > 0 && [llength $wrong] == 0}]
+  verdict $ok pins:fabric_chains "[llength $wrong] of $count scan pins of the fabric on the wrong side, chains [expr {$fabric_chains / 2}] to [expr {$fabric_chains - 1}] east [lrange $wrong 0 3]"
 }
 
 if {!$partition} {
-  set ok [expr {abs($top_die_width - 2 * $top_die_height) < 0.001}]
-  verdict $ok settings:aspect "[format %.3f $top_die_width] x [format %.3f $top_die_height] um, target 2:1"
-  set channel [expr {$strip_origin(slice2) - $slice_height}]
-  set widest [expr {max($channel, $side_channel)}]
-  verdict [expr {$widest <= 12.0}] settings:channels "channel [format %.3f $channel] um, side $side_channel um, at most 12 um"
+  set count 0
+  set wrong {}
+  set slice_first [expr {2 * $slice_chains}]
+  set slice_last  [expr {4 * $slice_chains - 1}]
+  set fabric_first [expr {4 * $slice_chains + $fabric_chains / 2}]
+  set fabric_last  [expr {4 * $slice_chains + $fabric_chains - 1}]
+  dict for {name row} $pin_plan(illite_ioc) {
+    if {![regexp {^(scan_|test_mode$|ring_)} $name]} {
+      continue
+    }
+    incr count
+    set edge [chain_edge $name $slice_first $slice_last]
+    if {$edge eq "west"} {
+      set edge [chain_edge $name $fabric_first $fabric_last]
+    }
+    if {[lindex $row 0] ne $edge} {
+      lappend wrong "$name:[lindex $row 0]"
+    }
+  }
+  set ok [expr {$slice_chains > 0 && [llength $wrong] == 0}]
+  verdict $ok pins:top_chains "[llength $wrong] of $count scan and ring ports on the wrong side, chains $slice_first to $slice_last and $fabric_first to $fabric_last east [lrange $wrong 0 3]"
 }
+
+# Every other pin of this level on its edge
+proc planned_edge {name} {
+  global level
+  switch $level {
+    illite_ioc { return north }
+    ioc_slice  { return north }
+    ioc_fabric { return [expr {[string match skt* $name] ? "north" : "south"}] }
+  }
+}
+set wrong {}
+set counts {}
+dict for {name row} $pin_plan($level) {
+  lassign $row edge layer position
+  dict incr counts "$edge $layer"
+  if {[regexp {^(scan_|test_mode$|ring_)} $name]} {
+    continue
+  }
+  if {$edge ne [planned_edge $name] || [level_of $layer] > [level_of $signal_top]} {
+    lappend wrong "$name:$edge:$layer"
+  }
+}
+verdict [expr {[llength $wrong] == 0}] pins:edges "[llength $wrong] of $level on the wrong edge or above $signal_top [lrange $wrong 0 3]; [join [lmap {key value} $counts {list $key $value}] {, }]"
 
 # ---------------------------------------------------------------------------
 # Database
@@ -109,13 +480,22 @@ if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
     }
   }
 }
+if {$database eq "none"} {
+  note database "settings and pin files only, no database read"
+  puts "floorplan check $level on settings only: $passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
 if {$database eq "" || ![file exists $database]} {
   verdict 0 database "no database for $level ($database)"
   puts "floorplan check $level: $passed passed, $failed failed"
   exit 1
 }
 set stage [file rootname [file tail $database]]
-set placed [expr {[lsearch $stages $stage] >= [lsearch $stages place]}]
+if {$stage ni $stages} {
+  set stage floorplan
+  note database "stage of $database unknown, judged as a floorplan"
+}
+set placed  [expr {[lsearch $stages $stage] >= [lsearch $stages place]}]
 set gridded [expr {[lsearch $stages $stage] >= [lsearch $stages pdn]}]
 verdict 1 database "$database"
 
@@ -128,6 +508,14 @@ proc um {value} {
 }
 proc microns {value} {
   format %.3f [expr {$value / double($::dbu)}]
+}
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc overlaps {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  expr {$a_right > $b_left && $a_left < $b_right && $a_top > $b_bottom && $a_bottom < $b_top}
 }
 
 # ---------------------------------------------------------------------------
@@ -152,7 +540,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
-if {$partition} {
+if {$level eq "ioc_slice"} {
   set target $target_utilization($level)
   if {$placed} {
     # Core height at which this database would meet the target exactly
@@ -163,74 +551,123 @@ if {$partition} {
     set ok [expr {$utilization <= $target + $utilization_tolerance}]
     verdict $ok outline:utilization "[format %.1f $utilization] % before repair, at most [expr {$target + $utilization_tolerance}]"
   }
+} elseif {$level eq "ioc_fabric"} {
+  # The fabric is sized by its crossbar cut, so its target is a ceiling only
+  set target $target_utilization($level)
+  verdict [expr {$utilization <= $target}] outline:utilization "[format %.1f $utilization] %, at most $target"
 } else {
   note outline:utilization "[format %.1f $utilization] %, set by the outline"
 }
 
 # ---------------------------------------------------------------------------
-# Macros and keep-outs
+# Slice macros and keep-outs
 # ---------------------------------------------------------------------------
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set row_height [um 0.27]
+# Mean x of a macro's signal pins, in database units
+proc pin_centre_x {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  expr {$count > 0 ? $sum / $count : "none"}
+}
 
 if {$level eq "ioc_slice"} {
-  if {[llength $macros] != 6} {
-    verdict 0 macros:count "[llength $macros] macros, six are planned"
-  }
+  verdict [expr {[llength $macros] == 6}] macros:count "[llength $macros] macros, six are planned"
+  set site_step [um 0.432]
+  set row_height [um 0.27]
   foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    set west [expr {([$box xMin] + [$box xMax]) / 2 < $middle}]
-    set facing [expr {$west ? $macro_orient_west : $macro_orient_east}]
-    set ok [expr {$orient in {R0 MY} && $orient eq $facing}]
-    verdict $ok macros:orientation "$name $orient, [expr {$west ? "west" : "east"} ] of the middle, pins face it in $facing"
+
+    # Against the west or the east core edge, within one placement step
+    set west_gap [expr {[$box xMin] - [$core xMin]}]
+    set east_gap [expr {[$core xMax] - [$box xMax]}]
+    set west [expr {$west_gap < $east_gap}]
+    set gap [expr {$west ? $west_gap : $east_gap}]
+    set side [expr {$west ? "west" : "east"}]
+    verdict [expr {$gap >= 0 && $gap < $site_step}] macros:edge "$name [microns $gap] um from the $side core edge"
+
+    set facing [expr {$west ? "MY" : "R0"}]
+    set pins_x [pin_centre_x $inst]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pins_inward [expr {$pins_x ne "none" && ($west ? $pins_x > $centre : $pins_x < $centre)}]
+    verdict [expr {$orient eq $facing && $pins_inward}] macros:orientation \
+      "$name $orient on the $side edge, target $facing, pins [expr {$pins_inward ? "face" : "do not face"}] the logic"
 
     set status [$inst getPlacementStatus]
     verdict [expr {$status in {FIRM LOCKED COVER}}] macros:fixed "$name $status"
 
-    # Against one core edge, with the halo on the other three sides only
-    set south [expr {[$box yMin] - [$core yMin]}]
-    set north [expr {[$core yMax] - [$box yMax]}]
-    set ok [expr {($south >= 0 && $south < $row_height) || ($north >= 0 && $north < $row_height)}]
-    verdict $ok macros:edge "$name [microns $south] um from the south core edge, [microns $north] um from the north"
-
-    # Rows keep clear of the pin side, the back and the inner side
-    set pin_west [expr {$orient eq "R0"}]
-    set need_west [expr {$pin_west ? $macro_halo_pin : $macro_halo_back}]
-    set need_east [expr {$pin_west ? $macro_halo_back : $macro_halo_pin}]
-    set against_south [expr {$south < $north}]
-    set gap_west  1e9
-    set gap_east  1e9
-    set gap_inner 1e9
-    set gap_edge  1e9
+    # Rows keep clear of the halo and resume beyond it on the pin side
+    set pin_halo [um $macro_halo_pin]
+    set back_halo [um $macro_halo_back]
+    set halo_west [expr {$west ? $back_halo : $pin_halo}]
+    set halo_east [expr {$west ? $pin_halo : $back_halo}]
+    set keep [list [expr {[$box xMin] - $halo_west}] [expr {[$box yMin] - [um $macro_halo_inner]}] \
+                   [expr {[$box xMax] + $halo_east}] [expr {[$box yMax] + [um $macro_halo_inner]}]]
+    set inside 0
+    set pin_side_gap 1e9
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      set beside [expr {[$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]}]
-      set across [expr {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax]}]
-      if {$beside && [$row_box xMax] <= [$box xMin]} {
-        set gap_west [expr {min($gap_west, [$box xMin] - [$row_box xMax])}]
-      } elseif {$beside && [$row_box xMin] >= [$box xMax]} {
-        set gap_east [expr {min($gap_east, [$row_box xMin] - [$box xMax])}]
-      } elseif {$across && [$row_box yMin] >= [$box yMax]} {
-        set gap [expr {[$row_box yMin] - [$box yMax]}]
-        if {$against_south} { set gap_inner [expr {min($gap_inner, $gap)}] } else { set gap_edge [expr {min($gap_edge, $gap)}] }
-      } elseif {$across && [$row_box yMax] <= [$box yMin]} {
-        set gap [expr {[$box yMin] - [$row_box yMax]}]
-        if {$against_south} { set gap_edge [expr {min($gap_edge, $gap)}] } else { set gap_inner [expr {min($gap_inner, $gap)}] }
-      } elseif {$beside && $across} {
-        set gap_west -1
+      if {[overlaps [corners $row_box] $keep]} {
+        incr inside
+      }
+      if {[$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]} {
+        if {$west && [$row_box xMin] >= [$box xMax]} {
+          set pin_side_gap [expr {min($pin_side_gap, [$row_box xMin] - [$box xMax])}]
+        } elseif {!$west && [$row_box xMax] <= [$box xMin]} {
+          set pin_side_gap [expr {min($pin_side_gap, [$box xMin] - [$row_box xMax])}]
+        }
       }
     }
-    set ok [expr {$gap_west >= [um $need_west] && $gap_east >= [um $need_east] &&
-                  $gap_inner >= [um $macro_halo_inner] && $gap_edge == 1e9}]
-    set shown [lmap gap [list $gap_west $gap_east $gap_inner] {expr {$gap == 1e9 ? "open" : [microns $gap]}}]
-    verdict $ok keepout:halo "$name rows clear by [join $shown { / }] um west / east / inner, need $need_west / $need_east / $macro_halo_inner, none on the edge side"
-    set keep($name) [list [expr {[$box xMin] - [um $need_west]}] [$box yMin] \
-                          [expr {[$box xMax] + [um $need_east]}] [expr {[$box yMax] + [um $macro_halo_inner]}]]
+    set ok [expr {$inside == 0 && $pin_side_gap >= $pin_halo && $pin_side_gap < $pin_halo + $site_step}]
+    set shown [expr {$pin_side_gap == 1e9 ? "no row" : "[microns $pin_side_gap] um"}]
+    verdict $ok keepout:halo "$name $inside rows inside the halo, rows resume $shown from the pin side (halo $macro_halo_pin)"
+    set keepout($name) $keep
   }
 
-  # Global placement leaves cells off the rows; only legal places are judged
+  set overlapping {}
+  for {set first 0} {$first < [llength $macros]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+      set a [lindex $macros $first]
+      set b [lindex $macros $second]
+      if {[overlaps [corners [$a getBBox]] [corners [$b getBBox]]]} {
+        lappend overlapping "[$a getName]:[$b getName]"
+      }
+    }
+  }
+  verdict [expr {[llength $overlapping] == 0}] macros:overlap "[llength $overlapping] overlapping pairs [lrange $overlapping 0 1]"
+
+  # Scan pins clear of the first west macro's M4 obstruction
+  set highest_west 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+      set highest_west [expr {max($highest_west, [$box yMax])}]
+    }
+  }
+  set below {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(scan_|test_mode$)} [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[$pin_box yMin] < $highest_west} {
+          lappend below "[$bterm getName]:[microns [$pin_box yMin]]"
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $below] == 0}] macros:scan_room "[llength $below] scan pins below the top of the first west macro at [microns $highest_west] um [lrange $below 0 3]"
+
+  # Global placement leaves cells off the rows, so only legal places are judged
   if {$placed} {
     set intruders 0
     foreach inst [$block getInsts] {
@@ -238,9 +675,8 @@ if {$level eq "ioc_slice"} {
         continue
       }
       set cell [$inst getBBox]
-      foreach {name region} [array get keep] {
-        lassign $region left bottom right top
-        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      foreach name [array names keepout] {
+        if {[overlaps [corners $cell] $keepout($name)]} {
           incr intruders
         }
       }
@@ -251,12 +687,15 @@ if {$level eq "ioc_slice"} {
   }
 }
 
-if {$level eq "ioc_fabric" && [llength $macros] > 0} {
-  verdict 0 macros:count "[llength $macros] macros, none are planned"
+if {$level eq "ioc_fabric"} {
+  verdict [expr {[llength $macros] == 0}] macros:count "[llength $macros] macros, none are planned"
 }
 
+# ---------------------------------------------------------------------------
+# Partitions and rows at the top
+# ---------------------------------------------------------------------------
 if {!$partition} {
-  set strips {}
+  set boxes {}
   foreach name $block_instances {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -265,165 +704,165 @@ if {!$partition} {
     }
     lassign [$inst getLocation] x y
     lassign $block_origin($name) plan_x plan_y
+    set master [$inst getMaster]
+    lassign $block_size([$master getName]) plan_width plan_height
     set ok [expr {$x == [um $plan_x] && $y == [um $plan_y] && [$inst getOrient] eq $block_orient &&
-                  [$inst getPlacementStatus] in {FIRM LOCKED}}]
-    verdict $ok partitions:place "$name at [microns $x] [microns $y] [$inst getOrient], planned $plan_x $plan_y $block_orient"
-    set box [$inst getBBox]
-    lappend strips [list [$box yMin] [$box yMax] $name]
-    set side [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax])}]
-    verdict [expr {$side <= [um $channel_limit]}] partitions:side_channel "$name [microns $side] um from the die's side"
+                  [$inst getPlacementStatus] in {FIRM LOCKED} &&
+                  [$master getWidth] == [um $plan_width] && [$master getHeight] == [um $plan_height]}]
+    verdict $ok partitions:place "$name [microns [$master getWidth]] x [microns [$master getHeight]] um at [microns $x] [microns $y] [$inst getOrient], planned $plan_width x $plan_height at $plan_x $plan_y $block_orient"
+    lappend boxes $name [corners [$inst getBBox]]
   }
-  set strips [lsort -integer -index 0 $strips]
-  for {set index 1} {$index < [llength $strips]} {incr index} {
-    set below [lindex $strips [expr {$index - 1}]]
-    set above [lindex $strips $index]
-    set gap [expr {[lindex $above 0] - [lindex $below 1]}]
-    if {[lindex $above 2] eq "u_fabric"} {
-      note partitions:top_strip "[microns $gap] um between [lindex $below 2] and u_fabric hold the top's own logic"
-      continue
+
+  set in_strip 0
+  set in_north 0
+  set stray {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set band ""
+    if {[$row_box yMin] >= [um $strip_low] && [$row_box yMax] <= [um $strip_high]} {
+      set band strip
+      incr in_strip
+    } elseif {[$row_box yMin] >= [um $row_low] && [$row_box yMax] <= [um $row_high]} {
+      set band north
+      incr in_north
     }
-    verdict [expr {$gap >= 0 && $gap <= [um $channel_limit]}] partitions:channel \
-      "[microns $gap] um between [lindex $below 2] and [lindex $above 2]"
+    set over ""
+    foreach {name box} $boxes {
+      if {[overlaps [corners $row_box] $box]} {
+        set over $name
+      }
+    }
+    if {$band eq "" || $over ne ""} {
+      lappend stray "[$row getName]:[microns [$row_box yMin]]:$over"
+    }
   }
-  set top_gap [expr {[$die yMax] - [lindex [lindex $strips end] 1]}]
-  verdict [expr {$top_gap == 0}] partitions:north "u_fabric [microns $top_gap] um below the north edge"
+  set ok [expr {$in_strip > 0 && $in_north > 0 && [llength $stray] == 0}]
+  verdict $ok rows:bands "$in_strip rows in the top strip, $in_north in the north row, [llength $stray] elsewhere or over a partition [lrange $stray 0 3]"
 }
 
 # ---------------------------------------------------------------------------
-# Pins
+# Pins in the database
 # ---------------------------------------------------------------------------
-proc read_pins {path edge_default} {
-  set rows {}
-  set handle [open $path]
-  foreach line [split [read $handle] \n] {
-    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
-      continue
-    }
-    set fields [split $line ,]
-    if {[llength $fields] == 4} {
-      lassign $fields name layer position
-      set edge $edge_default
-    } else {
-      lassign $fields name edge layer position
-    }
-    dict set rows $name [list $edge $layer $position]
-  }
-  close $handle
-  return $rows
-}
-
-if {$partition} {
-  set plan [read_pins flow/pins/$level.csv {}]
-} else {
-  set plan [dict merge [read_pins flow/pins/north_order.csv north] [read_pins flow/pins/illite_ioc.csv {}]]
-}
-
-# Edge that each port group belongs on
-proc planned_edge {name} {
-  global level
-  if {[regexp {^(scan_|test_mode$|ring_)} $name]} {
-    return west
-  }
-  switch $level {
-    illite_ioc { return north }
-    ioc_fabric { return [expr {[string match slc_* $name] || $name in {rst_n fab_up} || [string match slice_up* $name] ? "south" : "north"}] }
-    ioc_slice  { return north }
-  }
-}
-
+set plan $pin_plan($level)
 set misplaced {}
-set wrong_side {}
+set unplanned {}
 set too_high {}
-set counts {}
+set found {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
+  dict set found $name 1
   set bpins [$bterm getBPins]
-  if {[llength $bpins] != 1 || ![dict exists $plan $name]} {
-    lappend misplaced $name
+  if {![dict exists $plan $name]} {
+    lappend unplanned $name
+    continue
+  }
+  if {[llength $bpins] != 1} {
+    lappend misplaced "$name:[llength $bpins]_pins"
     continue
   }
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
   set layer [[$box getTechLayer] getName]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[$box yMax] == [$die yMax]} {
     set edge north
-    set position $x
+    set position [expr {([$box xMin] + [$box xMax]) / 2}]
   } elseif {[$box yMin] == [$die yMin]} {
     set edge south
-    set position $x
+    set position [expr {([$box xMin] + [$box xMax]) / 2}]
   } elseif {[$box xMin] == [$die xMin]} {
     set edge west
-    set position $y
-  } else {
+    set position [expr {([$box yMin] + [$box yMax]) / 2}]
+  } elseif {[$box xMax] == [$die xMax]} {
     set edge east
-    set position $y
+    set position [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set edge inside
+    set position 0
   }
-  dict incr counts "$edge $layer"
   lassign [dict get $plan $name] plan_edge plan_layer plan_position
   if {$edge ne $plan_edge || $layer ne $plan_layer || abs($position - [um $plan_position]) > 1} {
-    lappend misplaced $name
-  }
-  if {$edge ne [planned_edge $name]} {
-    lappend wrong_side "$name:$edge"
+    lappend misplaced "$name:$edge:$layer:[microns $position]"
   }
   if {[level_of $layer] > [level_of $signal_top]} {
     lappend too_high "$name:$layer"
   }
 }
-verdict [expr {[llength $misplaced] == 0}] pins:order "[llength $misplaced] pins away from the pin files [lrange $misplaced 0 3]"
-verdict [expr {[llength $wrong_side] == 0}] pins:sides "[llength $wrong_side] on the wrong edge [lrange $wrong_side 0 3]; [join [lmap {key value} $counts {list $key $value}] {, }]"
+set absent {}
+foreach name [dict keys $plan] {
+  if {![dict exists $found $name]} {
+    lappend absent $name
+  }
+}
+set ok [expr {[dict size $found] > 0 && [llength $misplaced] == 0 && [llength $unplanned] == 0 && [llength $absent] == 0}]
+verdict $ok pins:placed "[dict size $found] ports, [llength $misplaced] away from the edge, layer or place of the pin files [lrange $misplaced 0 2], [llength $unplanned] not in them [lrange $unplanned 0 2], [llength $absent] of them not ports [lrange $absent 0 2]"
 verdict [expr {[llength $too_high] == 0}] pins:layers "[llength $too_high] above $signal_top [lrange $too_high 0 3]"
 
-# The fabric's socket pins lie under the top's, at the same x
-if {$level ne "ioc_slice"} {
-  set top_plan [read_pins flow/pins/north_order.csv north]
-  set fabric_plan [read_pins flow/pins/ioc_fabric.csv {}]
-  set apart 0
-  dict for {name row} $top_plan {
-    if {![string match skt* $name]} {
-      continue
-    }
-    lassign $row edge layer position
-    if {![dict exists $fabric_plan $name]} {
-      incr apart
-      continue
-    }
-    lassign [dict get $fabric_plan $name] fabric_edge fabric_layer fabric_position
-    if {$fabric_edge ne "north" || $fabric_layer ne $layer || abs($fabric_position + $side_channel - $position) > 0.0005} {
-      incr apart
-    }
-  }
-  verdict [expr {$apart == 0}] pins:landing "$apart socket pins in the top's pin file not above the fabric's own"
-}
-
-# In the top's database, each socket pin covers the fabric pin of its net
-if {!$partition} {
-  set fabric [$block findInst u_fabric]
-  set apart 0
-  set checked 0
-  foreach bterm [$block getBTerms] {
-    if {![string match skt* [$bterm getName]] || [$bterm getNet] eq "NULL" || $fabric eq "NULL"} {
-      continue
-    }
-    set top_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set landed 0
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm getInst] eq $fabric} {
-        set fabric_box [$iterm getBBox]
-        set landed [expr {[$fabric_box xMin] == [$top_box xMin] && [$fabric_box xMax] == [$top_box xMax] &&
-                          [$fabric_box yMax] == [$top_box yMax]}]
+# At the top, partition pins of one net meet at the same x and layer
+proc iterm_shape {iterm} {
+  set box [$iterm getBBox]
+  set layer ""
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne "NULL"} {
+        set layer [[$geometry getTechLayer] getName]
       }
     }
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] $layer
+}
+
+if {!$partition} {
+  set fabric [$block findInst u_fabric]
+  set checked 0
+  set apart {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match skt* $name] || $fabric eq "NULL"} {
+      continue
+    }
     incr checked
-    if {!$landed} {
-      incr apart
+    set top_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set top_x [expr {([$top_box xMin] + [$top_box xMax]) / 2}]
+    set top_layer [[$top_box getTechLayer] getName]
+    set iterm [$fabric findITerm $name]
+    if {$iterm eq "NULL"} {
+      lappend apart "$name:missing"
+      continue
+    }
+    lassign [iterm_shape $iterm] fabric_pin_x fabric_pin_layer
+    if {$fabric_pin_x != $top_x || $fabric_pin_layer ne $top_layer} {
+      lappend apart $name
     }
   }
-  verdict [expr {$checked > 0 && $apart == 0}] pins:landed "$apart of $checked socket pins not on the fabric pin of their net"
+  verdict [expr {$checked > 0 && [llength $apart] == 0}] pins:landed "[llength $apart] of $checked socket ports not over the fabric pin of the same name [lrange $apart 0 3]"
+
+  foreach index {0 1 2 3} {
+    set slice [$block findInst u_slice$index]
+    set checked 0
+    set apart {}
+    if {$slice ne "NULL" && $fabric ne "NULL"} {
+      foreach iterm [$slice getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![dict exists $pin_plan(ioc_slice) $name] || [fabric_pin_of $name $index] eq ""} {
+          continue
+        }
+        incr checked
+        set other [$fabric findITerm [fabric_pin_of $name $index]]
+        if {$other eq "NULL"} {
+          lappend apart "$name:missing"
+          continue
+        }
+        lassign [iterm_shape $iterm] slice_pin_x slice_pin_layer
+        lassign [iterm_shape $other] fabric_pin_x fabric_pin_layer
+        if {$slice_pin_x != $fabric_pin_x || $slice_pin_layer ne $fabric_pin_layer} {
+          lappend apart $name
+        }
+      }
+    }
+    verdict [expr {$checked > 0 && [llength $apart] == 0}] pins:slice_landed "u_slice$index [llength $apart] of $checked pins not under the fabric pin that serves them [lrange $apart 0 3]"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -436,6 +875,23 @@ if {$stored > 0} {
   note routing:database "no routing layers stored yet in $stage.odb"
 }
 
+# Landing points of one net over a partition, in its own coordinates
+proc landing_points {net_name origin_x width} {
+  global landing_offset landing_pitch landing_width
+  set first $landing_offset
+  if {$net_name eq "VSS"} {
+    set first [expr {$landing_offset + $landing_pitch / 2}]
+  }
+  set points {}
+  for {set x $first} {$x < $origin_x + $width} {set x [expr {$x + $landing_pitch}]} {
+    set local [expr {$x - $origin_x}]
+    if {$local - $landing_width / 2 > 0 && $local + $landing_width / 2 < $width} {
+      lappend points [um $local]
+    }
+  }
+  return $points
+}
+
 if {$gridded} {
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -444,29 +900,63 @@ if {$gridded} {
       continue
     }
     set highest 0
+    set m7_centres {}
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {![$wire isVia]} {
-          set highest [expr {max($highest, [level_of [[$wire getTechLayer] getName]])}]
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer_name [[$wire getTechLayer] getName]
+        set highest [expr {max($highest, [level_of $layer_name])}]
+        if {$layer_name eq "M7"} {
+          lappend m7_centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
         }
       }
     }
     verdict [expr {$highest == [level_of $supply_top]}] supply:$net_name "grid reaches M$highest, target $supply_top"
+
     if {$partition} {
+      set instance [expr {$level eq "ioc_slice" ? "u_slice0" : "u_fabric"}]
+      set points [landing_points $net_name [lindex $block_origin($instance) 0] [lindex $block_size($level) 0]]
       set bterm [$block findBTerm $net_name]
       set count 0
-      set off_layer 0
+      set off {}
+      set covered {}
       if {$bterm ne "NULL"} {
         foreach bpin [$bterm getBPins] {
           foreach box [$bpin getBoxes] {
             incr count
-            if {[[$box getTechLayer] getName] ne $supply_top} {
-              incr off_layer
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict set covered $x 1
+            if {[[$box getTechLayer] getName] ne $supply_top || $x ni $points} {
+              lappend off "[[$box getTechLayer] getName]:[microns $x]"
             }
           }
         }
       }
-      verdict [expr {$count > 0 && $off_layer == 0}] supply:${net_name}_pins "$count landing pins, $off_layer off $supply_top"
+      set missed 0
+      foreach x $points {
+        if {![dict exists $covered $x]} {
+          incr missed
+        }
+      }
+      set ok [expr {$count > 0 && [llength $off] == 0 && $missed == 0}]
+      verdict $ok supply:${net_name}_pins "$count pins on $supply_top, [llength $off] off the [llength $points] landing points [lrange $off 0 2], $missed points without a pin"
+    } else {
+      set missed {}
+      foreach name $block_instances {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        lassign $block_origin($name) origin_x
+        foreach x [landing_points $net_name $origin_x [lindex $block_size([[$inst getMaster] getName]) 0]] {
+          if {[expr {$x + [um $origin_x]}] ni $m7_centres} {
+            lappend missed "$name:[microns $x]"
+          }
+        }
+      }
+      verdict [expr {[llength $missed] == 0}] supply:${net_name}_landing "[llength $missed] landing points over the partitions without an M7 strap [lrange $missed 0 3]"
     }
   }
 } else {
@@ -476,7 +966,7 @@ if {$gridded} {
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-# Buffers and inverters are looked through; every other cell ends a search.
+# Buffers and inverters are looked through, and every other cell ends a search
 proc is_repeater {inst} {
   set master [$inst getMaster]
   if {[$master isSequential] || [$master isBlock]} {

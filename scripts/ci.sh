@@ -43,6 +43,9 @@ done
 # The floorplan check must fail on a bad input
 job check_floorplan_fails make check-floorplan-bad
 
+# The top's plan and pin files, which need no database of the top
+job check_floorplan_top scripts/check_floorplan.sh illite_ioc none
+
 wait
 
 passed=0

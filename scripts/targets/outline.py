@@ -1,37 +1,39 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# outline.py : die outline that the utilization targets and the 2:1 ratio give
+# outline.py : die outline of the slice column plan
 # ---------------------------------------------------------------------------
 # scripts/targets/outline.py [TARGETS_DIR]
 #
-# Reads the 'REPORT areas' line that scripts/targets/run.sh wrote for each
-# level (TARGETS_DIR/LEVEL/lines.txt, default build/targets) and solves the
-# strip plan for the die whose partitions meet their utilization targets:
-#
-#   slice core  = (cells + taps + macros) / 0.52      four strips
-#   fabric core = (cells + taps) / 0.50               one strip
-#   top strip   = top cells / 0.70                    rows across the die
-#   height      = 4 slices + 3 channels + top strip + fabric, width = 2 x height
-#
-# Each partition strip spans the die less a side channel at each end and has a
-# 0.54 um core margin on every side; the top's first row stands one row
-# (0.27 um) above slice 0. The exact solution comes first; the snapped one
-# rounds each partition's height up to whole rows (0.27 um) and each strip's
-# origin up to the 2.16 um step of the strip plan. It is a derivation, not a
-# check.
+# Reads the 'REPORT areas' lines that scripts/targets/run.sh wrote for the
+# slice and the fabric (TARGETS_DIR/LEVEL/lines.txt, default build/targets).
+# It is a derivation, not a check.
 import math
 import re
 import sys
 
+# ---------------------------------------------------------------------------
+# Plan
+# ---------------------------------------------------------------------------
 SLICE_UTIL = 0.52
-FABRIC_UTIL = 0.50
-TOP_STRIP_UTIL = 0.70
-SIDE_CHANNEL = 3.456
-CHANNEL = 2.16
+FABRIC_CEILING = 0.50
 MARGIN = 0.54
-FIRST_ROW = 0.27
+CHANNEL = 3.456
+NORTH_ROW = 2.70
+TOP_STRIP_MIN = 24.0
 ROW = 0.27
-ORIGIN_STEP = 2.16
+GRID_X = 1.728
+GRID_Y = 2.16
+M7_PITCH = 0.064
+STACK_LIMIT = 20.0
+
+# The fabric is as tall as the horizontal cut at its middle needs: 1,490 nets
+# on M4 and M6 at 60% of the tracks that the M6 straps leave (two straps per
+# 5.40 um, each closing five tracks).
+CUT_NETS = 1490
+CUT_USE = 0.60
+M4_PITCH = 0.048
+M6_PITCH = 0.064
+M6_CLOSED_PER_UM = 2 * 5 / 5.40
 
 folder = sys.argv[1] if len(sys.argv) > 1 else "build/targets"
 
@@ -47,61 +49,82 @@ def areas(level):
         sys.exit(f"outline: no 'REPORT areas' line in {path}")
     database = re.search(r"^CHECK database \S+ (\S+)", text, re.M)
     source = database.group(1) if database else "unknown database"
-    core, cells, taps, macros = (float(value) for value in match.groups())
+    _, cells, taps, macros = (float(value) for value in match.groups())
     return cells, taps, macros, source
-
-
-slice_cells, slice_taps, slice_macros, slice_db = areas("ioc_slice")
-fabric_cells, fabric_taps, _, fabric_db = areas("ioc_fabric")
-top_cells, _, _, top_db = areas("illite_ioc")
-
-slice_core = (slice_cells + slice_taps + slice_macros) / SLICE_UTIL
-fabric_core = (fabric_cells + fabric_taps) / FABRIC_UTIL
-top_rows = top_cells / TOP_STRIP_UTIL
-
-
-def height_for(width):
-    core_width = width - 2 * SIDE_CHANNEL - 2 * MARGIN
-    slice_height = slice_core / core_width + 2 * MARGIN
-    fabric_height = fabric_core / core_width + 2 * MARGIN
-    top_height = top_rows / width + FIRST_ROW
-    return 4 * slice_height + 3 * CHANNEL + top_height + fabric_height, slice_height, fabric_height, top_height
-
-
-# Fixed point of height = width / 2
-width = 400.0
-for _ in range(200):
-    height, slice_height, fabric_height, top_height = height_for(width)
-    width = 2 * height
-
-exact = (width, height, slice_height, fabric_height, top_height)
 
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-6) * step
 
 
-def snapped_height(width):
-    _, slice_height, fabric_height, top_height = height_for(width)
-    slice_height = snap_up(slice_height, ROW)
-    fabric_height = snap_up(fabric_height, ROW)
-    slice_step = snap_up(slice_height + CHANNEL, ORIGIN_STEP)
-    fabric_origin = snap_up(3 * slice_step + slice_height + top_height, ORIGIN_STEP)
-    return fabric_origin + fabric_height, slice_height, fabric_height
+def snap_down(value, step):
+    return math.floor(value / step + 1e-6) * step
 
 
-snap_width = width
-for _ in range(200):
-    snap_height, snap_slice, snap_fabric = snapped_height(snap_width)
-    new_width = 2 * snap_height
-    if abs(new_width - snap_width) < 1e-9:
+slice_cells, slice_taps, slice_macros, slice_db = areas("ioc_slice")
+fabric_cells, fabric_taps, _, fabric_db = areas("ioc_fabric")
+
+slice_core = (slice_cells + slice_taps + slice_macros) / SLICE_UTIL
+tracks_per_um = 1 / M4_PITCH + 1 / M6_PITCH - M6_CLOSED_PER_UM
+fabric_core_height = CUT_NETS / CUT_USE / tracks_per_um
+fabric_height = fabric_core_height + 2 * MARGIN
+
+# ---------------------------------------------------------------------------
+# Exact outline
+# ---------------------------------------------------------------------------
+# Width 4 w + 5 c equals twice the height h + top strip + fabric + north row,
+# and the slice core (w - 2 m)(h - 2 m) holds the slice at its target. With
+# u = h - 2 m this is u^2 / 2 + k u = area.
+stack = TOP_STRIP_MIN + fabric_height + NORTH_ROW
+k = (2 * (2 * MARGIN + stack) - 5 * CHANNEL) / 4 - 2 * MARGIN
+core_height = -k + math.sqrt(k * k + 2 * slice_core)
+slice_height = core_height + 2 * MARGIN
+slice_width = core_height / 2 + k + 2 * MARGIN
+width = 4 * slice_width + 5 * CHANNEL
+height = width / 2
+
+# ---------------------------------------------------------------------------
+# Snapped outline
+# ---------------------------------------------------------------------------
+# Slice widths on the x grid keep every column origin on it. The slice core
+# rounds up to whole rows, the fabric origin up to the y grid, and the fabric
+# down to whole rows, the rest going to the north row. The narrowest slice
+# whose fabric holds the cut is taken.
+column = math.ceil(slice_width / GRID_X - 1e-6)
+while True:
+    snap_width = column * GRID_X
+    snap_core = snap_up(slice_core / (snap_width - 2 * MARGIN), ROW)
+    snap_height = snap_core + 2 * MARGIN
+    fabric_y = snap_up(snap_height + TOP_STRIP_MIN, GRID_Y)
+    die_width = 4 * snap_width + 5 * CHANNEL
+    die_height = die_width / 2
+    snap_fabric = snap_down(die_height - NORTH_ROW - fabric_y - 2 * MARGIN, ROW) + 2 * MARGIN
+    if snap_fabric >= fabric_height - 1e-6:
         break
-    snap_width = new_width
+    column += 1
 
-width, height, slice_height, fabric_height, top_height = exact
-print(f"inputs: slice {slice_db}, fabric {fabric_db}, top {top_db}")
-print(f"areas: slice core {slice_core:.1f} um2, fabric core {fabric_core:.1f} um2, top rows {top_rows:.1f} um2")
-print(f"strips: slice {slice_height:.2f} um, fabric {fabric_height:.2f} um, top strip {top_height:.2f} um")
-print(f"OUTLINE exact {width:.1f} x {height:.1f} um, {width * height:.0f} um2")
-print(f"OUTLINE snapped {snap_width:.2f} x {snap_height:.2f} um, {snap_width * snap_height:.0f} um2 "
-      f"(slice {snap_slice:.2f} um, fabric {snap_fabric:.2f} um)")
+step = snap_width + CHANNEL
+step_tracks = round(step / M7_PITCH)
+divisor = next(n for n in range(1, step_tracks + 1)
+               if step_tracks % n == 0 and step_tracks // n * M7_PITCH <= STACK_LIMIT)
+landing_pitch = step_tracks // divisor * M7_PITCH
+fabric_use = 100 * (fabric_cells + fabric_taps) / ((die_width - 2 * CHANNEL - 2 * MARGIN) * (snap_fabric - 2 * MARGIN))
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+print(f"inputs: slice {slice_db}, fabric {fabric_db}")
+print(f"slice: {slice_cells + slice_taps + slice_macros:.1f} um2 of cells, taps and macros, "
+      f"core {slice_core:.1f} um2 at {100 * SLICE_UTIL:.0f}%")
+print(f"fabric: core {fabric_core_height:.2f} um for {CUT_NETS} nets at {100 * CUT_USE:.0f}% "
+      f"of {tracks_per_um:.2f} tracks per um")
+print(f"OUTLINE exact {width:.2f} x {height:.2f} um, {width * height:.0f} um2: "
+      f"slice {slice_width:.2f} x {slice_height:.2f} um (height {slice_height / slice_width:.2f} x width), "
+      f"top strip {TOP_STRIP_MIN:.2f} um, fabric {fabric_height:.2f} um, north row {NORTH_ROW:.2f} um")
+print(f"OUTLINE snapped {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.0f} um2: "
+      f"slice {snap_width:.3f} x {snap_height:.3f} um, "
+      f"top strip {fabric_y - snap_height:.3f} um, fabric origin y {fabric_y:.3f} um, "
+      f"fabric {die_width - 2 * CHANNEL:.3f} x {snap_fabric:.3f} um, "
+      f"north row {die_height - fabric_y - snap_fabric:.3f} um")
+print(f"column step {step:.3f} um, landing pitch {landing_pitch:.3f} um ({divisor} per step), "
+      f"fabric cells and taps {fabric_use:.1f}% of its core")
