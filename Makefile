@@ -22,7 +22,7 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 
-.PHONY: all synth floorplan scan pdn place cts grt route fill final abstract handoff blocks signoff ci-place ci \
+.PHONY: all synth floorplan scan pdn place cts grt route repair fill final abstract handoff blocks signoff ci-place ci \
         bench model check-floorplan check-floorplan-bad clean
 
 all: final
@@ -32,16 +32,26 @@ all: final
 # ---------------------------------------------------------------------------
 RTL := $(wildcard $(shell echo 'set synth_only 1; source flow/config/$(LEVEL).tcl; puts $$rtl_files' | tclsh))
 
-SETTINGS := flow/common.tcl flow/config/strip_plan.tcl flow/config/$(LEVEL).tcl flow/config/$(LEVEL)_floorplan.tcl
+SETTINGS := flow/common.tcl flow/config/plan.tcl flow/config/$(LEVEL).tcl flow/config/$(LEVEL)_floorplan.tcl
 
+# The top is built on the partitions' views from their final databases
+# (handoff), the same views that sign-off reads. TOP_VIEWS=abstract builds it
+# on the clock tree stage's views instead, for an early look at placement.
+TOP_VIEWS ?= handoff
+export TOP_VIEWS
 ifeq ($(LEVEL),illite_ioc)
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef \
-                 build/$(block)/abstract/$(block)_ss.lib build/$(block)/abstract/$(block)_ff.lib)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(TOP_VIEWS)/$(block).lef \
+                 build/$(block)/$(TOP_VIEWS)/$(block)_ss.lib build/$(block)/$(TOP_VIEWS)/$(block)_ff.lib)
 FLOORPLAN_NEEDS := blocks
 endif
 
 SYNTH_IN     := flow/synth.tcl flow/config/$(LEVEL).tcl $(RTL)
-FLOORPLAN_IN := $(SETTINGS) flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pins/*) \
+ifeq ($(LEVEL),illite_ioc)
+PIN_FILES := flow/pins/north_order.csv flow/pins/illite_ioc.csv flow/pins/power_sources.toml
+else
+PIN_FILES := flow/pins/$(LEVEL).csv
+endif
+FLOORPLAN_IN := $(SETTINGS) flow/floorplan.tcl flow/pins.tcl $(PIN_FILES) \
                 $(BUILD_DIR)/synth/synth.v $(BLOCK_VIEWS)
 SCAN_IN      := $(SETTINGS) flow/scan.tcl $(BUILD_DIR)/floorplan/floorplan.odb $(BLOCK_VIEWS)
 PDN_IN       := $(SETTINGS) flow/pdn.tcl $(BUILD_DIR)/scan/scan.odb $(BLOCK_VIEWS)
@@ -52,7 +62,9 @@ CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/clone_gates.tc
 GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
-FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
+REPAIR_IN    := $(SETTINGS) flow/repair.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
+FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/repair/repair.odb $(BLOCK_VIEWS)
 FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/fill/fill.odb $(BLOCK_VIEWS) \
                 $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
@@ -112,13 +124,16 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_IN),$(OPENROAD_ROUTE) flow/route.tcl,$(BUILD_DIR)/route/route.odb)
 
-fill: route
+repair: route
+	$(call run_stage,repair,$(REPAIR_IN),$(OPENROAD_ROUTE) flow/repair.tcl && REPAIR_SPEF_DONE=1 $(OPENROAD_ROUTE) flow/repair.tcl,$(BUILD_DIR)/repair/repair.odb)
+
+fill: repair
 	$(call run_stage,fill,$(FILL_IN),$(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/fill/fill.odb)
 
 final: fill
 	$(call run_stage,final,$(FINAL_IN),$(OPENROAD_ROUTE) flow/final.tcl && flow/gds.sh $(LEVEL),$(BUILD_DIR)/final/final.gds)
 
-# Views of the clock tree stage, which the top is built on
+# Views of the clock tree stage, for an early top (TOP_VIEWS=abstract)
 abstract: cts
 ifeq ($(LEVEL),illite_ioc)
 	@echo "abstract: the top is not abstracted"; exit 1
@@ -136,7 +151,7 @@ endif
 
 # Partition views that the top reads
 blocks:
-	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block abstract || exit 1; done
+	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block $(TOP_VIEWS) || exit 1; done
 
 # Every level to GDS, then the sign-off command and the own checks
 signoff:
@@ -184,3 +199,4 @@ print-%:
 
 clean:
 	rm -rf $(BUILD_DIR)
+-include eco/eco.mk

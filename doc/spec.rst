@@ -688,46 +688,79 @@ no skew.
 11. Floorplan
 =============
 
-The outline is a rectangle of 2:1 with the long edge north. The data path is
-bit-sliced: bit i of every 256-bit beat, for every socket port and every slice,
-lies in one column, so data moves north and south and only control crosses the
-width. The levels are stacked in strips that span the width, from north to
-south: fabric, top strip, slice 0, slice 1, slice 2 and slice 3. Plain channels
-between strips are at most 12 um.
+The outline is a rectangle of 2:1 with the long edge north. From north to
+south it holds a row of port buffers, the fabric, the top strip and four slice
+columns side by side, slice 0 at the west end, flush with the south edge. Each
+slice abuts the top strip directly, so no top wire crosses a slice, and the
+top's M7 carries signals only over the fabric and in its own rows.
 
-The outline is derived from the synthesized areas, the growth measured in
-placement (19% in the slice and 14% in the fabric, scan flops included) and the
-utilization targets (slice 52%, fabric 50%, counting cells, taps and macros
-over the core). Strip heights and the die width are solved together, because
-the width is twice the height (Illite-IOC North Edge Pin Order, section 2).
+The data path is bit-sliced on the north edge: column i holds bit i of every
+256-bit beat of the four socket ports and bits i and 256+i of ``dma_data``
+(Illite-IOC North Edge Pin Order, section 2). The fabric moves each bit between
+its north column and the matching column of each slice, so its crossbar runs
+east and west across its middle, and wr and fwd data cross the top strip
+straight north and south.
 
-.. list-table:: Strips
+The sizes are given in the following table.
+
+.. list-table:: Floorplan regions
    :header-rows: 1
 
    * - Region
-     - Size
-     - Note
+     - Size (um)
+     - Contents
    * - Die
-     - 417.96 x 208.98 um
-     - 87,345 um2, 1.46 times the planned 346 x 173 um
+     - 466.56 x 233.28
+     - 108,839 um2
+   * - North row
+     - 466.56 x 2.70
+     - one buffer for every north port
    * - Fabric
-     - 411.048 x 53.46 um
-     - flush with the north edge
+     - 459.648 x 70.74, at (3.456, 159.84)
+     - snoop broadcast, answer return, wr and fwd crossbars, link credits
    * - Top strip
-     - 417.96 x 11.34 um
-     - the top's own cells
+     - 466.56 x 25.92
+     - DMA ingress and hash, line bus, completion merge, reset and scan
+       distribution, ring interface at the west end
    * - Slice (each)
-     - 411.048 x 34.02 um
-     - 1,273 um2 of macros each
+     - 112.32 x 133.92, at x = 3.456 + 115.776 k
+     - one tracker slice with six register files
    * - Channels
-     - 2.70 um between slices, 3.456 um at the west and east ends
+     - 3.456 between columns and at the ends
      - wires only
 
-The fabric's cell area is about twice the plan's estimate, because its socket
-and slice credits are held in flip-flops, so the die is larger than planned.
+A slice is sized at its utilization target of 52% from 7,637 um2 of cells,
+taps and macros. The fabric is sized by the cut across its middle, which about
+1,490 nets cross (1,088 of crossbar data and byte enables and about 400 headers,
+answers, credits and done reports), not by its cells, so it stands near 40%
+against its ceiling of 50%. The top strip is sized for the line bus to the four
+slices, about 720 nets along it. Partition origins lie on a grid of 1.728 um in
+x and 2.16 um in y, on which the sites, rows and M1 to M7 tracks of every level
+coincide.
 
-Every wide interface sits on the north edge in the mesh stop's bit order
-(Illite-IOC North Edge Pin Order, section 2). Ring and scan pins are on the west edge. Partitions route
-M1 to M6, the top M1 to M7, with M8 and M9 for power. The static IR drop of 3%
-for each rail is shared as 1% in a partition and 2% at the top. The macros draw
-1.2 mW for each 64x64 and 0.8 mW for each 32x46.
+A slice's north edge has a centre segment of 16.32 um for its header pins and
+256 columns either side of it: forward and write data on M5, line data of both
+beats and the byte enables on M3. The fabric's south pins for each slice repeat
+that order above the slice, and its north pins lie under the top's socket pins,
+2.7 um south of the die edge. The slice's scan pins stand at the north end of
+its west edge. The top's chain ports for slices 2 and 3 and for the fabric's
+chains 4 to 7 are on the east edge, the others with the ring and test pins on
+the west edge. The fabric's chains 0 to 3 take the flops of its west half and
+chains 4 to 7 those of its east half.
+
+Each slice holds its six register files in two stacks against its west and
+east edges, from the north end down, with their M4 pins facing the logic. The
+data banks of columns 0 to 127 are in the west stack and those of columns 128 to
+255 in the east stack, each nearest the pins of the data it holds.
+
+Partitions route M1 to M6, the top M1 to M7, with M8 and M9 for power. The
+top's grid is a mesh of M8 and M9 fed at the bump positions, with vertical M7
+straps of 0.544 um at a pitch of 12.864 um over the whole die. That pitch
+divides the step of 115.776 um from one slice column to the next, so all four
+slice instances have the same supply pins, which lie where the M7 straps cross
+the partition's M6 straps (stacks at most 12.9 um apart). Every row of the top
+reaches M7 by stacked vias at each strap. Each register file's M4 supply
+stripes get M5 straps of their own halfway between the core's, so each stripe
+is fed every 2.7 um. The static IR drop of 3% for each rail is shared as 1% in
+a partition and 2% at the top. The macros draw 1.2 mW for each 64x64 and
+0.8 mW for each 32x46.

@@ -19,8 +19,14 @@ foreach vt $vt_list {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+# The partitions' views from their final databases, or from their clock tree
+# stage where TOP_VIEWS=abstract asks for an early top
+set view_dir handoff
+if {[info exists ::env(TOP_VIEWS)] && $::env(TOP_VIEWS) eq "abstract"} {
+  set view_dir abstract
+}
 foreach block $hard_blocks {
-  read_lef build/$block/abstract/$block.lef
+  read_lef build/$block/$view_dir/$block.lef
 }
 
 # ---------------------------------------------------------------------------
@@ -52,7 +58,7 @@ foreach corner $corners {
   }
 
   foreach block $hard_blocks {
-    read_liberty -corner $corner build/$block/abstract/${block}_$corner.lib
+    read_liberty -corner $corner build/$block/$view_dir/${block}_$corner.lib
   }
 }
 
@@ -69,4 +75,31 @@ proc prepare_design {} {
   # Clock wires are estimated on M5 (19 ohm/um) rather than the averaged 51 ohm/um
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains by side
+# ---------------------------------------------------------------------------
+# The chains of one clock domain and the flops (items whose first element is
+# x) that each set of them takes, with the direction in which its serpentine
+# starts. With scan_split_x set, the first half of the chains take the flops
+# west of the core's middle and start from the west edge, the rest those east
+# of it from the east edge, so that every chain starts and ends by its pins.
+proc scan_parts {bits items core} {
+  if {![info exists ::scan_split_x] || !$::scan_split_x} {
+    return [list [list $bits $items 1]]
+  }
+  set half [expr {[llength $bits] / 2}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set west {}
+  set east {}
+  foreach item $items {
+    if {[lindex $item 0] < $middle} {
+      lappend west $item
+    } else {
+      lappend east $item
+    }
+  }
+  return [list [list [lrange $bits 0 [expr {$half - 1}]] $west 1] \
+               [list [lrange $bits $half end] $east -1]]
 }

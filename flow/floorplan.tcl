@@ -140,21 +140,10 @@ proc column_hits {inst} {
 
 set macro_report {}
 if {$level eq "ioc_slice"} {
-  set pin_places [read_pin_file flow/pins/ioc_slice.csv]
-
-  # Middle of each quarter, from the columns' pins on the north edge
-  for {set quarter 0} {$quarter < 4} {incr quarter} {
-    set sum 0.0
-    for {set column [expr {64 * $quarter}]} {$column < 64 * ($quarter + 1)} {incr column} {
-      set sum [expr {$sum + [lindex [dict get $pin_places "wr_data\[$column\]"] 3]}]
-    }
-    set quarter_middle($quarter) [expr {$sum / 64}]
-  }
   lassign $die_area die_left die_bottom die_right die_top
-  set middle [expr {($die_left + $die_right) / 2}]
 
-  # Data banks by the quarter their columns fall in, the rest at the centre
-  set centre_macros {}
+  # Data banks by the quarter their columns fall in, the rest by size
+  set others {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -172,58 +161,53 @@ if {$level eq "ioc_slice"} {
       }
       set bank($quarter) $inst
     } else {
-      lappend centre_macros [list $inst [expr {[$master getWidth] * [$master getHeight]}]]
+      lappend others [list $inst [expr {[$master getWidth] * [$master getHeight]}]]
     }
+  }
+  foreach quarter {0 1 2 3} {
+    if {![info exists bank($quarter)]} {
+      error "no data bank holds quarter $quarter"
+    }
+  }
+  set others [lsort -integer -decreasing -index 1 $others]
+  if {[llength $others] != 2} {
+    error "[llength $others] macros hold no quarter, two are planned"
   }
 
-  # Wanted x of each macro's middle
-  foreach quarter [array names bank] {
-    set target($bank($quarter)) $quarter_middle($quarter)
-  }
-  set centre_macros [lsort -integer -decreasing -index 1 $centre_macros]
-  if {[llength $centre_macros] > 2} {
-    error "[llength $centre_macros] macros have no quarter, two are planned at the centre"
-  }
-  foreach entry $centre_macros side {-1 1} {
-    if {$entry eq ""} {
-      continue
+  # Two stacks from the north end down: the west stack holds the banks of
+  # columns 0 to 127 and the larger other macro, the east stack those of
+  # columns 128 to 255 and the smaller. Each macro's M4 pins face the logic.
+  set stacks [list west [list $bank(0) $bank(1) [lindex $others 0 0]] \
+                   east [list $bank(3) $bank(2) [lindex $others 1 0]]]
+  foreach {side members} $stacks {
+    set top [expr {$die_top - $macro_north_gap}]
+    foreach inst $members {
+      set master [$inst getMaster]
+      set width  [expr {[$master getWidth] / double($dbu)}]
+      set height [expr {[$master getHeight] / double($dbu)}]
+      # x on a 0.432 um step, common to the sites and to the M1, M3 and M5
+      # tracks; y on the M4 pitch, so that the M4 pins sit on tracks
+      set macro_y [expr {floor(($top - $height) / 0.048 + 1e-6) * 0.048}]
+      if {$side eq "west"} {
+        set left   [expr {ceil($core_left / 0.432 - 1e-6) * 0.432}]
+        set orient $macro_orient_west
+        set halo_west $macro_halo_back
+        set halo_east $macro_halo_pin
+      } else {
+        set left   [expr {floor(($core_right - $width) / 0.432 + 1e-6) * 0.432}]
+        set orient $macro_orient_east
+        set halo_west $macro_halo_pin
+        set halo_east $macro_halo_back
+      }
+      $inst setOrient $orient
+      $inst setLocation [um $left] [um $macro_y]
+      $inst setPlacementStatus FIRM
+      cut_rows_around [expr {$left - $halo_west}] [expr {$macro_y - $macro_halo_inner}] \
+        [expr {$left + $width + $halo_east}] [expr {$macro_y + $height + $macro_halo_inner}]
+      lappend macro_report [format "%-32s %-18s %-3s %8.3f %8.3f  halo W %.2f E %.2f N/S %.2f" \
+        [$inst getName] [$master getName] $orient $left $macro_y $halo_west $halo_east $macro_halo_inner]
+      set top [expr {$macro_y - $macro_stack_gap}]
     }
-    set inst [lindex $entry 0]
-    set half [expr {[[$inst getMaster] getWidth] / 2.0 / $dbu}]
-    set target($inst) [expr {$middle + $side * ($centre_macro_gap / 2 + $half)}]
-  }
-
-  # Place each macro on the south core edge, pins toward the middle. The y
-  # origin is a multiple of the M4 pitch so that the macro's M4 pins sit on
-  # tracks, and x is a multiple of 0.432 um, common to the sites and to the
-  # M1, M3 and M5 tracks.
-  set macro_y [expr {ceil($core_bottom / 0.048 - 1e-6) * 0.048}]
-  foreach inst [array names target] {
-    set master [$inst getMaster]
-    set width  [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    set left [expr {round(($target($inst) - $width / 2) / 0.432) * 0.432}]
-    if {$target($inst) < $middle} {
-      set orient $macro_orient_west
-    } else {
-      set orient $macro_orient_east
-    }
-    $inst setOrient $orient
-    $inst setLocation [um $left] [um $macro_y]
-    $inst setPlacementStatus FIRM
-
-    # Row halo on the inner sides only: the pin side faces the middle
-    if {$orient eq "MY"} {
-      set halo_west $macro_halo_back
-      set halo_east $macro_halo_pin
-    } else {
-      set halo_west $macro_halo_pin
-      set halo_east $macro_halo_back
-    }
-    cut_rows_around [expr {$left - $halo_west}] 0 \
-      [expr {$left + $width + $halo_east}] [expr {$macro_y + $height + $macro_halo_inner}]
-    lappend macro_report [format "%-32s %-18s %-3s %8.3f %7.3f  halo W %.2f E %.2f N %.2f" \
-      [$inst getName] [$master getName] $orient $left $macro_y $halo_west $halo_east $macro_halo_inner]
   }
 }
 
@@ -250,12 +234,18 @@ if {$level eq "illite_ioc"} {
   }
 }
 
-# Rows outside the band of the top's own logic
-if {[info exists row_band]} {
-  lassign $row_band band_bottom band_top
+# Rows outside the bands of the top's own logic
+if {[info exists row_bands]} {
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < [um $band_bottom] || [$box yMax] > [um $band_top]} {
+    set inside 0
+    foreach band $row_bands {
+      lassign $band band_bottom band_top
+      if {[$box yMin] >= [um $band_bottom] && [$box yMax] <= [um $band_top]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
       odb::dbRow_destroy $row
     }
   }

@@ -17,7 +17,7 @@ case $level in
     lefs+=($platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_32x46.lef) ;;
   illite_ioc)
     for block in ioc_slice ioc_fabric; do
-      lefs+=($PWD/build/$block/abstract/$block.lef)
+      lefs+=($PWD/build/$block/${TOP_VIEWS:-handoff}/$block.lef)
       layouts+=($PWD/build/$block/final/final.gds)
     done ;;
 esac

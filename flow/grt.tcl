@@ -26,7 +26,18 @@ for {set index $first} {$index <= $last} {incr index} {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Over the partitions the top routes on M7 alone. The global router counts
+# No top wire crosses a slice: M7 is blocked over each slice column, and the
+# top's M7 carries signals over the fabric and in its own strips only
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ioc_slice"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M7] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Over the fabric the top routes on M7 alone. The global router counts
 # a third of the M7 tracks there unless the layer above is in its range, so
 # that layer joins it without capacity.
 if {[info exists guard_layer]} {
@@ -45,10 +56,10 @@ global_route -congestion_iterations 3 -allow_congestion -congestion_report_file 
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
-# On the slice and the top, repair_design on these parasitics had not ended
-# after 30 minutes, so they keep the repair of the clock tree stage.
+# Revision 1's congested slice and top had not ended repair_design here
+# after 30 minutes; GRT_REPAIR=0 skips this repair.
 estimate_parasitics -global_routing
-if {[dict get {ioc_slice 0 ioc_fabric 1 illite_ioc 0} $level]} {
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement

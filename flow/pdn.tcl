@@ -69,9 +69,38 @@ foreach inst [$block getInsts] {
     lappend macro_cells $name
   }
 }
-if {[llength $macro_cells] > 0} {
+if {[llength $macro_cells] > 0 && ![info exists macro_straps]} {
   define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE
   connect_layers macros $macro_connects
+}
+
+# Register files with straps of their own: one grid for each instance, its
+# straps halfway between the core's, counted from the instance's edge
+if {[info exists macro_straps]} {
+  lassign $macro_straps strap_layer strap_width strap_spacing strap_pitch strap_shift
+  foreach {layer width spacing pitch offset} $grid_straps {
+    if {$layer eq $strap_layer} {
+      set core_offset $offset
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set west [expr {[$box xMin] / double($dbu)}]
+    set first [expr {$core_offset + $strap_shift}]
+    set from_edge [expr {fmod($first - $west, $strap_pitch)}]
+    if {$from_edge < 0} {
+      set from_edge [expr {$from_edge + $strap_pitch}]
+    }
+    set grid_name macro_[string map {. _ / _} $name]
+    define_pdn_grid -name $grid_name -macro -instances $name -voltage_domains CORE
+    add_pdn_stripe -grid $grid_name -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+      -pitch $strap_pitch -offset $from_edge -starts_with POWER
+    connect_layers $grid_name $macro_connects
+  }
 }
 
 pdngen
@@ -99,17 +128,23 @@ proc strap_centres {net_name layer_name} {
   return $centres
 }
 
-# Where the top's M7 straps cross a partition, from the strip plan
-proc landing_points {net_name} {
-  global landing_offset landing_pitch landing_width side_channel strip_width dbu
+# Where the top's M7 straps cross a partition, in the partition's own
+# coordinates. Every slice column and the fabric start at the same x phase of
+# the landing pitch, so one list serves each instance.
+proc landing_points {net_name {origin_x ""} {width ""}} {
+  global landing_offset landing_pitch landing_width block_origin block_size level dbu
+  if {$origin_x eq ""} {
+    set origin_x [lindex $block_origin(u_fabric) 0]
+    set width    [lindex $block_size($level) 0]
+  }
   set first $landing_offset
   if {$net_name eq "VSS"} {
     set first [expr {$landing_offset + $landing_pitch / 2}]
   }
   set points {}
-  for {set x $first} {$x < $side_channel + $strip_width} {set x [expr {$x + $landing_pitch}]} {
-    set local [expr {$x - $side_channel}]
-    if {$local - $landing_width / 2 > 0} {
+  for {set x $first} {$x < $origin_x + $width} {set x [expr {$x + $landing_pitch}]} {
+    set local [expr {$x - $origin_x}]
+    if {$local - $landing_width / 2 > 0 && $local + $landing_width / 2 < $width} {
       lappend points [expr {int(round($local * $dbu))}]
     }
   }
@@ -118,14 +153,17 @@ proc landing_points {net_name} {
 
 if {$level eq "illite_ioc"} {
   foreach net_name {VDD VSS} {
-    set planned [landing_points $net_name]
     set built {}
     foreach strap [strap_centres $net_name M7] {
-      lappend built [expr {[lindex $strap 0] - int(round($side_channel * $dbu))}]
+      lappend built [lindex $strap 0]
     }
-    foreach x $planned {
-      if {$x ni $built} {
-        error "no $net_name M7 strap at the landing point [expr {($x / double($dbu)) + $side_channel}] um"
+    foreach name [array names block_origin] {
+      lassign $block_origin($name) origin_x
+      set width [lindex $block_size([[[$block findInst $name] getMaster] getName]) 0]
+      foreach x [landing_points $net_name $origin_x $width] {
+        if {[expr {$x + [um $origin_x]}] ni $built} {
+          error "no $net_name M7 strap at the landing point [expr {$x / double($dbu) + $origin_x}] um over $name"
+        }
       }
     }
   }

@@ -147,16 +147,18 @@ dict for {domain members} $units {
     error "scan: $domain clocks [llength $members] scan flops but has no chains"
   }
 }
-dict for {domain bits} $scan_chains {
+dict for {domain all_bits} $scan_chains {
   if {![dict exists $units $domain]} {
     error "scan: no scan flop is clocked by $domain"
   }
+  foreach part [scan_parts $all_bits [dict get $units $domain] $core] {
+  lassign $part bits part_units sign
   set band [expr {max(int(5.0 * $dbu), [$core dy] / (2 * [llength $bits]))}]
   set keyed {}
-  foreach unit [dict get $units $domain] {
+  foreach unit $part_units {
     lassign $unit x y members
     set row [expr {($y - [$core yMin]) / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+    lappend keyed [list $row [expr {$row % 2 ? -$sign * $x : $sign * $x}] $members]
   }
   set ordered {}
   foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -204,6 +206,7 @@ dict for {domain bits} $scan_chains {
       puts $chain_list "  [$inst getName]"
     }
     dict lappend chain_lengths $domain [llength $chain]
+  }
   }
 }
 close $chain_list
@@ -297,33 +300,9 @@ if {$global_only} {
 # Repair, setup at SS and hold at FF
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-# Ports wired straight to a partition pin get no buffer of their own. The
-# partition buffers them behind its pin, and a top buffer could only sit in
-# the top strip, far from the pin. Those nets are held while the rest are
-# buffered.
-set partition_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set partition_only 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set partition_only 0
-    }
-  }
-  if {$partition_only} {
-    lappend partition_nets [get_nets [$net getName]]
-  }
-}
-if {[llength $partition_nets]} {
-  set_dont_touch $partition_nets
-}
+# Every port gets a buffer of its own. At the top, those of the north ports
+# are legalized into the north row, between the port and the fabric's pin.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_[lindex $vt_list 0]
-if {[llength $partition_nets]} {
-  unset_dont_touch $partition_nets
-}
 
 # Synthesis leaves one tie cell of each kind, so each constant load gets its
 # own copy beside it

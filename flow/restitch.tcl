@@ -118,14 +118,12 @@ proc restitch_scan_chains {chain_file} {
   set handle [open $chain_file w]
   puts $handle "# chain: scan_in scan_out clock length, then the instances from scan_in to scan_out"
   puts $handle "# every stage is an SDFH with only QN, so the data inverts at each stage"
-  dict for {domain bits} $scan_chains {
+  dict for {domain all_bits} $scan_chains {
     if {![dict exists $leaves $domain]} {
       error "restitch: no scan flop is clocked by $domain"
     }
-    set band [expr {max(int(5.0 * $dbu), [$core dy] / (2 * [llength $bits]))}]
-
-    # Leaves in serpentine order of their centroids
-    set keyed {}
+    # Leaves by the centroids of their flops
+    set records {}
     dict for {leaf units} [dict get $leaves $domain] {
       set x_sum 0
       set y_sum 0
@@ -134,10 +132,18 @@ proc restitch_scan_chains {chain_file} {
         incr x_sum $x
         incr y_sum $y
       }
-      set x [expr {$x_sum / [llength $units]}]
-      set y [expr {$y_sum / [llength $units]}]
+      lappend records [list [expr {$x_sum / [llength $units]}] [expr {$y_sum / [llength $units]}] $units]
+    }
+    foreach part [scan_parts $all_bits $records $core] {
+    lassign $part bits part_records sign
+    set band [expr {max(int(5.0 * $dbu), [$core dy] / (2 * [llength $bits]))}]
+
+    # Leaves in serpentine order of their centroids
+    set keyed {}
+    foreach record $part_records {
+      lassign $record x y units
       set row [expr {($y - [$core yMin]) / $band}]
-      set direction [expr {$row % 2 ? -1 : 1}]
+      set direction [expr {$row % 2 ? -$sign : $sign}]
       set ordered {}
       foreach unit [lsort -integer -index 0 $units] {
         lappend ordered {*}[lindex $unit 2]
@@ -204,6 +210,7 @@ proc restitch_scan_chains {chain_file} {
         puts $handle "  [$inst getName]"
       }
       dict lappend lengths $domain [llength $chain]
+    }
     }
   }
   close $handle

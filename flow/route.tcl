@@ -11,12 +11,9 @@ file mkdir $out
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-# detailed_route runs passes 0 to droute_end_iter, so 0 gives one pass. The
-# first pass alone took 1.4 hours on the slice and 2.5 on the fabric at seven
-# threads, and a second pass 2.1 hours more on the slice (162,871 violations
-# down to 73,272), so every level runs one pass for now. What is left goes to
-# sign-off as DRC misses.
-set route_iterations [dict get {ioc_slice 0 ioc_fabric 0 illite_ioc 0} $level]
+# The router stops early once no violation is left, and this bounds a run
+# that does not converge
+set route_iterations 40
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt \

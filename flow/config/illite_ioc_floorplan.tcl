@@ -1,13 +1,13 @@
 # ---------------------------------------------------------------------------
 # illite_ioc_floorplan.tcl : top level floorplan settings
 # ---------------------------------------------------------------------------
-source flow/config/strip_plan.tcl
+source flow/config/plan.tcl
 
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core spans the die, because the fabric stands on the north edge and the
-# top's rows fill the top strip alone.
+# The core spans the die: the slices stand on the south edge, and the top's
+# rows fill the top strip and the north row alone.
 set die_area  [list 0 0 $top_die_width $top_die_height]
 set core_area $die_area
 set utilization_target {}
@@ -15,19 +15,14 @@ set utilization_target {}
 # ---------------------------------------------------------------------------
 # Hard blocks
 # ---------------------------------------------------------------------------
-# Channels and side channels keep the rows off the partitions, so they need no
-# halo of their own.
+# Channels keep the rows off the partitions, so they need no halo of their own.
 set block_instances {u_fabric u_slice0 u_slice1 u_slice2 u_slice3}
 set block_orient    R0
 set channel_limit   12.0
 
-# Rows only in the top strip. The channels between slices carry wires alone,
-# because a placer puts the line bus drivers there, under the fabric's nets,
-# and M7 over slice 0 then overflows.
-# The first row stands one row above slice 0. On a row that abuts a block's
-# top edge, the legalizer's padding check counts the row's cells as inside
-# the block (DPL-0011).
-set row_band [list [expr {$strip_origin(slice0) + $slice_height + 0.27}] $strip_origin(fabric)]
+# Rows only in the top strip and the north row. The channels between the
+# slice columns carry wires alone.
+set row_bands [list $top_strip_band $north_row_band]
 
 # ---------------------------------------------------------------------------
 # Rows and taps
@@ -47,8 +42,9 @@ set guard_layer   M8
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
-# Offsets are from the die origin. M7 lands on the partitions' M6 straps, and
-# the rails of the top strip reach M7 by stacked vias.
+# Offsets are from the die origin. M7 lands on the partitions' M6 straps at
+# the landing pitch, and the rails of the top's rows reach M7 by stacked vias
+# at every strap.
 set grid_rails {M1 0.018 M2 0.018}
 set landing_spacing [expr {$landing_pitch / 2 - $landing_width}]
 
@@ -59,8 +55,9 @@ set grid_straps [list M7     $landing_width  $landing_spacing  $landing_pitch  $
 set grid_connects  {M1 M2  M2 M7  M7 M8  M8 M9}
 set macro_connects {M6 M7}
 
-# Cut pitches that keep the V6 and V8 arrays legal on the wide straps
-set grid_cut_pitch {M6-M7 0.078 M8-M9 0.114}
+# Cut pitches that keep the V6 and V8 arrays legal on the wide straps: pdngen's
+# own V6 array stands 34 nm apart where the rules want 45 (V6 spacing)
+set grid_cut_pitch {M6-M7 {0.34 0.08} M8-M9 0.114}
 
 # Bumps on M9: every other strap pair in x, rows 43.2 um apart in y
 set bump_pitch_x 69.12

@@ -22,6 +22,9 @@ set clock_period 1176
 # ---------------------------------------------------------------------------
 # Chains of each clock domain, by scan port bit
 set scan_chains  {clk {0 1 2 3 4 5 6 7}}
+# Chains 0 to 3 take the west half of the flops and 4 to 7 the east half,
+# whose pins are on the east edge
+set scan_split_x 1
 
 # ---------------------------------------------------------------------------
 # Placement

@@ -2,7 +2,7 @@
 # ioc_fabric_floorplan.tcl : fabric partition floorplan settings
 # ---------------------------------------------------------------------------
 
-source flow/config/strip_plan.tcl
+source flow/config/plan.tcl
 
 # ---------------------------------------------------------------------------
 # Outline

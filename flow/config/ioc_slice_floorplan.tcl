@@ -2,7 +2,7 @@
 # ioc_slice_floorplan.tcl : tracker slice floorplan settings
 # ---------------------------------------------------------------------------
 
-source flow/config/strip_plan.tcl
+source flow/config/plan.tcl
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -15,16 +15,18 @@ set utilization_target 52.0
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-# Every macro stands on the south edge of the core, away from the north pins.
-# A data bank sits at the middle of the quarter that holds its 64 columns, the
-# mask and record macros either side of the CAM at the centre. Their M4 pins
-# are on the left edge in R0, so MY turns those west of the middle to face it.
-set macro_edge        south
+# Two stacks against the west and east edges, from the north end down, each
+# data bank nearest the north pins of the columns it holds. The M4 pins are on
+# the left edge in R0, so MY faces a west macro east and R0 an east one west.
 set macro_orient_west MY
 set macro_orient_east R0
-set centre_macro_gap  40.0
+# Room above the first macro of a stack, for the scan pins at the north end
+# of the west edge and the column pins' wires, and between the macros of a
+# stack. With 4.32 um the corner above the first west macro overflowed M5.
+set macro_north_gap   8.64
+set macro_stack_gap   2.16
 
-# Row halo in um on the pin side, the back and the inner (north) side
+# Row halo in um on the pin side, the back and the north and south sides
 set macro_halo_pin    2.16
 set macro_halo_back   1.08
 set macro_halo_inner  1.08
@@ -57,4 +59,9 @@ set grid_straps {
 }
 set grid_connects  {M1 M2  M2 M5  M5 M6}
 set grid_cut_pitch {}
-set macro_connects {M4 M5}
+set macro_connects {M4 M5  M5 M6}
+
+# Each register file's M4 supply stripes get M5 straps of their own, halfway
+# between the core's M5 straps, so that each stripe is fed every 2.7 um
+#                 layer  width  spacing pitch  offset from the core's straps
+set macro_straps {M5     0.120  0.072   5.40   2.70}

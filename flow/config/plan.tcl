@@ -1,64 +1,92 @@
 # ---------------------------------------------------------------------------
-# strip_plan.tcl : strip heights, partition sizes and pin plan
+# plan.tcl : floorplan revision 2, partition sizes and pin plan
 # ---------------------------------------------------------------------------
+# From north to south: a row of port buffers, the fabric, the top strip and
+# four slice columns side by side (slice 0 west), flush with the south edge.
+# Specification, section "Floorplan".
+set plan_revision 2
 
 # ---------------------------------------------------------------------------
-# Strip plan
+# Grid
 # ---------------------------------------------------------------------------
-# Heights in um. Each partition is as tall as its strip, and every strip spans
-# the die less a side channel at the west and east ends.
-set fabric_height    53.46
-set top_strip_height 10.80
-set slice_height     34.02
-set channel_min       2.16
-set side_channel      3.456
-
-# Partition origins sit on a 1.728 um grid in x (the side channel is two steps)
-# and a 2.16 um grid in y, the steps at which the rows and the M1 to M7 tracks
-# of the partitions coincide with those of the top.
+# Partition origins sit on a 1.728 um grid in x and a 2.16 um grid in y, the
+# steps at which the sites, the rows and the M1 to M7 tracks of the partitions
+# coincide with those of the top.
+set origin_step_x 1.728
 set origin_step_y 2.16
 
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
-set strip_origin(slice3) 0.0
-set strip_origin(slice2) [snap_up [expr {$slice_height + $channel_min}] $origin_step_y]
-set strip_origin(slice1) [expr {2 * $strip_origin(slice2)}]
-set strip_origin(slice0) [expr {3 * $strip_origin(slice2)}]
-set strip_origin(fabric) [snap_up [expr {$strip_origin(slice0) + $slice_height + $top_strip_height}] $origin_step_y]
-
-set top_die_height [expr {$strip_origin(fabric) + $fabric_height}]
-set top_die_width  [expr {2 * $top_die_height}]
-set strip_width    [expr {$top_die_width - 2 * $side_channel}]
-
-set block_size(ioc_slice)  [list $strip_width $slice_height]
-set block_size(ioc_fabric) [list $strip_width $fabric_height]
-
-set block_origin(u_fabric) [list $side_channel $strip_origin(fabric)]
-foreach index {0 1 2 3} {
-  set block_origin(u_slice$index) [list $side_channel $strip_origin(slice$index)]
+# A length rounded to the database's 1 nm
+proc nm {value} {
+  expr {round($value * 1000) / 1000.0}
 }
+
+# ---------------------------------------------------------------------------
+# Sizes in um
+# ---------------------------------------------------------------------------
+# Slice: 7,637 um2 of cells, taps and macros at the 52% target need a core of
+# 14,690 um2; 65 x 1.728 by 62 x 2.16 gives 111.24 x 132.84 um of core.
+set slice_width      112.32
+set slice_height     133.92
+# Channels between the slice columns and at the die's west and east ends
+set column_channel     3.456
+# Row of port buffers along the north edge
+set north_row_height   2.70
+# Top strip between the slices and the fabric (line bus, FP-1: at least 24 um)
+set top_strip_height  25.92
+
+set top_die_width  [nm [expr {4 * $slice_width + 5 * $column_channel}]]
+set top_die_height [nm [expr {$top_die_width / 2}]]
+
+# The fabric spans the die less the end channels, from the top strip to the
+# north row, so that its north pins lie under the row of port buffers
+set fabric_origin_y [nm [expr {$slice_height + $top_strip_height}]]
+set fabric_width    [nm [expr {$top_die_width - 2 * $column_channel}]]
+set fabric_height   [nm [expr {$top_die_height - $north_row_height - $fabric_origin_y}]]
+
+set block_size(ioc_slice)  [list $slice_width $slice_height]
+set block_size(ioc_fabric) [list $fabric_width $fabric_height]
+
+set block_origin(u_fabric) [list $column_channel $fabric_origin_y]
+foreach index {0 1 2 3} {
+  set block_origin(u_slice$index) \
+    [list [nm [expr {$column_channel + $index * ($slice_width + $column_channel)}]] 0.0]
+}
+
+# Regions of the top's own rows, bottom and top in y: the top strip and the
+# north row. Each stands one row clear of the partitions' edges (DPL-0011).
+set top_strip_band [list [nm [expr {$slice_height + 0.27}]] [nm [expr {$fabric_origin_y - 0.27}]]]
+set north_row_band [list [nm [expr {$fabric_origin_y + $fabric_height + 0.27}]] $top_die_height]
 
 # ---------------------------------------------------------------------------
 # Pin plan
 # ---------------------------------------------------------------------------
-# Column i of the north edge holds bit i of every 256-bit beat. The centre
-# segment of 1656 M5 tracks holds the headers, and the 256 columns share the
-# rest of the strip, less 1 um at each end.
+# Column i of the top's north edge holds bit i of every 256-bit beat. The centre
+# segment of 1656 M5 tracks holds the socket headers, and the 256 columns share
+# the rest of the fabric's width, less 1 um at each end.
 set centre_tracks  1656
-set column_tracks  [expr {int(($strip_width - 2.0 - $centre_tracks * 0.048) / 256 / 0.048)}]
+set column_tracks  [expr {int(($fabric_width - 2.0 - $centre_tracks * 0.048) / 256 / 0.048)}]
+# A slice's north edge: a centre segment for its headers and 256 columns,
+# forward and write data on M5, line data and byte enables on M3
+set slice_centre_tracks 340
+set slice_column_tracks [expr {int(($slice_width - 2.0 - $slice_centre_tracks * 0.048) / 256 / 0.048)}]
 set socket_pin_layer    M5
 set dma_pin_layer       M7
 set partition_pin_layer M5
-set west_pin_layer      M4
+set line_pin_layer      M3
+set side_pin_layer      M4
 set pin_length          0.40
 
 # ---------------------------------------------------------------------------
 # Top grid seen by the partitions
 # ---------------------------------------------------------------------------
-# The top's M7 straps land on every partition M6 strap, so a partition's supply
-# pins lie where these straps cross its own.
-set landing_pitch  17.28
-set landing_offset  6.48
+# The top's vertical M7 straps cross every partition M6 strap, so a partition's
+# supply pins lie where they cross its own. The pitch divides the step from
+# one slice column to the next (115.776 um = 9 x 12.864 um), so the four slice
+# instances see the same landing points; stacks then lie 12.9 um apart.
+set landing_pitch  12.864
+set landing_offset  6.432
 set landing_width   0.544

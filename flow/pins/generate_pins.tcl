@@ -2,12 +2,12 @@
 # ---------------------------------------------------------------------------
 # generate_pins.tcl : generates the north order and every level's pin files
 # ---------------------------------------------------------------------------
-# Run it with tclsh whenever a port list or the strip plan changes, and commit
+# Run it with tclsh whenever a port list or the floorplan plan changes, and commit
 # the files it writes beside it.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
-source flow/config/strip_plan.tcl
+source flow/config/illite_ioc_floorplan.tcl
 
 # ---------------------------------------------------------------------------
 # Port lists
@@ -73,8 +73,8 @@ set ports(ioc_slice)  [read_ports rtl/slice/ioc_slice.sv]
 # ---------------------------------------------------------------------------
 # Offsets and pitches of the ASAP7 make_tracks script. Every partition origin
 # is a whole number of tracks from the die origin, so one formula serves all.
-array set track_offset {M4 0.012 M5 0.012 M7 0.016}
-array set track_pitch  {M4 0.048 M5 0.048 M7 0.064}
+array set track_offset {M3 0.009 M4 0.012 M5 0.012 M7 0.016}
+array set track_pitch  {M3 0.036 M4 0.048 M5 0.048 M7 0.064}
 
 proc track_position {layer index} {
   expr {$::track_offset($layer) + $index * $::track_pitch($layer)}
@@ -155,8 +155,7 @@ for {set column 0} {$column < 256} {incr column} {
     set column_first($column) [expr {$centre_last + 1 + $column_tracks * ($column - 128)}]
   }
 }
-set partition_tracks [expr {int(round($side_channel / $track_pitch(M5)))}]
-set partition_origin_x $side_channel
+set fabric_origin_x [lindex $block_origin(u_fabric) 0]
 
 # ---------------------------------------------------------------------------
 # Top north edge
@@ -252,148 +251,225 @@ set north_order [lsort -real -index 3 $pins(illite_ioc)]
 # ---------------------------------------------------------------------------
 # Slice north edge
 # ---------------------------------------------------------------------------
-# Partition edges use tracks counted from the partition origin.
+# Partition edges use tracks counted from the partition's origin. A slice's
+# north edge has a centre segment for its headers and 256 columns either side
+# of it: forward and write data on M5, line data of both beats and the byte
+# enables on M3 between them. The fabric's south pins for each slice repeat
+# this order above that slice, so wr and fwd data cross the top strip straight.
 set pins(ioc_slice) {}
 
-# Five slots a column: forward data, line data of beat 0, a byte enable,
-# write data, line data of beat 1
-set offset $partition_tracks
+set slice_middle       [expr {$slice_width / 2}]
+set slice_centre_first [expr {[track_index M5 $slice_middle] - $slice_centre_tracks / 2}]
+set slice_centre_last  [expr {$slice_centre_first + $slice_centre_tracks - 1}]
 for {set column 0} {$column < 256} {incr column} {
-  set first [expr {$column_first($column) - $offset}]
-  take ioc_slice north M5 [slot $first 0 5] "fwd_data\[$column\]" $column
-  take ioc_slice north M5 [slot $first 1 5] "in_data\[$column\]" $column
-  take ioc_slice north M5 [slot $first 3 5] "wr_data\[$column\]" $column
-  take ioc_slice north M5 [slot $first 4 5] "in_data\[[expr {$column + 256}]\]" $column
+  if {$column < 128} {
+    set slice_first($column) [expr {$slice_centre_first - $slice_column_tracks * (128 - $column)}]
+  } else {
+    set slice_first($column) [expr {$slice_centre_last + 1 + $slice_column_tracks * ($column - 128)}]
+  }
+}
+if {[track_position M5 $slice_first(0)] < 0.5 ||
+    [track_position M5 [expr {$slice_first(255) + $slice_column_tracks}]] > $slice_width - 0.5} {
+  error "slice columns do not fit the slice's north edge"
+}
+
+for {set column 0} {$column < 256} {incr column} {
+  set first $slice_first($column)
+  set left  [track_position M5 $first]
+  set width [expr {$slice_column_tracks * $track_pitch(M5)}]
+  set right [expr {$left + $width - 0.001}]
+  take ioc_slice north M5 [expr {$first + 1}] "fwd_data\[$column\]" $column
+  take ioc_slice north M5 [expr {$first + $slice_column_tracks / 2 + 1}] "wr_data\[$column\]" $column
+  take_near ioc_slice north M3 [expr {$left + $width / 6}] $left $right 2 "in_data\[$column\]" $column
+  take_near ioc_slice north M3 [expr {$left + 5 * $width / 6}] $left $right 2 "in_data\[[expr {$column + 256}]\]" $column
   set byte [expr {$column / 8}]
   switch [expr {$column % 8}] {
-    1 { take ioc_slice north M5 [slot $first 2 5] "in_be\[$byte\]" $column }
-    3 { take ioc_slice north M5 [slot $first 2 5] "wr_be\[$byte\]" $column }
-    5 { take ioc_slice north M5 [slot $first 2 5] "in_be\[[expr {$byte + 32}]\]" $column }
+    1 { take_near ioc_slice north M3 [expr {$left + $width / 2}] $left $right 2 "in_be\[$byte\]" $column }
+    3 { take_near ioc_slice north M3 [expr {$left + $width / 2}] $left $right 2 "wr_be\[$byte\]" $column }
+    5 { take_near ioc_slice north M3 [expr {$left + $width / 2}] $left $right 2 "in_be\[[expr {$byte + 32}]\]" $column }
   }
 }
 
-# Centre segment: every other north port in declaration order, clk at the middle
-set slice_west {scan_en test_mode scan_in scan_out}
+# Centre segment: every other north port in declaration order, alternately on
+# M5 and M3, and clk at the middle on M5
+set slice_side {scan_en test_mode scan_in scan_out}
 set slice_columns {in_data in_be fwd_data wr_data wr_be}
 set slice_centre {}
 foreach port $ports(ioc_slice) {
   set name [lindex $port 0]
-  if {$name eq "clk" || $name in $slice_west || $name in $slice_columns} {
+  if {$name eq "clk" || $name in $slice_side || $name in $slice_columns} {
     continue
   }
   lappend slice_centre {*}[port_bits $ports(ioc_slice) $name]
 }
-set partition_centre_first [expr {$centre_first - $offset}]
-spread ioc_slice north M5 $slice_centre $partition_centre_first $centre_tracks 2 centre
-set partition_middle [expr {$middle - $partition_origin_x}]
-take_near ioc_slice north M5 $partition_middle 0 $strip_width 2 clk centre
+take_near ioc_slice north M5 $slice_middle 0 $slice_width 2 clk centre
+set on_m5 {}
+set on_m3 {}
+foreach bit $slice_centre {
+  if {[llength $on_m5] <= [llength $on_m3]} {
+    lappend on_m5 $bit
+  } else {
+    lappend on_m3 $bit
+  }
+}
+spread ioc_slice north M5 $on_m5 $slice_centre_first $slice_centre_tracks 2 centre
+set m3_first [track_index M3 [track_position M5 $slice_centre_first]]
+set m3_count [expr {int($slice_centre_tracks * $track_pitch(M5) / $track_pitch(M3))}]
+spread ioc_slice north M3 $on_m3 $m3_first $m3_count 2 centre
+
+# West edge: scan and test pins at its north end (FP-5), three tracks apart
+set names [list scan_en test_mode]
+foreach in [port_bits $ports(ioc_slice) scan_in] out [port_bits $ports(ioc_slice) scan_out] {
+  lappend names $in $out
+}
+set top_track [track_index M4 [expr {$slice_height - 0.54}]]
+foreach name $names {
+  take ioc_slice west M4 $top_track $name west
+  incr top_track -3
+}
 
 # ---------------------------------------------------------------------------
 # Fabric north and south edges
 # ---------------------------------------------------------------------------
 set pins(ioc_fabric) {}
+set fabric_tracks [expr {int(round($fabric_origin_x / $track_pitch(M5)))}]
 
 # North: under the top's socket pins, at the same x
 foreach pin $north_order {
   lassign $pin name edge layer position column
   if {[string match skt* $name]} {
-    take ioc_fabric north M5 [expr {[track_index M5 $position] - $offset}] $name $column
-  }
-}
-take_near ioc_fabric north M5 $partition_middle 0 $strip_width 1 clk centre
-
-# South: the four slices' data in the same nine slots as the north edge
-for {set column 0} {$column < 256} {incr column} {
-  set first [expr {$column_first($column) - $offset}]
-  for {set slice 0} {$slice < 4} {incr slice} {
-    take ioc_fabric south M5 [slot $first $slice 9] "slc_fwd_data\[[expr {256 * $slice + $column}]\]" $column
-    take ioc_fabric south M5 [slot $first [expr {$slice + 5}] 9] "slc_wr_data\[[expr {256 * $slice + $column}]\]" $column
-  }
-  set place [expr {$column % 8}]
-  if {$place % 2 == 1} {
-    set slice [expr {$place / 2}]
-    take ioc_fabric south M5 [slot $first 4 9] "slc_wr_be\[[expr {32 * $slice + $column / 8}]\]" $column
+    take ioc_fabric north M5 [expr {[track_index M5 $position] - $fabric_tracks}] $name $column
   }
 }
 
-# South centre: each slice header bit in the slice's own order, the four
-# slices side by side, so that the top's nets run straight down
-set fabric_centre {}
-foreach bit $slice_centre {
-  if {![regexp {^(\w+?)(?:\[(\d+)\])?$} $bit -> name index]} {
+# South: above each slice, the fabric's pin for each slice pin that it serves,
+# on the same layer and at the same x
+proc fabric_name_of {name slice} {
+  global ports
+  if {![regexp {^(\w+?)(?:\[(\d+)\])?$} $name -> port index]} {
+    return ""
+  }
+  if {$index eq ""} {
+    set index 0
+  }
+  switch -- $port {
+    fwd_data - wr_data { return "slc_$port\[[expr {256 * $slice + $index}]\]" }
+    wr_be             { return "slc_wr_be\[[expr {32 * $slice + $index}]\]" }
+    slice_up          { return "slice_up\[$slice\]" }
+    in_data - in_be - clk - fab_up { return "" }
+  }
+  if {[lsearch -index 0 $ports(ioc_fabric) slc_$port] < 0} {
+    return ""
+  }
+  set width [llength [port_bits $ports(ioc_slice) $port]]
+  return "slc_$port\[[expr {$slice * $width + $index}]\]"
+}
+foreach slice {0 1 2 3} {
+  set shift [expr {[lindex $block_origin(u_slice$slice) 0] - $fabric_origin_x}]
+  foreach pin $pins(ioc_slice) {
+    lassign $pin name edge layer position column
+    if {$edge ne "north"} {
+      continue
+    }
+    set fabric_name [fabric_name_of $name $slice]
+    if {$fabric_name eq ""} {
+      continue
+    }
+    take ioc_fabric south $layer [track_index $layer [expr {$position + $shift}]] $fabric_name $column
+  }
+}
+
+# South centre: clk at the middle of the south edge, over the channel between
+# slices 1 and 2, and the fabric's other pins beside it
+set fabric_middle [expr {$top_die_width / 2 - $fabric_origin_x}]
+take_near ioc_fabric south M5 $fabric_middle 0 $fabric_width 2 clk centre
+set fabric_rest {}
+set placed_fabric {}
+foreach pin $pins(ioc_fabric) {
+  dict set placed_fabric [lindex $pin 0] 1
+}
+foreach port $ports(ioc_fabric) {
+  set name [lindex $port 0]
+  if {$name in {scan_en test_mode scan_in scan_out}} {
     continue
   }
-  set width [llength [port_bits $ports(ioc_slice) $name]]
-  if {$name eq "slice_up"} {
-    foreach slice {0 1 2 3} {
-      lappend fabric_centre "slice_up\[$slice\]"
-    }
-  } elseif {$name eq "fab_up"} {
-    lappend fabric_centre fab_up rst_n
-  } elseif {[lsearch -index 0 $ports(ioc_fabric) slc_$name] >= 0} {
-    if {$index eq ""} {
-      set index 0
-    }
-    foreach slice {0 1 2 3} {
-      lappend fabric_centre "slc_$name\[[expr {$slice * $width + $index}]\]"
+  foreach bit [port_bits $ports(ioc_fabric) $name] {
+    if {![dict exists $placed_fabric $bit]} {
+      lappend fabric_rest $bit
     }
   }
 }
-spread ioc_fabric south M5 $fabric_centre $partition_centre_first $centre_tracks 1 centre
-
-# ---------------------------------------------------------------------------
-# West edges
-# ---------------------------------------------------------------------------
-# Scan pins of a partition spread over its height, and the top's pins level
-# with them, so each chain port runs straight across the side channel.
-proc west_pins {level height} {
-  global ports
-  set names [concat scan_en test_mode]
-  foreach in [port_bits $ports($level) scan_in] out [port_bits $ports($level) scan_out] {
-    lappend names $in $out
-  }
-  set first [track_index M4 1.08]
-  set count [expr {[track_index M4 [expr {$height - 1.08}]] - $first}]
-  spread $level west M4 $names $first $count 2 west
+set offset 4
+foreach bit $fabric_rest {
+  take_near ioc_fabric south M5 [expr {$fabric_middle + $offset * $track_pitch(M5)}] 0 $fabric_width 2 $bit centre
+  set offset [expr {$offset > 0 ? -$offset : 4 - $offset}]
 }
-west_pins ioc_slice  $slice_height
-west_pins ioc_fabric $fabric_height
 
-set slice_chains  [llength [port_bits $ports(ioc_slice) scan_in]]
+# West and east edges: test pins and chains 0 to 3 on the west, 4 to 7 on the
+# east, at the middle of the fabric's height
 set fabric_chains [llength [port_bits $ports(ioc_fabric) scan_in]]
-set chain_blocks [list \
-  ioc_slice  slice0 0 \
-  ioc_slice  slice1 $slice_chains \
-  ioc_slice  slice2 [expr {2 * $slice_chains}] \
-  ioc_slice  slice3 [expr {3 * $slice_chains}] \
-  ioc_fabric fabric [expr {4 * $slice_chains}]]
-foreach {level strip base} $chain_blocks {
-  set tracks [expr {int(round($strip_origin($strip) / $track_pitch(M4)))}]
-  foreach pin $pins($level) {
-    lassign $pin name edge layer position
-    if {$edge eq "west" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> way bit]} {
-      set top_bit [expr {$base + $bit}]
-      take illite_ioc west M4 [expr {[track_index M4 $position] + $tracks}] "scan_$way\[$top_bit\]" west
-    }
+set west_names [list scan_en test_mode]
+set east_names {}
+foreach in [port_bits $ports(ioc_fabric) scan_in] out [port_bits $ports(ioc_fabric) scan_out] {
+  regexp {\[(\d+)\]} $in -> bit
+  if {$bit < $fabric_chains / 2} {
+    lappend west_names $in $out
+  } else {
+    lappend east_names $in $out
+  }
+}
+foreach edge {west east} names [list $west_names $east_names] {
+  set track [track_index M4 [expr {$fabric_height / 2 + 2 * [llength $names] * $track_pitch(M4)}]]
+  foreach name $names {
+    take ioc_fabric $edge M4 $track $name $edge
+    incr track -4
   }
 }
 
-# The top's own chains, test control and the ring interface in the top strip
-set top_west [list scan_en test_mode]
-foreach in [port_bits $ports(illite_ioc) scan_in] out [port_bits $ports(illite_ioc) scan_out] {
-  regexp {\[(\d+)\]} $in -> bit
-  if {$bit >= 4 * $slice_chains + $fabric_chains} {
-    lappend top_west $in $out
+# ---------------------------------------------------------------------------
+# Top west and east edges
+# ---------------------------------------------------------------------------
+# Chains of slice 0 and of the fabric's west half leave the west edge level
+# with their partition pins, and those of the fabric's east half the east edge
+# in the same way. Chains of slices 1 to 3 run along the top strip: slice 1's
+# to the west edge, slices 2 and 3's to the east edge (FP-5).
+set slice_chains [llength [port_bits $ports(ioc_slice) scan_in]]
+set level_pins {}
+proc level_with {level block base edge} {
+  global pins block_origin track_pitch
+  set shift [expr {int(round([lindex $block_origin($block) 1] / $track_pitch(M4)))}]
+  foreach pin $pins($level) {
+    lassign $pin name pin_edge layer position
+    if {$pin_edge eq $edge && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> way bit]} {
+      take illite_ioc $edge M4 [expr {[track_index M4 $position] + $shift}] "scan_$way\[[expr {$base + $bit}]\]" $edge
+    }
   }
 }
-lappend top_west ring_rst_n ring_clk
+level_with ioc_slice  u_slice0 0 west
+level_with ioc_fabric u_fabric [expr {4 * $slice_chains}] west
+level_with ioc_fabric u_fabric [expr {4 * $slice_chains}] east
+
+proc chain_bits {first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  return $names
+}
+set top_chain_first [expr {4 * $slice_chains + $fabric_chains}]
+set top_chain_count [expr {[llength [port_bits $ports(illite_ioc) scan_in]] - $top_chain_first}]
+set top_west [concat scan_en test_mode [chain_bits $slice_chains $slice_chains] \
+  [chain_bits $top_chain_first $top_chain_count] ring_rst_n ring_clk]
 foreach name {ring_in_valid ring_in_data ring_in_last ring_out_valid ring_out_data ring_out_last} {
   lappend top_west {*}[port_bits $ports(illite_ioc) $name]
 }
-set strip_bottom [expr {$strip_origin(slice0) + $slice_height}]
-set first [track_index M4 [expr {$strip_bottom + 0.5}]]
-set count [expr {[track_index M4 [expr {$strip_origin(fabric) - 0.5}]] - $first}]
+set top_east [chain_bits [expr {2 * $slice_chains}] [expr {2 * $slice_chains}]]
+
+lassign $top_strip_band strip_low strip_high
+set first [track_index M4 [expr {$strip_low + 0.5}]]
+set count [expr {[track_index M4 [expr {$strip_high - 0.5}]] - $first}]
 spread illite_ioc west M4 $top_west $first $count 2 west
+spread illite_ioc east M4 $top_east $first $count 2 east
 
 # ---------------------------------------------------------------------------
 # Every port placed exactly once
