@@ -4,7 +4,7 @@
 set corner    $::env(FLAT_CORNER)
 set no_spef   $::env(FLAT_NO_SPEF)
 set overlay   $::env(FLAT_SDC_OVERLAY)
-set sdc       constraints/illite_ioc.func.sdc
+set sdc       $::env(FLAT_SDC)
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 set partitions {u_slice0 ioc_slice u_slice1 ioc_slice u_slice2 ioc_slice u_slice3 ioc_slice u_fabric ioc_fabric}

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # run.sh : flat timing of illite_ioc across its partitions
 # ---------------------------------------------------------------------------
-# scripts/flat_timing/run.sh ss|ff [--stage STAGE] [--no-spef] [--sdc-overlay FILE]
+# scripts/flat_timing/run.sh ss|ff [--b0] [--stage STAGE] [--no-spef] [--sdc-overlay FILE]
 #                                  [--netlist LEVEL=FILE] [--spef LEVEL=FILE] [--out DIR]
 # scripts/flat_timing/run.sh --expect-fail [the options above, without a corner]
 set -u
@@ -21,6 +21,8 @@ usage() {
 # Options
 # ---------------------------------------------------------------------------
 corner=""
+revision=""
+sdc=constraints/illite_ioc.func.sdc
 stage=final
 no_spef=0
 overlay=""
@@ -32,6 +34,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     ss|ff)          corner=$1 ;;
     --expect-fail)  expect_fail=1 ;;
+    --b0)           revision=b0/; sdc=constraints/illite_ioc.b0.func.sdc; passed_on+=("$1") ;;
     --no-spef)      no_spef=1; passed_on+=("$1") ;;
     --stage)        stage=${2:?}; passed_on+=("$1" "$2"); shift ;;
     --sdc-overlay)  overlay=${2:?}; shift ;;
@@ -52,8 +55,8 @@ if [ $no_spef = 1 ] && [ ${#spef[@]} -gt 0 ]; then
   exit 1
 fi
 for level in $levels; do
-  netlist[$level]=${netlist[$level]:-build/$level/$stage/$stage.v}
-  spef[$level]=${spef[$level]:-build/$level/$stage/$stage.spef}
+  netlist[$level]=${netlist[$level]:-build/$revision$level/$stage/$stage.v}
+  spef[$level]=${spef[$level]:-build/$revision$level/$stage/$stage.spef}
 done
 
 # ---------------------------------------------------------------------------
@@ -68,7 +71,7 @@ flat_run() {
   mkdir -p "$dir"
 
   local missing=()
-  local files="${netlist[*]} constraints/illite_ioc.func.sdc /opt/signoff/sdc.tcl $overlay"
+  local files="${netlist[*]} $sdc /opt/signoff/sdc.tcl $overlay"
   if [ $no_spef = 0 ]; then
     files="$files ${spef[*]}"
   fi
@@ -91,7 +94,7 @@ flat_run() {
     return 1
   fi
 
-  FLAT_CORNER=$corner FLAT_NO_SPEF=$no_spef FLAT_SDC_OVERLAY=$overlay FLAT_REPORT=$report \
+  FLAT_CORNER=$corner FLAT_NO_SPEF=$no_spef FLAT_SDC=$sdc FLAT_SDC_OVERLAY=$overlay FLAT_REPORT=$report \
   FLAT_NETLIST_ioc_slice=${netlist[ioc_slice]} FLAT_NETLIST_ioc_fabric=${netlist[ioc_fabric]} \
   FLAT_NETLIST_illite_ioc=${netlist[illite_ioc]} FLAT_SPEF_ioc_slice=${spef[ioc_slice]} \
   FLAT_SPEF_ioc_fabric=${spef[ioc_fabric]} FLAT_SPEF_illite_ioc=${spef[illite_ioc]} \
@@ -128,7 +131,7 @@ if [ $expect_fail = 0 ]; then
     echo "run.sh: no parasitics are read, so this result is not a sign-off figure"
   fi
   suffix=$([ $no_spef = 1 ] && echo _no_spef)
-  flat_run $corner "${out:-build/flat_timing/$stage/$corner$suffix}"
+  flat_run $corner "${out:-build/${revision}flat_timing/$stage/$corner$suffix}"
   exit $?
 fi
 

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# ioc_fabric.b0.func.sdc : fabric constraints, functional mode, B0
+# ---------------------------------------------------------------------------
+source constraints/ioc_fabric.func.sdc
+
+# ---------------------------------------------------------------------------
+# B0 margins
+# ---------------------------------------------------------------------------
+# Hold uncertainty and signal slew limit of the B0 stepping. They follow
+# the A0 values and replace them, and setup stays as in A0.
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 80 [get_clocks clk]
