@@ -308,6 +308,33 @@ def build_trace(layout, top, macros, placed, layer_map, routing, cuts, supply, r
 
 
 # ---------------------------------------------------------------------------
+# Wire overlaps by net name
+# ---------------------------------------------------------------------------
+def wire_overlaps(layout, top, layer_map, routing):
+    """Places where top wires of two differently named nets overlap."""
+    # The stream writes each top wire with its DEF net name. The names only
+    # point at likely contacts and take no part in the verdict.
+    overlaps = []
+    named = 0
+    for name in routing:
+        index = layout.find_layer(*layer_map[name])
+        if index is None:
+            continue
+        shapes = top.shapes(index)
+        wires = db.Region(shapes)
+        wires.enable_properties()
+        spots = wires.and_(wires, db.Region.DifferentPropertiesConstraint)
+        spots.remove_properties()
+        for polygon in spots.merged().each():
+            box = polygon.bbox()
+            nets = {shape.property(NAME_PROPERTY) for shape in shapes.each_overlapping(box)} - {None}
+            if len(nets) > 1:
+                overlaps.append((name, box.center().to_dtype(layout.dbu), sorted(nets)))
+        named += sum(1 for shape in shapes.each() if shape.property(NAME_PROPERTY) is not None)
+    return overlaps, named
+
+
+# ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
 def extract(trace, cell, metal, text, cut, cuts, threads, report):
@@ -441,7 +468,7 @@ def netlist_nets(module, macros, placed, nodes, node_kinds, supply, report):
 # ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
-def compare(layout_nets, nodes, node_kinds, node_net, report):
+def compare(layout_nets, nodes, node_kinds, node_net, overlaps, named_wires, report):
     # Nets joined through a pin of several shapes
     groups = UnionFind()
     net_of_node = {}
@@ -510,6 +537,19 @@ def compare(layout_nets, nodes, node_kinds, node_net, report):
     report.add(f"  shorts on a supply     {len(supply_shorts):>8}")
     report.add(f"  pins open in netlist   {len(extras):>8} touching a net")
 
+    # Likely contacts of each short
+    overlaps_of = defaultdict(list)
+    for overlap in overlaps:
+        for net in overlap[2]:
+            overlaps_of[net].append(overlap)
+    overlap_nets = set(overlaps_of)
+    shorted_nets = {net for nets in shorts for net in nets}
+    if named_wires:
+        report.add(f"  wire overlaps          {len(overlaps):>8} places between differently named top wires, "
+                   f"{len(overlap_nets)} nets, {len(overlap_nets & shorted_nets)} of them in the shorts")
+    else:
+        report.add("  wire overlaps          the top's wires carry no net names, so none are listed")
+
     if opens:
         report.fail("opens", f"{len(opens)} netlist nets are split")
     if shorts:
@@ -538,7 +578,10 @@ def compare(layout_nets, nodes, node_kinds, node_net, report):
             names = sorted(nets, key=lambda net: (-len(nets[net]), net))
             parts = ", ".join(f"{net} ({describe(nodes, nets[net][0])})" for net in names[:4])
             more = f", {len(names) - 4} more" if len(names) > 4 else ""
-            report.add(f"  {len(nets)} nets: {parts}{more}")
+            near = next((f"; wires of {first} and {second} overlap on {layer} at ({point.x:.3f}, {point.y:.3f})"
+                         for net in names for layer, point, (first, second, *_) in overlaps_of[net]
+                         if first in nets and second in nets), "")
+            report.add(f"  {len(nets)} nets: {parts}{more}{near}")
     if extras:
         report.add()
         report.add(f"Pins open in the netlist that touch a net (first {min(LISTED, len(extras))})")
@@ -593,12 +636,13 @@ def main():
         step("views compared")
         trace, cell, metal, text, cut, nodes, node_kinds = build_trace(
             layout, top, macros, placed, layer_map, routing, cuts, args.supply, report)
+        overlaps, named_wires = wire_overlaps(layout, top, layer_map, routing)
         layout._destroy()
         step("trace built")
         layout_nets = extract(trace, cell, metal, text, cut, cuts, args.threads, report)
         step("nets extracted")
         node_net = netlist_nets(module, macros, placed, nodes, node_kinds, args.supply, report)
-        compare(layout_nets, nodes, node_kinds, node_net, report)
+        compare(layout_nets, nodes, node_kinds, node_net, overlaps, named_wires, report)
         step("compared")
     except InputError as error:
         report.fail("inputs", str(error))
