@@ -49,8 +49,12 @@ set_load 5 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 # Every face of the fabric is registered. A path from one partition to another
-# has 1141 ps after uncertainty: 350 ps in the sender, 441 ps of top wire and
-# repeaters, and 350 ps in the receiver, so each face sees 791 ps outside.
+# has 1141 ps after uncertainty. A slice's pins lie straight under the fabric's
+# own across the top strip (60 ps of top wire allowed) and the slice keeps
+# 460 ps, so the fabric, whose crossbar and clock gates span the width of the
+# die, keeps 621 ps and each face sees 520 ps outside. The gates' enables from
+# slice inputs need that room: their clock pins sit about 120 ps ahead of the
+# registers, and their setup is about 63 ps at SS.
 # The socket pins of the top (530 ps outside) lie straight above the fabric's
 # own, with up to 20 ps of port buffer and wire between them. The test ports
 # come straight from the top's pins (470 ps) over up to 230 ps of top wire.
@@ -76,7 +80,7 @@ proc set_budget {clock patterns delay} {
 set_budget $core {skt0_* skt1_* skt2_* skt3_*} 550
 
 # Snoops, answers, forwarded beats, line writes and link levels, with the slices
-set_budget $core {fab_up slice_up[*] slc_*} 791
+set_budget $core {fab_up slice_up[*] slc_*} 520
 
 # Reset and scan
 set_budget $core {rst_n} 300

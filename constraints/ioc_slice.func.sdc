@@ -51,8 +51,11 @@ set_load 5 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 # Every face of the slice is registered. A path from one partition to another
-# has 1141 ps after uncertainty: 350 ps in the sender, 441 ps of top wire and
-# repeaters, and 350 ps in the receiver, so each face sees 791 ps outside.
+# has 1141 ps after uncertainty. The slice's pins face the fabric's straight
+# across the top strip (about 30 um of top wire, 60 ps allowed), and the top
+# strip's line bus reaches them along the strip. The slice keeps 460 ps of its
+# own, so each face sees 681 ps outside; the fabric, whose crossbar runs the
+# width of the die, keeps 621 ps on its side.
 # The test ports come straight from the top's pins (470 ps) over up to 230 ps
 # of top wire. rst_n comes from a register of its own in the top strip, so it
 # sees only that register's clock-to-output and up to 240 ps of top wire.
@@ -73,10 +76,10 @@ proc set_budget {clock patterns delay} {
 }
 
 # Line bus, completions, events and link levels, with the top
-set_budget $core {top_up in_* cpl_* ev_* slice_up} 791
+set_budget $core {top_up in_* cpl_* ev_* slice_up} 681
 
 # Snoops, answers, forwarded beats and line writes, with the fabric
-set_budget $core {fab_up snp_* rsp_* fwd_* wr_* done_* isn_* isr_*} 791
+set_budget $core {fab_up snp_* rsp_* fwd_* wr_* done_* isn_* isr_*} 681
 
 # Reset and scan
 set_budget $core {rst_n} 300

@@ -286,8 +286,8 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
    home finish, and a limit could only drop or force the write. The message
    model finds no deadlock without one. It has no fairness, so it cannot rule
    out endless retries when an ``isn`` is delayed without bound or a home never
-   serves a waiting request between a RET and the next INV. The retry count
-   saturates at 3 and each retry is counted.
+   serves a waiting request between a RET and the next INV. Each retry is
+   counted in ``RETRIES``.
 7. Writes to one line take effect in arrival order. A DMA write whose line has
    its youngest entry in FILL, WAIT or SNOOP with a free tag slot (four tags an
    entry) is combined into it by masked writes, later bytes winning. A
@@ -374,7 +374,8 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
    * - ``fakeregfile_32x46``
      - 1
      - response record
-     - row = entry: DMA tags, tag count, home socket, retry count, answer kinds
+     - row = entry: DMA tags, tag count, home socket, answer kinds (bits 37:36
+       spare)
 
 A macro read in the cycle of a write to the same row returns the old word.
 
@@ -696,7 +697,7 @@ top's M7 carries signals only over the fabric and in its own rows.
 
 The data path is bit-sliced on the north edge: column i holds bit i of every
 256-bit beat of the four socket ports and bits i and 256+i of ``dma_data``
-(Illite-IOC North Edge Pin Order, section 2). The fabric moves each bit between
+(*Illite-IOC Pin Order and Floorplan*, section 3). The fabric moves each bit between
 its north column and the matching column of each slice, so its crossbar runs
 east and west across its middle, and wr and fwd data cross the top strip
 straight north and south.
