@@ -36,6 +36,9 @@ if {![info exists ::flow_scan_free]} {
   # gives its own paths eight core cycles (9408 ps)
   set_multicycle_path 8 -setup -from [get_ports scan_en]
   set_multicycle_path 7 -hold  -from [get_ports scan_en]
+  # The same bound into the ring_clk registers, which the crossing bound of
+  # one core period would otherwise take (-146 ps at the early top)
+  set_max_delay 9408 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 # Test mode is off in functional mode
 set_case_analysis 0 [get_ports test_mode]

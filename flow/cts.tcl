@@ -29,11 +29,16 @@ detailed_placement
 # of their own, which reaches them ahead of the flops that write them, so
 # their 50 ps hold needs little repair.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_options {}
+if {[info exists cts_balance_levels] && $cts_balance_levels} {
+  lappend tree_options -balance_levels
+}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

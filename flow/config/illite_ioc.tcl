@@ -36,6 +36,11 @@ set rebuffer_fanout 40
 # top's tree offsets, so hold is repaired once that tree is built
 set hold_after_tree 1
 
+# The tree builder balanced the entry gates of the DMA ingress about 130 ps
+# ahead of the top's registers, which their enables from dma_valid could not
+# absorb; balancing levels across the gates keeps them with their registers
+set cts_balance_levels 1
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
