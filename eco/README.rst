@@ -28,6 +28,9 @@ they are. Each script runs the following steps in one OpenROAD session.
    placement legalizes the rest, and the cells are set PLACED again.
 6. The wires of every net on an added, resized or moved cell are destroyed,
    the incremental global route is closed and ``detailed_route`` routes them.
+   Should the router stop with DRT-1231 (a rerouted pin with no access point
+   in its routing window), every signal wire is destroyed, the guides kept,
+   and the route is run once more.
 
 Fill, extraction, the hand-off views and the GDS then come from the flow's
 own ``flow/fill.tcl``, ``flow/final.tcl``, ``flow/abstract.tcl`` and
@@ -42,16 +45,15 @@ abstracts that its A0 database holds, since B0 keeps every partition pin.
 The repair margins of each level are set in its script and listed in the
 following table.
 
-=================  ======  =============================================
-Setting            Value   Meaning
-=================  ======  =============================================
-eco_slew_margin    10 %    under the 120 ps slew limit
-eco_cap_margin     10 %    under the Liberty capacitance limits
-eco_hold_margin    10 ps   beyond the 10 ps hold uncertainty
-eco_buffer_percent 5 %     of the cells, at most, added by hold repair
-eco_setup_tns      10 %    of the failing setup endpoints to recover
-eco_route_retries  8       routes run again after a pin lost its access
-=================  ======  =============================================
+==================  ======  ==========================================
+Setting             Value   Meaning
+==================  ======  ==========================================
+eco_slew_margin     10 %    under the 120 ps slew limit
+eco_cap_margin      10 %    under the Liberty capacitance limits
+eco_hold_margin     10 ps   beyond the 10 ps hold uncertainty
+eco_buffer_percent  5 %     of the cells, at most, added by hold repair
+eco_setup_tns       10 %    of the failing setup endpoints to recover
+==================  ======  ==========================================
 
 3. Make targets
 ===============
@@ -113,17 +115,17 @@ register that lost its name) or a failed step gives ``EQUIVALENCE FAIL``.
 ``eco/checks/run.sh`` makes the checks in the following table on the B0
 final databases and ends with ``B0 CHECKS PASS`` or ``B0 CHECKS FAIL``.
 
-=====================  ==============================================  ==================
-Check                  Measure                                         Limit
-=====================  ==============================================  ==================
-``moved_share``        placed logic cells and macros of A0 moved or    3 %
+=====================  ===============================================  ===============
+Check                  Measure                                          Limit
+=====================  ===============================================  ===============
+``moved_share``        placed logic cells and macros of A0 moved or     3 %
                        removed in B0
-``held_cells_moved``   flops and macros among them                     0
-``slvt_share``         SLVT standard cells (``scripts/targets``)       28 %
+``held_cells_moved``   flops and macros among them                      0
+``slvt_share``         SLVT standard cells (``scripts/targets``)        28 %
 ``hold_buffer_area``   area of ``holdN`` buffers (``scripts/targets``)  under 10 %
-``flat_timing_ss/ff``  ``scripts/flat_timing/run.sh --b0`` on the B0   no failed check
+``flat_timing_ss/ff``  ``scripts/flat_timing/run.sh --b0`` on the B0    no failed check
                        netlists and SPEF
-=====================  ==============================================  ==================
+=====================  ===============================================  ===============
 
 5. Bad cases
 ============

@@ -98,8 +98,10 @@ b0:
 # ---------------------------------------------------------------------------
 # Equivalence and own checks
 # ---------------------------------------------------------------------------
+# The top's partitions are black boxes there, each proved at its own level
 b0-equiv:
-	eco/equivalence.sh $(A0_DIR)/final.v $(B0_DIR)/final/final.v $(LEVEL)
+	eco/equivalence.sh $(LEVEL) $(A0_DIR)/final.v $(B0_DIR)/final/final.v \
+	  $(foreach block,$(if $(B0_VIEWS),$(BLOCKS)),--blackbox build/b0/$(block)/final/final.v)
 
 b0-checks:
 	A0_FINAL='$(A0_FINAL)' eco/checks/run.sh

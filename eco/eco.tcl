@@ -197,10 +197,12 @@ dict for {name net} $touched {
 set route_iterations $::env(ECO_ROUTE_ITERATIONS)
 write_db $out/legalized.odb
 
-# A pin that loses its access point stops the router (DRT-1231), also on a
-# net whose wire was kept. That net's wire is destroyed and the route run
-# again, at most eco_route_retries times.
-set retries 0
+# The router can stop with DRT-1231 on a rerouted pin none of whose access
+# points lies in the routing window that holds it. On the slice this held
+# for the same pin whatever the access point count, and a route of every
+# net, as A0's was, does not meet it. Every signal wire is then destroyed,
+# the guides kept, and the route run once more.
+set retried 0
 while {1} {
   utl::teeStringBegin
   set failed [catch {
@@ -214,17 +216,18 @@ while {1} {
   if {!$failed} {
     break
   }
-  if {![regexp {Pin (\S+) does not have access point} $messages -> pin_name] || $retries >= $eco_route_retries} {
+  if {![regexp {Pin (\S+) does not have access point} $messages -> pin_name] || $retried} {
     error "eco: detailed route failed: $result"
   }
-  # The router prints odb's names, brackets escaped
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
-  puts "eco: no access point at $pin_name, net [$net getName] routed anew"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr signal_nets
+    }
   }
-  incr retries
+  puts "eco: no access point at $pin_name, $signal_nets more signal nets routed anew"
+  set retried 1
 }
 check_antennas -report_file $out/antennas.rpt
 global_connect

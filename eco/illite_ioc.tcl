@@ -10,6 +10,5 @@ set eco_cap_margin     10   ;# % under the Liberty limits
 set eco_hold_margin    10   ;# ps beyond the B0 hold uncertainty
 set eco_buffer_percent  5   ;# % of the cells, at most, added by hold repair
 set eco_setup_tns     10   ;# % of the failing setup endpoints to recover
-set eco_route_retries  8   ;# routes run again after a pin lost its access
 
 source eco/eco.tcl
