@@ -8,8 +8,9 @@ Illite-IOC Design Review
 The architecture of Illite-IOC was reviewed before design work by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-hazards of the protocol. Rows DR-1 to DR-12 come from that review and rows R2-1
-to R2-5 from a second pass over the architecture. Every row states a case that
+hazards of the protocol. Rows DR-1 to DR-12 come from that review, rows R2-1
+to R2-5 from a second pass over the architecture, and rows FP-1 to FP-5 from the
+review of floorplan revision 2 against the budgets. Every row states a case that
 fails without its fix.
 
 The findings are listed in the following table. Rule and section numbers refer
@@ -98,6 +99,24 @@ R2-5   A home that receives a CNFLT cannot tell  high      ``wr`` carries ``wr_c
        whether the agent's write that it waits             each socket answered CNFLT, and snoops that   isnrace
        for has already arrived or is still to              arrive after the first ``wr`` beat are held
        come.                                               until the entry is freed (rules 1 and 2).
+FP-1   The top strip cannot carry the line bus  high      The top strip is at least 24 um tall (25.92   top global route
+       at 20 um: about 720 long nets cross it               um), confirmed at the first top global        (horizontal use of the
+       east of slice 0, 60% of its horizontal               route.                                        top strip, R30)
+       tracks before its own logic.
+FP-2   About 1,490 horizontal nets cross the     high      The fabric is sized by this cut (a core of    fabric global route
+       fabric's middle, 71% of M4 and M6 on a               about 71 um at 60% of M4 and M6), not by its  (overflow and use at
+       57.4 um core, 75% after the straps.                  cells.                                        its middle, R29)
+FP-3   The fabric misses 50% once its crossbar   medium    Taken up by FP-2's height.                    target utilization of
+       is buffered.                                                                                      the fabric's final
+                                                                                                         database
+FP-4   Via stacks from M8 alone reach 2 of       medium    Vertical M7 supply straps over every          partition IR runs, chip
+       every 16 slice M6 straps, which triples              partition cross each M6 strap, at 12.864 um   IR shares
+       the lateral drop along M6.                           so that the four slice instances share their
+                                                           landing points.
+FP-5   Scan ports on the west edge lie 340 to    low       Slice scan pins at the north end of the       top sign-off timing and
+       480 um of top wire from slice 3's chains             slice's west edge, and the top's chain ports  flat timing in func and
+       (205 to 385 ps against 230 ps).                      of slices 2 and 3 and the fabric's chains 4   shift
+                                                           to 7 on the east edge.
 =====  ========================================  ========  ============================================  ========================
 
 The two-agent case rests on a socket duty that the agent cannot check at its
@@ -136,3 +155,15 @@ than across the grid (R21, R22). The top's IR run fails on VSS at a stretch of
 its strip's M1 rail that is not joined to the grid (317%), and the drops of
 slice and top added at the slices' terminals reach 3.37% on VDD and 5.57% on
 VSS against the 3% of the chip (R23, R24).
+
+Floorplan revision 2 was judged at placement and global route of every level
+before detailed routing (*Illite-IOC Run Table*, runs R25 to R31). FP-1 holds:
+772 nets cross the top strip east of slice 0, on 47.7% of its M2, M4 and M6
+tracks, and 870 at its middle (53.8%), against 60% (R30). FP-2 holds in part.
+The fabric's core is 69.66 um rather than 71 um. The next wider die on the
+plan's grid (475.2 x 237.6 um) exceeds the 111,000 um2 outline, and a slice
+0.81 um shorter would give the fabric 71.8 um but leave the slice at 52.0% of
+its core with no margin. 2,469 nets cross its middle on 56.8% of the horizontal tracks (M4 66.5%, M6
+51.1% before the straps). Its global route leaves 666 overflows, all near that
+cut and the south pins at the die's centre (R29). FP-3 and FP-4 wait for the
+final databases of revision 2. FP-5 waits for the top's sign-off on them.

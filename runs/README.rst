@@ -37,6 +37,13 @@ R21  d69d7f4  ioc_slice   sign-off    -336.8    -85,680   -31.5      33,049    1
 R22  d69d7f4  ioc_fabric  sign-off    -32.1     -779      +2.6       9         40,033   12,586
 R23  d69d7f4  illite_ioc  sign-off    -184.6    -702      -40.7      135,044   281,734  2,697
 R24  d69d7f4  illite_ioc  flat        -354.8    -304,491  -59.8
+R25  trial    ioc_slice   grt         +6.5      0.0       +15.0      74
+R26  f17f0e0  ioc_slice   grt         -23.5     -295.5    +15.0      0
+R27  08cc701  ioc_slice   grt         +8.6      0.0       +13.7      0
+R28  f17f0e0  ioc_fabric  cts         -60.3     -1,029    +10.4
+R29  08cc701  ioc_fabric  grt         -3.7      -10.3     +4.3       666
+R30  08cc701  illite_ioc  grt         -146.2    -43,722   +11.5      222
+R31  3a95325  illite_ioc  cts         -29.4     -48.3     +7.9
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -69,6 +76,12 @@ router's count after its pass. R24 is the project's flat timing of the three
 final databases (setup at SS, hold at FF). The record is *R20 to R24 Every
 level at GDS and through sign-off*.
 
+R25 to R31 are floorplan revision 2, judged at placement and global route.
+R30 ran on the partitions' clock-tree views, and its setup figure is the
+flow-only ``scan_en`` path into the ``ring_clk`` registers; the worst path that
+sign-off also times is -135.3 ps there. R25 is a trial of the working tree
+ahead of commit f17f0e0.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -81,6 +94,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R09 to R13: *R09 to R13 Top placement and global routes*
 * R14 to R19: *R14 to R19 First full pass: detailed routes*
 * R20 to R24: *R20 to R24 Every level at GDS and through sign-off*
+* R25 to R31: *R25 to R31 Floorplan revision 2 at global route*
 
 2. Own checks
 =============
