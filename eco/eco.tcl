@@ -45,7 +45,7 @@ set_dont_use $sequential
 
 set clock_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|clkload)} [$inst getName]]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
     set_dont_touch [sta::find_instance [$inst getName]]
     incr clock_cells
   }
