@@ -11,9 +11,10 @@ levels="ioc_slice ioc_fabric illite_ioc"
 cases=tests/cases/b0/cases.txt
 out=build/b0/checks
 a0_final=${A0_FINAL:-build/%/final}
+b0_final=${B0_FINAL:-build/b0/%/final}
 
 a0_dir()  { echo "${a0_final//%/$1}"; }
-b0_dir()  { echo "build/b0/$1/final"; }
+b0_dir()  { echo "${b0_final//%/$1}"; }
 
 # One thread and at most ten minutes for each OpenROAD session
 openroad_run() {
@@ -45,6 +46,7 @@ check_targets() {
   local level=$1
   shift
   local options=(--db "$(b0_dir $level)/final.odb" --only slvt,hold_buffers)
+  mkdir -p "$out/$level"
   if [ "$level" = illite_ioc ]; then
     options+=(--slice-db "$(b0_dir ioc_slice)/final.odb" --fabric-db "$(b0_dir ioc_fabric)/final.odb")
   fi
@@ -60,6 +62,7 @@ check_flat() {
   local corner=$1
   shift
   local options=(--b0)
+  mkdir -p "$out"
   for level in $levels; do
     options+=(--netlist "$level=$(b0_dir $level)/final.v" --spef "$level=$(b0_dir $level)/final.spef")
   done
@@ -68,6 +71,9 @@ check_flat() {
   local code=$?
   local failed
   failed=$(sed -n 's/^Failed checks: //p' "$out/flat_$corner/report.txt" 2>/dev/null | tr -d ' ')
+  for check in ${failed//,/ }; do
+    [ "$check" = none ] || echo "TARGET flat_${check}_$corner failed - FAIL"
+  done
   if [ $code = 0 ] && [ "$(tail -n 1 "$out/flat_$corner/report.txt")" = "FLAT TIMING PASS" ]; then
     echo "TARGET flat_timing_$corner ${failed:-none} - PASS"
     return 0
