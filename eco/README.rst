@@ -113,7 +113,9 @@ unsatisfiable. A satisfiable or undecided miter, a mismatch of ports (a
 register that lost its name) or a failed step gives ``EQUIVALENCE FAIL``.
 
 ``eco/checks/run.sh`` makes the checks in the following table on the B0
-final databases and ends with ``B0 CHECKS PASS`` or ``B0 CHECKS FAIL``.
+final databases and ends with ``B0 CHECKS PASS`` or ``B0 CHECKS FAIL``. It
+reads the A0 and B0 databases from ``A0_FINAL`` and ``B0_FINAL`` (default
+``build/b0/%/final``), ``%`` standing for the level.
 
 =====================  ===============================================  ===============
 Check                  Measure                                          Limit

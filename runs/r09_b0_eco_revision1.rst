@@ -59,10 +59,30 @@ windows, and its net (``net5223``) was rerouted because repair split it.
 Standalone pin access finds an access point for it on the A0 and on the B0
 database alike, so the router drops it only in the window that holds the
 pin. The script now falls back to a route of every signal net on the kept
-guides, which has not run yet. The fabric's route was stopped by hand in
-pin access, and the top's was not started, because two flow routes of
-revision 2 held 40 GB of the machine's 47 GB and the fabric's route alone
-would take over 10 GB.
+guides, which has not run yet: the slice's next run, with that fallback,
+was stopped from outside (``make: *** [eco/eco.mk:62: b0-eco] Terminated``)
+in pin access, as was the fabric's second run at the start of its first
+pass, each time while two flow routes of revision 2 held 37 to 40 GB of the
+machine's 47 GB. The top's incremental global route had not ended after 18
+minutes (its A0 route overflows by 135,044) and was stopped by hand.
+
+Each stage took the time in the following table, at four threads (the top
+at two).
+
+============================  ============  ============  ============
+Step                          ioc_slice     ioc_fabric    illite_ioc
+============================  ============  ============  ============
+Read, constraints, SPEF       52 s          87 s          about 60 s
+Slew repair                   26 s          46 s          about 30 s
+Setup recovery                240 s         65 s          about 20 s
+Hold repair                   27 s          19 s          about 20 s
+Legalization to global end    8 s           6 s           over 18 min
+Pin access                    about 10 min  about 12 min  not run
+First pass to DRT-1231        about 4 min   not reached   not run
+============================  ============  ============  ============
+
+The equivalence runs took 43 s in Yosys and 1 s in ABC on the slice, and
+flat timing at FF 209 s and 4.7 GB.
 
 3. Timing before and after
 ==========================
@@ -115,10 +135,18 @@ made a ``BUFx2`` gave a satisfiable miter and ``EQUIVALENCE FAIL``.
 
 Flat timing with the B0 margins (``scripts/flat_timing/run.sh ff --b0``) on
 the A0 netlists and SPEF reported hold at -64.8 ps on 949 endpoints, and
-failed its parasitics check on the 2,992 socket nets of R24. The bad cases
-``moved_tight``, ``slvt_tight`` and ``hold_buffers_none`` failed their own
-targets on the slice's database (2.34% against 0.01%, 11.52% against 1%,
-3.12% against 0%).
+failed its parasitics check on the 2,992 socket nets of R24.
+
+``eco/checks/run.sh --expect-fail`` ran on those databases, with the slice's
+and fabric's B0 netlists, A0's SPEF and the top's A0 files standing in for
+the final files, and every case failed its own target::
+
+  PASS moved_tight: TARGET moved_share 2.34% 0.01% FAIL
+  PASS slvt_tight: TARGET slvt_share 11.52% 1.00% FAIL
+  PASS hold_buffers_none: TARGET hold_buffer_area 3.12% 0.00% FAIL
+  PASS flat_hold_margin: TARGET flat_hold_ff failed - FAIL
+  PASS inverter_to_buffer: EQUIVALENCE FAIL
+  EXPECTED FAILURES PASS
 
 5. Not done
 ===========
