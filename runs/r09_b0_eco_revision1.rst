@@ -127,6 +127,31 @@ hold_buffer_area (A0)     2.44%      4.58%       10%
 hold_buffer_area (B0)     3.12%      4.81%       10%
 ========================  =========  ==========  =====
 
+The top's checks ran on its database after legalization, with the
+partitions' counted four and one times: SLVT 8.35% of the top's cells and
+8.73% of the chip's, hold buffers 7.06% of the top's cell area and 3.92% of
+the chip's, moved share 0.54%.
+
+``signoff run signoff/ioc_slice_b0.toml --only frozen``, with the slice's
+database after legalization in place of its final one, found a clock tree
+cell that setup recovery had swapped to SLVT::
+
+  fail clock_tree: 1 changes: delaybuf_37_clk (was BUFx24_ASAP7_75t_L on clkbuf_3_1_0_clk.Y
+       at 136.458 22.68 R0, is BUFx24_ASAP7_75t_SL on clkbuf_3_1_0_clk.Y at 136.458 22.68 R0)
+  pass logic: 0 changes
+  pass placement: 0 changes
+  fail listed: 3 frozen.except names that match no change: output*, split*, clone*
+  figures: cells_added=2568 cells_removed=0 cells_resized=1277 cells_moved=853 nets_rerouted=4651
+
+The ECO now holds the tree's ``delaybuf`` cells with its ``clkbuf`` and
+``clkload`` cells. An exception that matches nothing fails, so each level's
+``frozen.except`` now lists the name classes of the cells that its trial
+moved: ``_N_``, ``wire``, ``hold``, ``rebuffer``, ``load_slew`` and ``input``
+on the slice (583, 138, 11, 44, 54 and 23 cells), the first four on the
+fabric (90, 1, 116, 2) and ``_N_``, ``wire``, ``load_slew`` and ``hold`` on
+the top (68, 17, 3, 4). A B0 run on the A0 databases of revision 2 may move
+another mix, and the list must then follow it.
+
 ``eco/equivalence.sh`` proved the B0 netlists written from those databases
 against the A0 netlists: the slice's miter of 9,076 inputs and 38,023 AND
 nodes is unsatisfiable (1 s in ABC), and the fabric's reduces to a constant

@@ -105,5 +105,5 @@ uncertainty_ns = [0.010, 0.035]
 [frozen]
 start  = "$a0_final/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["_*_", "wire*", "hold*", "rebuffer*", "load_slew*", "input*", "output*", "split*", "clone*"]
+except = ["_*_", "wire*", "hold*", "rebuffer*"]
 reason = "the ECO adds buffers and resizes and swaps the Vt of cells, and legalizing them may move up to 3% of the placed cells. Only combinational cells, named by synthesis (_N_) or by repair, may move. eco/checks holds their share and keeps every flop and macro in place"
