@@ -10,7 +10,8 @@ Revision B0 adopts a hold uncertainty of 10 ps and a signal slew limit of
 the port budgets and the RTL are those of A0. B0 is built by an ECO on each
 level's A0 final database: one script for ``ioc_slice``, whose database the
 four instances share, one for ``ioc_fabric`` and one for ``illite_ioc``. The
-A0 build is read and never written.
+ECO works on a copy of the A0 database and SPEF in ``build/b0/LEVEL/start``,
+so the A0 build is never written.
 
 The ECO may add, resize and swap the Vt of cells, and move at most 3% of the
 placed cells. Macros, ports and pins, flip-flops and the clock tree stay as

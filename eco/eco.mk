@@ -57,9 +57,12 @@ b0-root:
 	@for link in flow eco constraints; do ln -sfn $(CURDIR)/$$link $(B0_ROOT)/$$link; done
 	@ln -sfn $(abspath build/b0) $(B0_ROOT)/build
 
-# The ECO writes repair/repair.odb, where flow/fill.tcl reads it
+# The ECO reads a copy of the A0 database and its SPEF, and writes
+# repair/repair.odb, where flow/fill.tcl reads it
+B0_START := mkdir -p $(B0_DIR)/start && cp $(A0_DB) $(A0_DIR)/final.spef $(B0_DIR)/start/
+
 b0-eco: b0-root $(B0_NEEDS)
-	$(call run_stage,eco,$(B0_ECO_IN),$(B0_RUN) ECO_START=$(A0_DB) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) eco/$(LEVEL).tcl,$(B0_DIR)/repair/repair.odb)
+	$(call run_stage,eco,$(B0_ECO_IN),$(B0_START) && $(B0_RUN) ECO_START=build/$(LEVEL)/start/final.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) eco/$(LEVEL).tcl,$(B0_DIR)/repair/repair.odb)
 
 b0-fill: b0-eco
 	$(call run_stage,fill,$(B0_FILL_IN),$(B0_RUN) $(OPENROAD) flow/fill.tcl,$(B0_DIR)/fill/fill.odb)
