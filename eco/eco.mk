@@ -104,7 +104,7 @@ b0:
 # The top's partitions are black boxes there, each proved at its own level
 b0-equiv:
 	eco/equivalence.sh $(LEVEL) $(A0_DIR)/final.v $(B0_DIR)/final/final.v \
-	  $(foreach block,$(if $(B0_VIEWS),$(BLOCKS)),--blackbox build/b0/$(block)/final/final.v)
+	  $(foreach block,$(if $(B0_VIEWS),$(BLOCKS)),--blackbox build/b0/$(block)/handoff/$(block)_ss.lib)
 
 b0-checks:
 	A0_FINAL='$(A0_FINAL)' eco/checks/run.sh

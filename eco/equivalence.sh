@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # equivalence.sh : B0 netlist against its A0 netlist
 # ---------------------------------------------------------------------------
-# eco/equivalence.sh LEVEL A0_NETLIST B0_NETLIST [--blackbox NETLIST ...] [--out DIR]
+# eco/equivalence.sh LEVEL A0_NETLIST B0_NETLIST [--blackbox NETLIST|LIBERTY ...] [--out DIR]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -76,8 +76,11 @@ command -v yosys > /dev/null || { echo "missing tool: yosys" | tee -a "$log"; mi
   for lib in "${register_libs[@]}" "$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeregfile_32x46.lib"; do
     echo "read_liberty -lib $lib"
   done
-  for netlist in "${blackboxes[@]}"; do
-    echo "read_verilog -lib $netlist"
+  for view in "${blackboxes[@]}"; do
+    case $view in
+      *.lib) echo "read_liberty -lib $view" ;;
+      *)     echo "read_verilog -lib $view" ;;
+    esac
   done
   echo
   for side in gold:$gold gate:$gate; do

@@ -155,7 +155,9 @@ another mix, and the list must then follow it.
 ``eco/equivalence.sh`` proved the B0 netlists written from those databases
 against the A0 netlists: the slice's miter of 9,076 inputs and 38,023 AND
 nodes is unsatisfiable (1 s in ABC), and the fabric's reduces to a constant
-under structural hashing. The slice's A0 netlist with its first ``INVx1``
+under structural hashing. The top's B0 netlist, with the partitions as
+black boxes from their A0 Liberty views, reduces to a constant as well (9,728
+inputs). The slice's A0 netlist with its first ``INVx1``
 made a ``BUFx2`` gave a satisfiable miter and ``EQUIVALENCE FAIL``.
 
 Flat timing with the B0 margins (``scripts/flat_timing/run.sh ff --b0``) on
@@ -178,5 +180,8 @@ the final files, and every case failed its own target::
 
 No B0 level reached detailed routing's end, fill, its final database or
 GDS, so neither the extracted timing, the hand-off views, the B0 sign-off
-runs beyond ``--only lock``, flat timing on B0 netlists, the top's
-equivalence nor ``eco/checks/run.sh`` on final databases was run.
+runs beyond ``--only lock`` and the slice's ``--only frozen``, flat timing
+on B0 netlists nor ``eco/checks/run.sh`` on final databases was run. The
+top's equivalence with its partitions' netlists read as black boxes was
+stopped from outside twice under the same memory pressure, and passed with
+their Liberty views instead.
