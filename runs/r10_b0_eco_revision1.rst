@@ -144,7 +144,10 @@ cell that setup recovery had swapped to SLVT::
   figures: cells_added=2568 cells_removed=0 cells_resized=1277 cells_moved=853 nets_rerouted=4651
 
 The ECO now holds the tree's ``delaybuf`` cells with its ``clkbuf`` and
-``clkload`` cells. An exception that matches nothing fails, so each level's
+``clkload`` cells. With that change, the same frozen check passed all eight
+items on the fabric's database (1,369 cells added, 313 resized, 209 moved)
+and on the top's (5,219, 108 and 92), the top's with the A0 partition views
+in place of the B0 ones. An exception that matches nothing fails, so each level's
 ``frozen.except`` now lists the name classes of the cells that its trial
 moved: ``_N_``, ``wire``, ``hold``, ``rebuffer``, ``load_slew`` and ``input``
 on the slice (583, 138, 11, 44, 54 and 23 cells), the first four on the
@@ -180,7 +183,7 @@ the final files, and every case failed its own target::
 
 No B0 level reached detailed routing's end, fill, its final database or
 GDS, so neither the extracted timing, the hand-off views, the B0 sign-off
-runs beyond ``--only lock`` and the slice's ``--only frozen``, flat timing
+runs beyond ``--only lock`` and ``--only frozen``, flat timing
 on B0 netlists nor ``eco/checks/run.sh`` on final databases was run. The
 top's equivalence with its partitions' netlists read as black boxes was
 stopped from outside twice under the same memory pressure, and passed with
