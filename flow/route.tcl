@@ -12,8 +12,9 @@ file mkdir $out
 # Detailed route
 # ---------------------------------------------------------------------------
 # The router stops early once no violation is left, and this bounds a run
-# that does not converge
-set route_iterations 40
+# that does not converge. The fabric's passes take about 25 minutes each at
+# seven threads, so it is bounded sooner.
+set route_iterations [dict get {ioc_slice 40 ioc_fabric 4 illite_ioc 40} $level]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt \
