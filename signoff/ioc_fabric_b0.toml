@@ -42,8 +42,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["fab_up", "slice_up*", "slc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.791]
-output_ns = [0.0, 0.791]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

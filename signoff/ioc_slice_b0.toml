@@ -41,8 +41,8 @@ model = ["sim/fakeregfile_32x46.v"]
 [[timing.port]]
 name = ["top_up", "in_*", "cpl_*", "ev_*", "slice_up"]
 modes = ["func"]
-input_ns = [0.0, 0.791]
-output_ns = [0.0, 0.791]
+input_ns = [0.0, 0.681]
+output_ns = [0.0, 0.681]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -50,8 +50,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["fab_up", "snp_*", "rsp_*", "fwd_*", "wr_*", "done_*", "isn_*", "isr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.791]
-output_ns = [0.0, 0.791]
+input_ns = [0.0, 0.681]
+output_ns = [0.0, 0.681]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
