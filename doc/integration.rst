@@ -11,7 +11,9 @@ inbound DMA line writes from its root ports, invalidates the line in the four
 sockets, writes it to its home socket and returns a completion. The block is
 delivered as one hard macro, ``illite_ioc``, with four ``ioc_slice`` partitions
 and one ``ioc_fabric`` partition inside. The hub's mesh stop abuts the north
-edge, and the register ring and the test ports reach the west edge.
+edge. The register ring, the test control and most scan ports are on the west
+edge, and the scan ports of slices 2 and 3 and of the fabric's chains 4 to 7
+on the east edge.
 
 The ports, their protocols and the core registers are specified in the
 *Illite-IOC Interface*, and section numbers below without a title refer to
@@ -212,25 +214,31 @@ hold corners               SS and FF, 5% OCV          same
 8. Pin order and floorplan
 ==========================
 
-The outline is a rectangle of 2:1 with its long edge north. It is estimated at
-346 x 173 um and fixed at RTL freeze from the synthesized areas. The signals on
-each edge are listed in the following table.
+The outline is a rectangle of 466.56 x 233.28 um (108,839 um2), 2:1 with its
+long edge north. From north to south it holds a row of port buffers, the
+fabric partition, the top strip and four slice columns side by side, slice 0
+at the west end. The signals on each edge are listed in the following table.
 
 =====  ============================================================  =======
 Edge   Ports                                                         Signals
 =====  ============================================================  =======
 north  ``dma_*``, ``cpl_*``, ``skt0_*`` to ``skt3_*``, ``clk``,      3,636
        ``rst_n``
-west   ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,  162
-       ``scan_*``, ``test_mode``
+west   ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,  122
+       ``scan_en``, ``test_mode``, scan ports of slices 0 and 1, of
+       the fabric's chains 0 to 3 and of the top's own chains
+east   scan ports of slices 2 and 3 and of the fabric's chains 4 to  40
+       7
 =====  ============================================================  =======
 
 The data bits of the DMA line and of the four socket ports are bit-sliced, so
 that bit i of every 256-bit beat lies in one column and the mesh stop takes the
 bits in the same order. Headers, ids, credits, valids, the DMA address and tag
-and the completion sit in a centre segment with ``clk`` and ``rst_n`` at its
-middle. The full order and the pin layers are given in the *Illite-IOC North
-Edge Pin Order*.
+and the completion sit in a centre segment with ``clk`` at its middle. Every
+north port meets a buffer in the north row. The full order and the pin layers
+are given in the *Illite-IOC Pin Order and Floorplan*.
 
-The block routes signals on M1 to M7 and carries its power grid on M8 and M9,
-fed at the bump positions used in sign-off.
+The block routes signals on M1 to M7 and carries its power grid on M7 to M9:
+vertical M7 straps of 0.544 um at a pitch of 12.864 um, M8 and M9 straps of
+1.6 um, fed at the bump positions used in sign-off. The static IR drop of 3%
+per rail is shared as 1% in a partition and 2% at the top.
