@@ -62,8 +62,8 @@ pin. The script now falls back to a route of every signal net on the kept
 guides, which has not run yet: the slice's next run, with that fallback,
 was stopped from outside (``make: *** [eco/eco.mk:62: b0-eco] Terminated``)
 in pin access, as was the fabric's second run at the start of its first
-pass, each time while two flow routes of revision 2 held 37 to 40 GB of the
-machine's 47 GB. The top's incremental global route had not ended after 18
+pass and its third in pin access, each time while flow routes and repairs of
+revision 2 held 36 to 40 GB of the machine's 47 GB. The top's incremental global route had not ended after 18
 minutes (its A0 route overflows by 135,044) and was stopped by hand.
 
 Each stage took the time in the following table, at four threads (the top
