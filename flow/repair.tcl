@@ -24,6 +24,15 @@ read_db $build_dir/route/route.odb
 prepare_design
 set block [ord::get_db_block]
 
+# The detailed route after repair rerouted the whole slice in its first pass
+# (12,316 violations at 90%, 23 minutes in), as long as the route itself, so
+# the slice keeps its routed database until the repair is incremental
+if {[dict get {ioc_slice 0 ioc_fabric 1 illite_ioc 1} $level] == 0} {
+  write_stage_summary $out/after.rpt route
+  write_db $out/repair.odb
+  exit
+}
+
 set ::clock_tree_built 1
 read_flow_sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -44,6 +44,8 @@ R28  f17f0e0  ioc_fabric  cts         -60.3     -1,029    +10.4
 R29  08cc701  ioc_fabric  grt         -3.7      -10.3     +4.3       666
 R30  08cc701  illite_ioc  grt         -146.2    -43,722   +11.5      222
 R31  3a95325  illite_ioc  cts         -29.4     -48.3     +7.9
+R32  5eb16f4  ioc_slice   route       -24.0     -235.9    +11.8      0         0
+R33  3a95325  illite_ioc  grt         -37.1     -68.2     +12.0      250
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -76,8 +78,12 @@ router's count after its pass. R24 is the project's flat timing of the three
 final databases (setup at SS, hold at FF). The record is *R20 to R24 Every
 level at GDS and through sign-off*.
 
-R25 to R31 are floorplan revision 2, judged at placement and global route.
-R30 ran on the partitions' clock-tree views, and its setup figure is the
+R25 to R33 are floorplan revision 2, judged at placement and global route
+before any detailed route. R32's figures are the slice's extracted timing
+after its detailed route, before the repair stage, and its DRC column the
+router's count at the end. The fabric's route of the same run was stopped
+after its first pass (67,574 violations). R30 and R33 ran on the partitions'
+clock-tree views, and R30's setup figure is the
 flow-only ``scan_en`` path into the ``ring_clk`` registers; the worst path that
 sign-off also times is -135.3 ps there. R25 is a trial of the working tree
 ahead of commit f17f0e0.
@@ -94,7 +100,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R09 to R13: *R09 to R13 Top placement and global routes*
 * R14 to R19: *R14 to R19 First full pass: detailed routes*
 * R20 to R24: *R20 to R24 Every level at GDS and through sign-off*
-* R25 to R31: *R25 to R31 Floorplan revision 2 at global route*
+* R25 to R33: *R25 to R33 Floorplan revision 2 at global and detailed route*
 
 2. Own checks
 =============

@@ -1,6 +1,6 @@
-==================================================
-R25 to R31 Floorplan revision 2 at global route
-==================================================
+============================================================
+R25 to R33 Floorplan revision 2 at global and detailed route
+============================================================
 
 1. Runs
 =======
@@ -27,6 +27,9 @@ over the slices above it. Revision 2 puts the slices in four columns of
 * R30: the top on the partitions' clock-tree views (``TOP_VIEWS=abstract``)
   of R27 and R29, through global route, with the flow inputs of 08cc701.
 * R31: the top's tree stage again at commit 3a95325, with balanced levels.
+* R32: the slice's detailed route and post-route repair from R27's global
+  route, and the fabric's detailed route from R29's, side by side.
+* R33: the top's global route on R31's tree, still on the clock-tree views.
 
 Every run used four threads for placement and seven for the tree and global
 route stages (four at the top), beside other runs on the machine.
@@ -105,6 +108,8 @@ R23    illite_ioc  grt        -184.6      -40.7      135,044   revision 1 (sign-
 R30    illite_ioc  place      +63.0                            hold left to the tree stage
 R30    illite_ioc  grt        -135.3      +11.5      222       M6 102, M2 71, M4 44
 R31    illite_ioc  cts        -29.4       +7.9                 skt0_fwd_valid into the fabric
+R32    ioc_slice   route      -24.0       +11.8      0         extracted, no route violation
+R33    illite_ioc  grt        -37.1       +12.0      250       skt0_fwd_valid into the fabric
 =====  ==========  =========  ==========  =========  ========  ==================================
 
 The horizontal use across a cut, counted from the global routes by
@@ -122,12 +127,46 @@ R30     top strip middle, x = 233.28 um             45.5%  66.5%  50.6%  53.8%
 2,469 nets cross the fabric's middle and 772 the top strip east of slice 0.
 The M6 counts include the tracks under the supply straps.
 
-4. Open after these runs
+4. Detailed routes
+==================
+
+The slice's route converged to no violation in eight passes and 2 h 6 min at
+seven threads (25,343 after the first pass, 7,345, 6,826, 586, 67, 7, 7, 0),
+against 162,926 after R21's single pass. Its extracted timing was -24.0 ps at
+SS and +11.8 ps hold at FF, with 212 slew misses, before the repair stage.
+Two flow edits made while it ran left two marks. The Tcl interpreter read the
+route script on from its old offset after the route, so the stage ended with
+an error after writing its database (34,628 of 34,639 signal nets wired, the
+rest single-pin), and its digest was written by hand. The first repair run was
+then stopped by the kernel for memory beside the fabric's route, as set up to
+spare the fabric.
+
+The fabric's route at five threads (R29's global route, 666 overflows) ended
+its first pass with 67,574 violations after 85 minutes at 30 GB, against the
+slice's 25,343 in 19 minutes. Passes two to four of the slice each took
+longer than its first, so the fabric's four further passes could not end
+within the time left, and the run was stopped. An earlier start of the same
+route at seven threads was stopped by the kernel for memory at 26.9 GB beside
+the slice's route.
+
+R33, the top's global route on R31's tree, read -37.1 ps at SS, +12.0 ps hold
+at FF and 250 overflows. Its worst path, ``skt0_fwd_valid`` into the fabric's
+timing view through one port buffer, misses because the top clocks the
+fabric's pin at 189.8 ps and the view's setup is 130.5 ps, so the fabric's
+registers stand about 136 ps ahead of the top's mean arrival (686.4 ps), which
+the socket ports' 530 ps is counted from. The next worst are the line bus
+gate's enable from ``u_ingress.read_pointer`` (-4.1 ps) and ``dma_valid`` to
+the entry gates (+11.8 ps).
+
+5. Open after these runs
 ========================
 
 * The fabric's 666 overflows lie at its middle and at its south centre pins,
   on a core of 69.66 um against the 71 um that its crossbar cut asks for
-  (*Illite-IOC Design Review*, FP-2).
+  (*Illite-IOC Design Review*, FP-2), and its detailed route needs more
+  passes than one session holds at this speed.
+* The top's tree clocks the fabric's pin about 136 ps too early for the
+  socket ports' budget (R33).
 * The top's tree is judged again on the partitions' final views.
 * Slew was not repaired below 150 ps at global route on 91 slice pins; the
   repair stage after detailed route takes them up.
