@@ -46,6 +46,9 @@ R30  08cc701  illite_ioc  grt         -146.2    -43,722   +11.5      222
 R31  3a95325  illite_ioc  cts         -29.4     -48.3     +7.9
 R32  5eb16f4  ioc_slice   route       -24.0     -235.9    +11.8      0         0
 R33  3a95325  illite_ioc  grt         -37.1     -68.2     +12.0      250
+R34  b8437f3  ioc_slice   sign-off    -24.0     -235.9    +11.8      0         0        6,054
+R35  b8437f3  ioc_slice   sign-off    -24.0     -235.9    +11.8
+R36  00fc29d  all         B0 trial    n/a       n/a       +10.0
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -88,6 +91,12 @@ flow-only ``scan_en`` path into the ``ring_clk`` registers; the worst path that
 sign-off also times is -135.3 ps there. R25 is a trial of the working tree
 ahead of commit f17f0e0.
 
+R34 is the full sign-off run of the slice's final database of revision 2,
+which ended SIGNOFF FAIL only on its record check and on three pending rows
+that no longer failed (routing, LVS and DRC pass); R35 is the same run with
+those rows removed and ``--record``. R36 ran the B0 ECO scripts on copies of
+revision 1's A0 databases; its hold figure is the worst at FF before routing.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -101,9 +110,18 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R14 to R19: *R14 to R19 First full pass: detailed routes*
 * R20 to R24: *R20 to R24 Every level at GDS and through sign-off*
 * R25 to R33: *R25 to R33 Floorplan revision 2 at global and detailed route*
+* R34, R35: *R25 to R33 Floorplan revision 2 at global and detailed route*, section 6
+* R36: *B0 ECO trials on the revision 1 A0 databases*
 
 2. Own checks
 =============
+
+On revision 2's slice (R34) the targets script passed every target:
+utilization 49.94% against 52%, SLVT 6.93%, hold buffers 2.32% of cell area,
+and every register file clocked ahead of its launching flops (by 14.2 ps at
+SS and 8.1 ps at FF). Scan shift flushed all eight chains of its final
+database in 75 s. The four-state reset simulation of the RTL ran again after
+the retry count was removed. The other checks below are revision 1's.
 
 The project's own checks of R24 ran on the three final databases of R21 to
 R23 and the sign-off outputs of those runs. Their results:
@@ -170,29 +188,35 @@ level within its target passes.
 3. Pictures
 ===========
 
-The layout pictures are drawn by the project's picture script from the final
-databases of R21 (``layout_ioc_slice.png``), R22 (``layout_ioc_fabric.png``)
-and R23 (``layout_illite_ioc.png``), and from the top's floorplan of R04
-(``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey,
-flip-flops orange, logic blue, buffers green, clock gates red, filler light
-grey.
+The layout pictures are drawn by the project's picture script from the
+slice's final database of revision 2 (R34, ``layout_ioc_slice.png``), the
+fabric's global route (R29, ``layout_ioc_fabric.png``), the top's global route
+on the partitions' clock-tree views (R33, ``layout_illite_ioc.png``) and the
+top's floorplan of revision 2 (``layout_illite_ioc_floorplan.png``): macros
+and hardened partitions grey, flip-flops orange, logic blue, buffers green,
+clock gates red, filler light grey.
 
 4. Known weaknesses
 ===================
 
 The following are known and not yet closed.
 
-* The slice's centre (x = 120 to 300 um) needs more horizontal tracks than
-  its 34 um of height give, so its global route overflows (33,049 in R12 and
-  R21) and its detailed route leaves 19,469 shorts and 67,796 rule
-  violations at sign-off (R21).
-* Gate enables fed from a partition input have only the receiver's share of
-  the port budget, which does not cover the gate's setup and the wire across
-  the strip (R07). A new split of the partition budgets is planned.
-* Repair on global-route parasitics runs on the fabric only, and no level
-  repairs after its detailed route, so at sign-off the slice misses setup
-  by 336.8 ps and slew at 2,024 pins (R21), and the fabric misses setup by
-  32.1 ps and slew at 124 pins (R22).
+* The fabric's detailed route is slow: its first pass took 85 minutes at
+  five threads and 30 GB and left 67,574 violations (R32), on a core 1.3 um
+  shorter than its crossbar cut asks for (FP-2). It shares the 47 GB machine
+  with no other route.
+* The repair stage after detailed route reroutes the whole level in a new
+  session, so it is passed through on the slice (R32), whose sign-off then
+  misses setup by 24.0 ps and slew at 214 pins (R34).
+* The slice's register files see a static drop of up to 5.87% on VSS (east
+  stack) and 3.28% on VDD (west stack) with ideal supplies at the landing
+  points, against at most 0.96% at any standard cell (R34). The cause is not
+  yet found.
+* The top's tree clocks the fabric's pin about 136 ps ahead of the top's
+  registers, so the socket valid inputs into the fabric miss by 37.1 ps at
+  global route (R33).
+* The slice's mutant draw of R34 leaves one survivor of 30, the commit
+  arbiter's mask bit described below.
 * The slice's own mutant draw catches 28 of 30 and 20 of 20 of its control
   draw, with the bench of commit d1cc7b7 (24 of 30 and 17 of 20 before it),
   as R21's sign-off run confirmed.
@@ -219,21 +243,12 @@ The following are known and not yet closed.
   their consecutive cycles and the wait for the socket's level are unchanged.
   The specification fixes no cycle for the first initial credit, so no
   specified behaviour shows it.
-* The slice's register files see a static drop of 3.38% on VSS and 1.89% on
-  VDD at their supply pins (R20, R21), against at most 0.7% at any standard cell.
-  Their M4 supply stripes meet only the core's M5 straps that happen to cross
-  them.
-* The top is placed, given its tree and routed on the partitions'
-  clock-tree views and signed off on their hand-off views. Its hold repair
-  therefore left -8.7 ps where sign-off finds -40.7 ps (``scan_in[23]`` into
-  slice 2), and the slice's hand-off LEF differs from the one that it was
-  placed with (R23).
-* Each top socket port overlaps the fabric's pin under it, so its 2,992 nets
-  have no wire: extraction leaves them partial at the top and in flat
-  timing, and sign-off counts those ports as unbuffered (R23, R24).
-* A stretch of the top strip's upper M1 VSS rail (y = 155.52 um, x = 77.7 um
-  to the right edge) is not joined to the grid, which reads as a 317% static
-  drop (R23).
+* On revision 1 the top was placed on the partitions' clock-tree views, its
+  socket ports overlapped the fabric's pins (2,992 nets without wire) and a
+  stretch of a strip VSS rail was joined to no strap (317%, R23). Revision 2
+  builds the top on the hand-off views and buffers every port in the north
+  row; whether its rails are all joined is known only once its top is
+  routed.
 * The detailed router does not repeat across machines at a pinned thread
   count: the slice's first pass counted 162,926 here and 162,942 on another
   machine with the same inputs.

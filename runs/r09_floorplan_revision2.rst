@@ -158,7 +158,53 @@ the socket ports' 530 ps is counted from. The next worst are the line bus
 gate's enable from ``u_ingress.read_pointer`` (-4.1 ps) and ``dma_valid`` to
 the entry gates (+11.8 ps).
 
-5. Open after these runs
+5. The slice's final database
+=============================
+
+The repair stage passed the routed database through (section 4), and the
+fill, final and hand-off stages took 14 s, 75 s and 83 s. The flow's own
+extraction read -24.0 ps of setup at SS and +11.8 ps of hold at FF, with
+34,805 cells, 49.9% utilization, 6.9% SLVT and 2.32% of cell area in hold
+buffers.
+
+6. Sign-off of the slice
+========================
+
+R34 ran ``signoff run signoff/ioc_slice.toml`` on that database with five
+jobs in 17.5 minutes. Twenty checks passed, routing, LVS and DRC among them::
+
+  FAIL  lvs          7 of 8 items passed, 102 s
+          fail pending/*: nothing fails under the pending row ioc_slice:lvs: remove the row
+  FAIL  routing      6 of 7 items passed, 530 s
+          fail pending/*: nothing fails under the pending row ioc_slice:routing: remove the row
+  FAIL  drc          3 of 4 items passed, 894 s
+          fail pending/*: nothing fails under the pending row ioc_slice:drc: remove the row
+
+Those three failed only on their pending rows of revision 1, which were then
+removed, and the record check failed on the figures that R21 had recorded.
+What stays open is given in the following table.
+
+==========  ==========================================================  ================================
+Check       R34 (revision 2)                                            R21 (revision 1)
+==========  ==========================================================  ================================
+slack       setup -24.0 ps at SS, 24 endpoints; no hold miss            setup -336.8 ps, hold -31.5 ps
+electrical  214 pins over 150 ps at SS (235.6 ps), 14 at TT, 9 at FF    2,024 at SS (645.8 ps)
+clocks      80.7 ps at TT on 2 of 7,385 clock pins                      113.5 ps on 16 pins
+ir          VSS 5.87% at u_record, VDD 3.28% at u_bank1                 VSS 3.38%, VDD 1.89%
+routing     pass                                                        19,469 shorts
+lvs         pass                                                        978 shorts
+drc         pass (markers of 13 rules that stock blocks break too)      4,696 violations
+==========  ==========================================================  ================================
+
+The worst setup path runs from ``u_incoming.g_slot[0].snoop_addr[43]`` to a
+copy of ``g_slot[1]``'s gate enable. The IR run treats each register file as
+one current terminal. The worst drops are at the east stack on VSS (41.1 mV at
+``u_record``, 25.0 mV at ``u_bank3`` and ``u_bank2``) and at the west stack on
+VDD (22.9 mV at ``u_bank1``), while no standard cell drops more than 6.7 mV.
+The mutant check caught 29 of 30 and 20 of 20. Its survivor is the commit
+arbiter's mask bit of section 4 of the *Illite-IOC Run Table*.
+
+7. Open after these runs
 ========================
 
 * The fabric's 666 overflows lie at its middle and at its south centre pins,

@@ -8,83 +8,78 @@ its home socket and returns a completion once the home has ordered the write.
 It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
-**Status: not signed off. RTL frozen.** Every level has been taken from a clean
-checkout through every stage to GDS (one detailed routing pass each) and
-through a full `signoff run` in every mode (R21 to R23, commit d69d7f4), and
-every failing check now has a row of `signoff/pending` with its figure. The
-slice's run ended SIGNOFF OPEN, the fabric's SIGNOFF FAIL (its pending rows
-were added after the run) and the top's run was stopped by the kernel for
-memory in its LVS and DRC checks, after every other check had ended. The top's
-LVS needs more memory than this machine has, so it is listed as a fault of the
-command's reach (a `tool:` row) with no own check standing in yet. No level has
-SIGNOFF PASS. The misses are setup, hold, slew, routing, LVS shorts and DRC,
-the slice's and the top's IR drop, clock slew in the partitions, and at the top
-port skew, the socket nets' parasitics and the partitions' views. The record is
-`runs/r08_every_level_signoff.rst`.
+**Status: not signed off. RTL frozen.** The design has moved to floorplan
+revision 2: four slice columns side by side under a full-width top strip, the
+fabric above the strip and a row of port buffers along the north edge, in a
+die of 466.56 x 233.28 um (108,839 um2 against the goal of 111,000). Every
+level was judged at placement and global route before detailed routing (R25
+to R33). The slice has since been routed to no violation and signed off in
+every mode (R34, R35): routing, LVS and DRC pass where revision 1 left 19,469
+shorts, and what stays open is setup by 24.0 ps at SS, slew on 214 pins, two
+clock pins' slew at TT and the register files' IR drop. The fabric's detailed
+route needs more passes than this session held (its first pass left 67,574
+violations), so the fabric and the top have no routed database of revision 2
+yet, and their sign-off figures below are still revision 1's (R22, R23). The
+B0 ECO scripts are written and were tried on revision 1's databases (R36).
+The records are `runs/r09_floorplan_revision2.rst` and
+`runs/r10_b0_eco_revision1.rst`.
 
-![Routed top, 418 x 209 um: the fabric, the top strip and four slices; partitions grey, flip-flops orange, logic blue, buffers green, filler light grey](runs/layout_illite_ioc.png)
+![Top of revision 2 at global route, 467 x 233 um: the north row and the fabric, the top strip, and four slice columns; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
 ## Targets and results
 
 Figures name their run in `runs/README.rst` and the commit whose inputs made
-it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF. R21 to
-R24 ran on commit d69d7f4.
+it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF. Rows
+marked revision 1 come from the strip floorplan that revision 2 replaces
+(R21 to R24, commit d69d7f4).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, every level | no worse than -59 ps | slice +6.4 ps, fabric -4.3 ps, top +69.9 ps | R05, R06 (9a2fca7), R09 (d39838d) |
-| Core clock after the tree | 850 MHz (1.176 ns) | slice -155.7 ps, fabric -12.5 ps, top -104.8 ps (flow SDC's `scan_en` paths aside) | R07, R08 (f13b379), R10 (d39838d) |
-| Hold after the tree (FF) | no violation | slice +10.2 ps, fabric +8.6 ps, top +14.5 ps | R07, R08, R10 |
-| Global route overflow | none | fabric 9, slice 33,049, top 135,044 | R21, R22, R23 |
-| Detailed route (router's count, one pass) | no violation | slice 162,926, fabric 40,033, top 281,734 | R21, R22, R23 |
-| Setup at sign-off, SS | no violation | slice -336.8 ps (1,001 endpoints), fabric -32.1 ps (87), top -184.6 ps (15) | R21, R22, R23 sign-off runs |
-| Hold at sign-off, every corner | no violation | slice -31.5 ps FF (125), fabric none, top -40.7 ps FF (139), -16.3 ps TT (50) | R21, R22, R23 sign-off runs |
-| Flat timing across the hierarchy | no violation | SS setup -354.8 ps (3,064 endpoints, all inside slices; worst across a boundary -2.8 ps), hold -58.2 ps; FF setup +162.0 ps, hold -59.8 ps (562 endpoints, worst `scan_in[23]` into slice 2); 2,992 socket nets with partial parasitics | R24 |
-| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | signal pins over at SS: slice 2,024 (worst 645.8 ps), fabric 124 (333.3 ps), top 3,495 (503.2 ps); clock at TT: slice 113.5 ps (16 pins), fabric 86.1 ps (15), top within; top port skew 69.5 ps against 58.8 ps at SS (26 registers) | R21, R22, R23 sign-off runs |
-| Routing, LVS, DRC at sign-off | none | slice 19,469 shorts, 67,796 rule violations, 978 LVS shorts, 4,696 DRC; fabric 5,113 shorts, 29,615 rule violations, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 48,564 rule violations, LVS not measured (the command's trace of the whole chip needs more than the machine's 47 GB), 65,148 DRC | R21, R22, R23 sign-off runs |
-| Static IR drop | 3% per rail over the chip, shared as slice 1%, fabric 1%, top 2% | slice VSS 3.38% (23.7 mV) at a register file; fabric 0.53%; top VSS 317.3% on a strip rail not joined to the grid, VDD 2.83%; over the chip, slice and top added at the slices' terminals, VDD 3.37% and VSS 5.57% | R21, R22, R23 sign-off runs, R24 |
-| Clock insertion and skew, SS | recorded; skew within port limits | slice 361.8 ps mean, 96.4 ps skew; fabric 357.0, 72.7; top `clk` 652.6, 117.0, `ring_clk` 125.7, 11.0; across levels 78.4 ps between means (flat) | R24 |
-| Register files clocked ahead of their flops | every macro, SS and FF | u_bank1 2.7 ps after at SS, u_bank3 5.0 ps after at FF | R24 |
-| Sustained DMA rate | 100 lines per 100 cycles | 100.0 | bench run workload, e6381f6; every sign-off bench run of R21 to R23 |
-| Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | bench runs random, onehome, e6381f6 |
-| Slice cells | about 22,000 | 26,411 synthesized, 36,441 placed at the final stage at `ENTRIES` = 32 | R21 |
-| Fabric cells | about 20,000 | 43,057 synthesized, 64,707 placed at the final stage | R22 |
-| Top cells of its own | about 10,000 | 7,309 synthesized, 17,191 placed at the final stage | R23 |
-| Unique / all placed cells | 52,000 / 118,000 | 118,339 / 227,662 at the final stage | R21 to R23 |
-| Macros | 24 | 24 (six in each slice) | R05 |
-| Utilization | slice 52%, fabric 50% | slice 56.55%, fabric 58.88% on their final databases | R24 |
-| Outline | 2:1, long edge north | 417.96 x 208.98 um (87,345 um2) | floorplan, 9a2fca7 |
-| Channels between strips | at most 12 um | 3.456 um | R24 |
-| SLVT share | at most 28% of cells | slice 9.75%, fabric 2.13%, top 3.35%, chip 7.10% | R24 |
-| Hold buffers | under 10% of cell area | slice 2.44%, fabric 4.58%, top 5.72%, chip 3.32% | R24 |
-| Scan shift, every chain | flushes | pass at every level's final database (slice 8 chains, fabric 8, top 5 with one `ring_clk` chain) | R24 |
-| Four-state reset | no control output unknown | pass on the RTL and on each level's final netlist | R24 |
-| Coverage | 90% lines and branches | slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R21, R22, R23 sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 20 of 20, fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the run names one survivor, control mutant 108) | R21, R22, R23 sign-off runs |
-| Protocol models | no error | 5 checks pass, 15 replays find their counterexample | `make model` |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN (20 checks pass), fabric SIGNOFF FAIL (20 checks pass; its failing checks had no rows of their own in the pending list at run time, and have now), top stopped by the kernel for memory in LVS and DRC after 18 checks passed and 7 were open (each a pending row), its DRC then open when run alone and its LVS not measured (a `tool:` row); CI runs lock, design, bench, coverage, mutants and early | R21, R22, R23 |
-| B0 ECO | 10 ps hold, 120 ps slew | not started | open |
+| Outline | 2:1, long edge north, at most 111,000 um2 | 466.56 x 233.28 um, 108,839 um2 | floorplan, f17f0e0 |
+| Global route overflow | none | slice 0 (revision 1: 33,049), fabric 666 (9), top 250 on the clock-tree views (135,044) | R27, R29, R33 |
+| Placed / global-route WNS at SS | within about 5% of the period | slice +8.6 / +8.6 ps, fabric -2.4 / -3.7 ps, top +63.0 / -37.1 ps | R27, R29, R30, R33 |
+| Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
+| Detailed route | no violation | slice 0 after eight passes (revision 1: 162,926 after one); fabric 67,574 after its first pass, route stopped; top not routed | R32 |
+| Setup at sign-off, SS | no violation | slice -24.0 ps (24 endpoints); revision 1: fabric -32.1 ps, top -184.6 ps | R34; R22, R23 |
+| Hold at sign-off, every corner | no violation | slice none; revision 1: fabric none, top -40.7 ps FF | R34; R22, R23 |
+| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 214 pins at SS (235.6 ps), clock 80.7 ps at TT on 2 pins; revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R34; R22, R23 |
+| Routing, LVS, DRC at sign-off | none | slice pass; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R34; R22, R23 |
+| Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
+| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VSS 5.87% and VDD 3.28% at register files, cells within 0.96%; revision 1: fabric 0.53%, top 317% on an unjoined rail | R34; R22, R23 |
+| Utilization | slice 52%, fabric at most 50% | slice 49.94%; fabric 43.5% at global route | R34, R29 |
+| SLVT share | at most 28% of cells | slice 6.93%, fabric 4.4% at global route | R34, R29 |
+| Hold buffers | under 10% of cell area | slice 2.32%, fabric 4.51% at global route | R34, R29 |
+| Register files clocked ahead of their flops | every macro, SS and FF | slice -14.2 ps at SS, -8.1 ps at FF | R34 |
+| Channels | at most 12 um | 3.456 um between columns and at the ends | floorplan, f17f0e0 |
+| Scan shift, every chain | flushes | slice 8 chains pass on its final database; revision 1: every level | R34; R24 |
+| Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: every final netlist | R34; R24 |
+| Sustained DMA rate | 100 lines per 100 cycles | 100.0 | every bench run of R34 |
+| Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | R34 |
+| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,805 placed; fabric 74,237 at global route; top 19,396 at global route on the clock-tree views | R34, R29, R33 |
+| Macros | 24 | 24 (six in each slice) | floorplan |
+| Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
+| Mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 (the survivor only changes which waiting entry commits first, an order the specification leaves free); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | R34; R22, R23 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN with 24 checks passing and ir, slack, clocks and electrical open; fabric and top not run on revision 2 | R35 |
+| B0 ECO | 10 ps hold, 120 ps slew, at most 3% of cells moved | scripts and configurations written; on revision 1's databases the ECO moved 2.34% / 0.32% / 0.54% of cells and held hold at +10.0 ps before routing, and no level reached a routed B0 database | R36 |
 
 The cell counts are well over the plan's estimates. The fabric holds its
 socket and slice credits in flip-flops (18,700), and repair and the clock tree
 add about a third in buffers at every level. They are reported, not cut.
 
-The project's own checks (R24) cover what `signoff` does not measure:
-utilization, channels, SLVT share, hold-buffer area, register-file clock
-offset, insertion delay and skew (`scripts/targets/`), the chip's IR drop
-shares (`scripts/targets/ir_shares.sh`), flat timing across the hierarchy at
-SS and FF (`scripts/flat_timing/`), scan shift through every chain
-(`scripts/scan_shift/`) and the four-state reset simulation
-(`scripts/xreset/`). Each has bad cases under `tests/cases/` that it must
-fail, and did in R24.
+The project's own checks cover what `signoff` does not measure: utilization,
+channels, SLVT share, hold-buffer area, register-file clock offset, insertion
+delay and skew (`scripts/targets/`), the chip's IR drop shares
+(`scripts/targets/ir_shares.sh`), flat timing across the hierarchy at SS and
+FF (`scripts/flat_timing/`), scan shift through every chain
+(`scripts/scan_shift/`), the four-state reset simulation (`scripts/xreset/`),
+the top's own LVS from its GDS with every child taken as its LEF pins
+(`scripts/top_lvs/`, standing in for the command's LVS of the whole chip,
+which needs more than this machine's 47 GB), the floorplan
+(`scripts/check_floorplan.sh`) and the B0 checks (`eco/checks/`). Each has bad
+cases under `tests/cases/` that it must fail.
 
-RTL freeze holds at the RTL of commit 803b544. A later RTL change needs a
-reason from a report, a review finding or a failing test. The outline that the
-utilization targets (slice 52%, fabric 50%, top strip 70%) and the 2:1 ratio
-give is 442.80 x 221.40 um (98,036 um2) on the strip plan's row and origin
-grid, or 435.3 x 217.6 um (94,733 um2) before snapping, from the three final
-databases of R21 to R23 (`scripts/targets/outline.py`). The die has not
-yet been moved to it.
+RTL freeze holds. The one change since the freeze removed each slice entry's
+retry count, which reached only record bits that no read uses (commit 04d0ab0).
 
 ## Layout of the repository
 
@@ -121,9 +116,11 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `fill`, `final`) |
-| `make LEVEL=ioc_slice abstract` | a partition's LEF and Liberty views from its clock tree stage, which the top is built on |
-| `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty from its final database |
+| `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `fill`, `final`) |
+| `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty from its final database, which the top is built on |
+| `make LEVEL=ioc_slice abstract` | a partition's views from its clock tree stage, for an early top (`TOP_VIEWS=abstract`) |
+| `make LEVEL=ioc_slice b0` | the B0 ECO of a level on a copy of its A0 final database (`eco/`) |
+| `scripts/top_lvs/run.sh` | the top's own LVS stand-in, and with `--expect-fail` its bad cases |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
 | `make bench` | the testbench on the RTL at every level, through sign-off |
 | `make model` | the protocol models (outside CI) |
