@@ -210,8 +210,10 @@ The following are known and not yet closed.
   misses setup by 24.0 ps and slew at 214 pins (R34).
 * The slice's register files see a static drop of up to 5.87% on VSS (east
   stack) and 3.28% on VDD (west stack) with ideal supplies at the landing
-  points, against at most 0.96% at any standard cell (R34). The cause is not
-  yet found.
+  points, against at most 0.96% at any standard cell (R34). Over each
+  register file the macro grid took the place of the core's M5 straps and
+  laid one strap of each net every 5.4 um (one over ``u_record``), where a
+  strap every 2.7 um was planned.
 * The top's tree clocks the fabric's pin about 136 ps ahead of the top's
   registers, so the socket valid inputs into the fabric miss by 37.1 ps at
   global route (R33).

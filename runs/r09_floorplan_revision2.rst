@@ -201,6 +201,12 @@ copy of ``g_slot[1]``'s gate enable. The IR run treats each register file as
 one current terminal. The worst drops are at the east stack on VSS (41.1 mV at
 ``u_record``, 25.0 mV at ``u_bank3`` and ``u_bank2``) and at the west stack on
 VDD (22.9 mV at ``u_bank1``), while no standard cell drops more than 6.7 mV.
+The final database shows why: over each register file the macro grid took the
+place of the core's M5 straps and laid one strap of each net every 5.4 um,
+so ``u_record`` (6.08 um wide) has one M5 strap of each net, 11 M4 to M5 vias
+and 3 M5 to M6 vias, and ``u_bank3`` two of VDD and one of VSS. The plan was a
+strap of each net every 2.7 um over each register file, which the macro
+grid's pitch must give by itself.
 The mutant check caught 29 of 30 and 20 of 20. Its survivor is the commit
 arbiter's mask bit of section 4 of the *Illite-IOC Run Table*.
 
