@@ -61,7 +61,9 @@ set grid_connects  {M1 M2  M2 M5  M5 M6}
 set grid_cut_pitch {}
 set macro_connects {M4 M5  M5 M6}
 
-# Each register file's M4 supply stripes get M5 straps of their own, halfway
-# between the core's M5 straps, so that each stripe is fed every 2.7 um
+# Each register file's M4 supply stripes get M5 straps of their own, on the
+# core's strap positions and halfway between them, so that each stripe is fed
+# every 2.7 um. The macro grid takes the place of the core's M5 straps over
+# the macro, so its pitch alone sets the feed (5.4 um gave 5.87% on VSS).
 #                 layer  width  spacing pitch  offset from the core's straps
-set macro_straps {M5     0.120  0.072   5.40   2.70}
+set macro_straps {M5     0.120  0.072   2.70   0.00}
