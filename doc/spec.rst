@@ -354,7 +354,8 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
        ahead
    * - Commit
      - two-beat bank read, mask and record read, ``wr`` to the fabric,
-       completions when the fabric reports the write done
+       completions when the fabric reports the write done; entries whose
+       tally has closed start their commit round robin
 
 .. list-table:: Slice macros
    :header-rows: 1
