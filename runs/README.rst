@@ -217,8 +217,9 @@ The following are known and not yet closed.
 * The top's tree clocks the fabric's pin about 136 ps ahead of the top's
   registers, so the socket valid inputs into the fabric miss by 37.1 ps at
   global route (R33).
-* The slice's mutant draw of R34 leaves one survivor of 30, the commit
-  arbiter's mask bit described below.
+* The slice's mutant draw of R34 and R35 left one survivor of 30, the commit
+  arbiter's mask bit described below. The directed case commit_round_robin
+  (commit c2db733) now catches it: 30 of 30 and 20 of 20 with the same draw.
 * The slice's own mutant draw catches 28 of 30 and 20 of 20 of its control
   draw, with the bench of commit d1cc7b7 (24 of 30 and 17 of 20 before it),
   as R21's sign-off run confirmed.

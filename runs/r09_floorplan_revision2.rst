@@ -154,7 +154,13 @@ at FF and 250 overflows. Its worst path, ``skt0_fwd_valid`` into the fabric's
 timing view through one port buffer, misses because the top clocks the
 fabric's pin at 189.8 ps and the view's setup is 130.5 ps, so the fabric's
 registers stand about 136 ps ahead of the top's mean arrival (686.4 ps), which
-the socket ports' 530 ps is counted from. The next worst are the line bus
+the socket ports' 530 ps is counted from. Read from the clock-tree views,
+the fabric's pin is clocked at 216.6 ps and its view gives 386 to 427 ps
+inside, so its registers stand near 620 ps, the slices' between 605 and 655
+ps, and the top's own registers at 597.9 ps on average. The input delay is
+counted from a mean arrival that the path report puts at 686.4 ps, so the
+miss is the distance between that reference and the fabric's registers, not
+the port buffer (17.8 ps). The next worst are the line bus
 gate's enable from ``u_ingress.read_pointer`` (-4.1 ps) and ``dma_valid`` to
 the entry gates (+11.8 ps).
 
@@ -208,7 +214,20 @@ and 3 M5 to M6 vias, and ``u_bank3`` two of VDD and one of VSS. The plan was a
 strap of each net every 2.7 um over each register file, which the macro
 grid's pitch must give by itself.
 The mutant check caught 29 of 30 and 20 of 20. Its survivor is the commit
-arbiter's mask bit of section 4 of the *Illite-IOC Run Table*.
+arbiter's mask bit of section 4 of the *Illite-IOC Run Table*, which skips
+entry 3 after a grant to entry 2. The directed case commit_round_robin closes
+six entries of one slice on consecutive cycles and checks that their
+completions follow the commit's round-robin picks, and the same draw then
+caught 30 of 30 (commit c2db733).
+
+R35 ran the same check with the three stale rows removed and ``--record``,
+which wrote the slice's figures into ``runs/signoff.csv``, in 20.5 minutes::
+
+  SIGNOFF OPEN ioc_slice (not signed off): 23 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A global-route trial of the fabric from R29's tree with M2 held to half its
+tracks and M4 and M6 at 0.15 (against 0.25 on every layer) overflowed by
+1,244 against 666, so the flow's setting stays.
 
 7. Open after these runs
 ========================

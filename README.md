@@ -14,9 +14,11 @@ fabric above the strip and a row of port buffers along the north edge, in a
 die of 466.56 x 233.28 um (108,839 um2 against the goal of 111,000). Every
 level was judged at placement and global route before detailed routing (R25
 to R33). The slice has since been routed to no violation and signed off in
-every mode (R34, R35): routing, LVS and DRC pass where revision 1 left 19,469
-shorts, and what stays open is setup by 24.0 ps at SS, slew on 214 pins, two
-clock pins' slew at TT and the register files' IR drop. The fabric's detailed
+every mode (R34, R35, SIGNOFF OPEN with 23 checks passing): routing, LVS and
+DRC pass where revision 1 left 19,469 shorts, and what stays open is setup by
+24.0 ps at SS, slew on 214 pins, two clock pins' slew at TT and the register
+files' IR drop, whose cause is found and whose fix takes effect at the
+slice's next build. The fabric's detailed
 route needs more passes than this session held (its first pass left 67,574
 violations), so the fabric and the top have no routed database of revision 2
 yet, and their sign-off figures below are still revision 1's (R22, R23). The
@@ -58,8 +60,8 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,805 placed; fabric 74,237 at global route; top 19,396 at global route on the clock-tree views | R34, R29, R33 |
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
-| Mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 (the survivor only changes which waiting entry commits first, an order the specification leaves free); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | R34; R22, R23 |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN with 24 checks passing and ir, slack, clocks and electrical open; fabric and top not run on revision 2 | R35 |
+| Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 20 of 20 with the directed case commit_round_robin (29 of 30 in R34 and R35 before it); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | c2db733; R22, R23 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF OPEN: 23 checks pass, ir, slack, clocks and electrical open (each a pending row); fabric and top not run on revision 2 | R35 |
 | B0 ECO | 10 ps hold, 120 ps slew, at most 3% of cells moved | scripts and configurations written; on revision 1's databases the ECO moved 2.34% / 0.32% / 0.54% of cells and held hold at +10.0 ps before routing, and no level reached a routed B0 database | R36 |
 
 The cell counts are well over the plan's estimates. The fabric holds its
