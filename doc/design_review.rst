@@ -165,5 +165,8 @@ plan's grid (475.2 x 237.6 um) exceeds the 111,000 um2 outline, and a slice
 0.81 um shorter would give the fabric 71.8 um but leave the slice at 52.0% of
 its core with no margin. 2,469 nets cross its middle on 56.8% of the horizontal tracks (M4 66.5%, M6
 51.1% before the straps). Its global route leaves 666 overflows, all near that
-cut and the south pins at the die's centre (R29). FP-3 and FP-4 wait for the
-final databases of revision 2. FP-5 waits for the top's sign-off on them.
+cut and the south pins at the die's centre (R29). FP-4 holds for the slice's
+standard cells, which stay within 0.96% with supplies at the landing points
+(R34); its register files miss for a cause of their own, the M5 straps over
+them (*Illite-IOC Run Table*, R34). FP-3 waits for the fabric's final database
+and FP-5 for the top's sign-off.
