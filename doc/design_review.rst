@@ -99,23 +99,23 @@ R2-5   A home that receives a CNFLT cannot tell  high      ``wr`` carries ``wr_c
        whether the agent's write that it waits             each socket answered CNFLT, and snoops that   isnrace
        for has already arrived or is still to              arrive after the first ``wr`` beat are held
        come.                                               until the entry is freed (rules 1 and 2).
-FP-1   The top strip cannot carry the line bus  high      The top strip is at least 24 um tall (25.92   top global route
-       at 20 um: about 720 long nets cross it               um), confirmed at the first top global        (horizontal use of the
-       east of slice 0, 60% of its horizontal               route.                                        top strip, R30)
+FP-1   The top strip cannot carry the line bus   high      The top strip is at least 24 um tall (25.92   top global route
+       at 20 um: about 720 long nets cross it              um), confirmed at the first top global        (horizontal use of the
+       east of slice 0, 60% of its horizontal              route.                                        top strip, R30)
        tracks before its own logic.
 FP-2   About 1,490 horizontal nets cross the     high      The fabric is sized by this cut (a core of    fabric global route
-       fabric's middle, 71% of M4 and M6 on a               about 71 um at 60% of M4 and M6), not by its  (overflow and use at
-       57.4 um core, 75% after the straps.                  cells.                                        its middle, R29)
+       fabric's middle, 71% of M4 and M6 on a              about 71 um at 60% of M4 and M6), not by its  (overflow and use at its
+       57.4 um core, 75% after the straps.                 cells.                                        middle, R29)
 FP-3   The fabric misses 50% once its crossbar   medium    Taken up by FP-2's height.                    target utilization of
        is buffered.                                                                                      the fabric's final
                                                                                                          database
 FP-4   Via stacks from M8 alone reach 2 of       medium    Vertical M7 supply straps over every          partition IR runs, chip
-       every 16 slice M6 straps, which triples              partition cross each M6 strap, at 12.864 um   IR shares
-       the lateral drop along M6.                           so that the four slice instances share their
+       every 16 slice M6 straps, which triples             partition cross each M6 strap, at 12.864 um   IR shares
+       the lateral drop along M6.                          so that the four slice instances share their
                                                            landing points.
 FP-5   Scan ports on the west edge lie 340 to    low       Slice scan pins at the north end of the       top sign-off timing and
-       480 um of top wire from slice 3's chains             slice's west edge, and the top's chain ports  flat timing in func and
-       (205 to 385 ps against 230 ps).                      of slices 2 and 3 and the fabric's chains 4   shift
+       480 um of top wire from slice 3's chains            slice's west edge, and the top's chain ports  flat timing in func and
+       (205 to 385 ps against 230 ps).                     of slices 2 and 3 and the fabric's chains 4   shift
                                                            to 7 on the east edge.
 =====  ========================================  ========  ============================================  ========================
 
