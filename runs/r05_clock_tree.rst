@@ -1,6 +1,6 @@
-=====================================
+======================================
 R07, R08 Clock trees of the partitions
-=====================================
+======================================
 
 1. Runs
 =======
