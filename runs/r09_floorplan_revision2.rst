@@ -235,7 +235,7 @@ tracks and M4 and M6 at 0.15 (against 0.25 on every layer) overflowed by
 * The fabric's 666 overflows lie at its middle and at its south centre pins,
   on a core of 69.66 um against the 71 um that its crossbar cut asks for
   (*Illite-IOC Design Review*, FP-2), and its detailed route needs more
-  passes than one session holds at this speed.
+  passes, several hours of routing at this speed.
 * The top's tree clocks the fabric's pin about 136 ps too early for the
   socket ports' budget (R33).
 * The top's tree is judged again on the partitions' final views.

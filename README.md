@@ -13,14 +13,14 @@ revision 2: four slice columns side by side under a full-width top strip, the
 fabric above the strip and a row of port buffers along the north edge, in a
 die of 466.56 x 233.28 um (108,839 um2 against the goal of 111,000). Every
 level was judged at placement and global route before detailed routing (R25
-to R33). The slice has since been routed to no violation and signed off in
-every mode (R34, R35, SIGNOFF OPEN with 23 checks passing): routing, LVS and
-DRC pass where revision 1 left 19,469 shorts, and what stays open is setup by
-24.0 ps at SS, slew on 214 pins, two clock pins' slew at TT and the register
-files' IR drop, whose cause is found and whose fix takes effect at the
-slice's next build. The fabric's detailed
-route needs more passes than this session held (its first pass left 67,574
-violations), so the fabric and the top have no routed database of revision 2
+to R33). The slice has since been routed to no violation and run through
+sign-off in every mode (R34, R35, SIGNOFF OPEN with 23 checks passing):
+routing, LVS and DRC pass where revision 1 left 19,469 shorts, and what stays
+open is setup by 24.0 ps at SS, slew on 214 pins, two clock pins' slew at TT
+and the register files' IR drop, whose cause is found and whose fix takes
+effect at the slice's next build. The fabric's detailed route has not yet run
+to its end (its first pass left 67,574 violations after 85 minutes at five
+threads), so the fabric and the top have no routed database of revision 2
 yet, and their sign-off figures below are still revision 1's (R22, R23). The
 B0 ECO scripts are written and were tried on revision 1's databases (R36).
 The records are `runs/r09_floorplan_revision2.rst` and
