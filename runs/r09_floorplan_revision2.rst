@@ -149,8 +149,8 @@ within the time left, and the run was stopped. An earlier start of the same
 route at seven threads was stopped by the kernel for memory at 26.9 GB beside
 the slice's route. Alone on the machine at fourteen threads, the same route
 ended its first pass in 34 minutes after 7 minutes of pin access, with the
-same 67,574 violations and a peak of 34.5 GB; it was stopped in its second
-pass at the end of the working session, so no routed fabric exists yet.
+same 67,574 violations and a peak of 34.5 GB. It was stopped in its second
+pass, so no routed fabric exists yet.
 
 R33, the top's global route on R31's tree, read -37.1 ps at SS, +12.0 ps hold
 at FF and 250 overflows. Its worst path, ``skt0_fwd_valid`` into the fabric's
