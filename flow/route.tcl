@@ -12,9 +12,10 @@ file mkdir $out
 # Detailed route
 # ---------------------------------------------------------------------------
 # The router stops early once no violation is left, and this bounds a run
-# that does not converge. The fabric's passes take about 25 minutes each at
-# seven threads, so it is bounded sooner.
-set route_iterations [dict get {ioc_slice 40 ioc_fabric 4 illite_ioc 40} $level]
+# that does not converge. The fabric's first pass takes 34 minutes at
+# fourteen threads (R29's global route, 67,574 violations after it); it
+# runs alone on the machine with ROUTE_THREADS=14.
+set route_iterations 40
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt \
