@@ -200,3 +200,23 @@ print-%:
 clean:
 	rm -rf $(BUILD_DIR)
 -include eco/eco.mk
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The final and handoff stages are no prerequisites, so that collecting the
+# views never starts a run of hours. A missing or stale view stops the copy
+# before any file is written.
+VIEWS_BUILD       ?= build
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_DIR         ?= $(VIEWS_BUILD)/views
+VIEWS_COLLECT     := LEVELS='$(LEVELS)' BLOCKS='$(BLOCKS)' \
+                     scripts/views/collect.sh $(VIEWS_BUILD) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)
+
+.PHONY: views views-a0 views-b0
+
+views:
+	$(VIEWS_COLLECT) a0 b0
+
+views-a0 views-b0:
+	$(VIEWS_COLLECT) $(subst views-,,$@)

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# collect.sh : copy the hand-off views of each level
+# ---------------------------------------------------------------------------
+set -euo pipefail
+
+build=$1
+constraints=$2
+out=$3
+shift 3
+revisions=("$@")
+levels=(${LEVELS:?from make})
+blocks=(${BLOCKS:?from make})
+
+is_block() {
+  [[ " ${blocks[*]} " == *" $1 "* ]]
+}
+
+# views REVISION LEVEL: one line per view, its source and its name
+views() {
+  local revision=$1 level=$2
+  local root=$build/$level mode_name=$level
+  if [ "$revision" = b0 ]; then
+    root=$build/b0/$level
+    mode_name=$level.b0
+  fi
+
+  echo "$root/final/final.gds $level.gds"
+  if is_block "$level"; then
+    echo "$root/handoff/$level.lef $level.lef"
+    for corner in ss tt ff; do
+      echo "$root/handoff/${level}_$corner.lib ${level}_$corner.lib"
+    done
+  fi
+  echo "$root/final/final.v $level.v"
+  echo "$root/final/final.spef $level.spef"
+  for mode in func shift; do
+    echo "$constraints/$mode_name.$mode.sdc $mode_name.$mode.sdc"
+  done
+}
+
+level_root() {
+  if [ "$1" = b0 ]; then echo "$build/b0/$2"; else echo "$build/$2"; fi
+}
+
+# ---------------------------------------------------------------------------
+# Missing and stale views
+# ---------------------------------------------------------------------------
+problems=()
+for revision in "${revisions[@]}"; do
+  for level in "${levels[@]}"; do
+    root=$(level_root "$revision" "$level")
+
+    # Stage stamps. A stage deletes its stamp when it starts and writes it
+    # again only when it ends well.
+    stamps=($root/final/final.sha)
+    if is_block "$level"; then
+      stamps+=($root/handoff/handoff.sha)
+    fi
+    for stamp in "${stamps[@]}"; do
+      [ -f "$stamp" ] || problems+=("missing  $stamp (stage not completed)")
+    done
+
+    # Views and the files that they source
+    while read -r source name; do
+      if [ ! -f "$source" ]; then
+        problems+=("missing  $source")
+        continue
+      fi
+      if [[ $name == *.sdc ]]; then
+        for sourced in $(sed -n 's|^source constraints/||p' "$source"); do
+          [ -f "$constraints/$sourced" ] || problems+=("missing  $constraints/$sourced (sourced by $source)")
+        done
+      fi
+      if [[ $name == *.lef || $name == *.lib ]] && [ "$source" -ot "$root/final/final.odb" ]; then
+        problems+=("stale    $source is older than $root/final/final.odb")
+      fi
+    done < <(views "$revision" "$level")
+
+    # Partition layouts in the top. The top's GDS holds copies of them from
+    # the day it was streamed.
+    if ! is_block "$level" && [ -f "$root/final/final.gds" ]; then
+      for block in "${blocks[@]}"; do
+        block_gds=$(level_root "$revision" "$block")/final/final.gds
+        if [ "$root/final/final.gds" -ot "$block_gds" ]; then
+          problems+=("stale    $root/final/final.gds is older than $block_gds")
+        fi
+      done
+    fi
+  done
+done
+
+if [ ${#problems[@]} -gt 0 ]; then
+  echo "views: nothing copied, these files of ${revisions[*]} are missing or stale:"
+  printf '  %s\n' "${problems[@]}"
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# Copies and manifest
+# ---------------------------------------------------------------------------
+for revision in "${revisions[@]}"; do
+  # Staging folder, swapped in whole
+  staging=$out/.$revision.new
+  rm -rf "$staging"
+
+  for level in "${levels[@]}"; do
+    mkdir -p "$staging/$level"
+    while read -r source name; do
+      target=$staging/$level/$name
+      if [[ $name == *.sdc ]]; then
+        # A B0 file sources its A0 file by a path of this checkout. The A0
+        # text is written in place of that line so that the view stands alone.
+        awk -v dir="$constraints" '
+          $1 == "source" && $2 ~ /^constraints\// {
+            file = dir "/" substr($2, 13)
+            while ((getline line < file) > 0) print line
+            close(file)
+            next
+          }
+          { print }' "$source" > "$target"
+        touch -r "$source" "$target"
+      else
+        cp -p "$source" "$target"
+      fi
+    done < <(views "$revision" "$level")
+  done
+
+  # Manifest
+  (cd "$staging" && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | xargs sha256sum > MANIFEST)
+
+  rm -rf "${out:?}/$revision"
+  mv "$staging" "$out/$revision"
+  echo "views: $revision written to $out/$revision ($(wc -l < "$out/$revision/MANIFEST") files, MANIFEST)"
+done
