@@ -242,3 +242,74 @@ The block routes signals on M1 to M7 and carries its power grid on M7 to M9:
 vertical M7 straps of 0.544 um at a pitch of 12.864 um, M8 and M9 straps of
 1.6 um, fed at the bump positions used in sign-off. The static IR drop of 3%
 per rail is shared as 1% in a partition and 2% at the top.
+
+9. Hand-off views
+=================
+
+Each level of each revision is handed over as one folder of views, taken from
+that level's final database and its constraints. ``make views`` copies the
+views of A0 (built in ``build/LEVEL``) and of B0 (built in ``build/b0/LEVEL``)
+into ``build/views/a0/LEVEL`` and ``build/views/b0/LEVEL``, and writes into
+each revision's folder a ``MANIFEST`` of every file with its SHA-256.
+``make views-a0`` and ``make views-b0`` collect one revision alone.
+
+The target runs no stage of the flow. It copies nothing when a view is
+missing, when a stage has not completed, when a partition's abstract or timing
+view is older than its final database, or when the top's GDS is older than a
+partition's, and it names every such file.
+
+The views of each level are listed in the following table, where ``LEVEL``
+stands for ``ioc_slice``, ``ioc_fabric`` or ``illite_ioc``. The sources lie in
+the level's build folder, except the constraints.
+
+===========  ===============================  =======================  ====================================================
+View         File                             Source                   How it is made
+===========  ===============================  =======================  ====================================================
+Layout       ``LEVEL.gds``                    ``final/final.gds``      Streamed by KLayout from the final DEF with the
+                                                                       standard cell layouts. The top's also holds the
+                                                                       partitions' ``final.gds``. The register files have
+                                                                       no layout in the kit and remain empty cells.
+Abstract     ``LEVEL.lef``, partitions only   ``handoff/LEVEL.lef``    Written by ``write_abstract_lef`` with
+                                                                       ``-bloat_occupied_layers`` from the final
+                                                                       database, in the session of the SS timing view.
+Timing       ``LEVEL_ss.lib``,                ``handoff/``             Written by ``write_timing_model`` from the final
+             ``LEVEL_tt.lib``,                                         database with its SPEF, the functional SDC and
+             ``LEVEL_ff.lib``, partitions                              propagated clocks, one corner in each session.
+             only
+Netlist      ``LEVEL.v``                      ``final/final.v``        Written by ``write_verilog`` from the final
+                                                                       database, without supply pins. The top's netlist
+                                                                       instantiates the partitions, whose netlists are in
+                                                                       their own folders.
+Parasitics   ``LEVEL.spef``                   ``final/final.spef``     Extracted by OpenRCX with the kit's only rule set.
+Constraints  ``LEVEL.func.sdc``,              ``constraints/``         The level's constraints of each mode. A B0 file
+             ``LEVEL.shift.sdc`` (A0),                                 sources its A0 file, whose text is written in place
+             ``LEVEL.b0.func.sdc``,                                    of that line so that the view stands alone.
+             ``LEVEL.b0.shift.sdc`` (B0)
+===========  ===============================  =======================  ====================================================
+
+Each timing view is written in an OpenROAD session that reads the libraries of
+its own corner only. In that session the functional SDC sets no driving cell
+on ``clk``, because the timing model would otherwise count it into every arc.
+The abstract is written in the SS session alone.
+
+The final stage extracts the parasitics once, with rule set 0 of
+``rcx_patterns.rules``, and writes one ``final.spef``. The flow reads that
+file for the SS and FF corners alike, and the TT timing view reads it as well,
+so one SPEF serves every corner and the corners differ in their cell libraries
+only.
+
+The constraints are Tcl, as the flow and sign-off read them. They source the
+port budget procedures of the installed sign-off command
+(``/opt/signoff/sdc.tcl``), which place the port delays against the mean clock
+arrival of the layout, so they must be read in an OpenROAD or OpenSTA session
+on the level's netlist and SPEF where that command is installed. The
+``final.sdc`` beside the final database is not a hand-off view. It holds the
+functional mode only, as the flow reads it, with ``scan_en`` left free instead
+of held at 0.
+
+The slice's A0 final database is that of floorplan revision 2. The fabric's
+and the top's A0 final databases are still those of revision 1, built before
+their revision 2 floorplans, and their revision 2 final databases do not exist
+yet. No level has a B0 final database yet. Until these are built,
+``make views`` stops and names every B0 view, and on the A0 side the top's
+GDS, which is older than the slice's and holds the slice's revision 1 layout.
