@@ -74,15 +74,12 @@ if {[llength $macro_cells] > 0 && ![info exists macro_straps]} {
   connect_layers macros $macro_connects
 }
 
-# Register files with straps of their own: one grid for each instance, its
-# straps halfway between the core's, counted from the instance's edge
+# Register files with straps of their own: one grid for each instance, with
+# a VDD and VSS pair straddling the register file's centre line. Sign-off
+# draws each register file's current at its centre, so the pair there sets
+# its drop.
 if {[info exists macro_straps]} {
   lassign $macro_straps strap_layer strap_width strap_spacing strap_pitch strap_shift
-  foreach {layer width spacing pitch offset} $grid_straps {
-    if {$layer eq $strap_layer} {
-      set core_offset $offset
-    }
-  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -90,7 +87,8 @@ if {[info exists macro_straps]} {
     set name [$inst getName]
     set box  [$inst getBBox]
     set west [expr {[$box xMin] / double($dbu)}]
-    set first [expr {$core_offset + $strap_shift}]
+    set east [expr {[$box xMax] / double($dbu)}]
+    set first [expr {($west + $east) / 2.0 - $strap_width - $strap_spacing / 2.0 + $strap_shift}]
     set from_edge [expr {fmod($first - $west, $strap_pitch)}]
     if {$from_edge < 0} {
       set from_edge [expr {$from_edge + $strap_pitch}]

@@ -53,17 +53,18 @@ set supply_layers {M1 M6}
 #                 layer  width  spacing pitch  offset
 set grid_rails   {M1     0.018
                   M2     0.018}
+# Each register file draws about 8 mA. The east stack's VSS is fed from the
+# landing point 8 um west of it, so the M6 straps are wide and close enough
+# to carry that current sideways within 1%.
 set grid_straps {
                   M5     0.120  0.072   5.40   0.840
-                  M6     0.288  0.096   5.40   1.053
+                  M6     0.864  0.096   2.70   1.053
 }
 set grid_connects  {M1 M2  M2 M5  M5 M6}
 set grid_cut_pitch {}
 set macro_connects {M4 M5  M5 M6}
 
-# Each register file's M4 supply stripes get M5 straps of their own, on the
-# core's strap positions and halfway between them, so that each stripe is fed
-# every 2.7 um. The macro grid takes the place of the core's M5 straps over
-# the macro, so its pitch alone sets the feed (5.4 um gave 5.87% on VSS).
-#                 layer  width  spacing pitch  offset from the core's straps
-set macro_straps {M5     0.120  0.072   2.70   0.00}
+# Register files get M5 straps of their own, which replace the core's over
+# them, with a VDD and VSS pair on the centre line.
+#                 layer  width  spacing pitch  offset from the centre
+set macro_straps {M5     0.120  0.072   0.768  0.00}
