@@ -70,8 +70,9 @@ FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constrai
                 $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
 ABSTRACT_IN  := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
                 $(BUILD_DIR)/cts/cts.odb
-HANDOFF_IN   := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
-                $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef
+HANDOFF_IN   := $(SETTINGS) flow/abstract.tcl flow/handoff_sdc.tcl constraints/$(LEVEL).func.sdc \
+                constraints/$(LEVEL).shift.sdc /opt/signoff/sdc.tcl \
+                $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(BLOCK_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Stage runner
@@ -141,21 +142,27 @@ else
 	$(call run_stage,abstract,$(ABSTRACT_IN),$(foreach corner,ss ff tt,CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) true,$(BUILD_DIR)/abstract/$(LEVEL)_tt.lib)
 endif
 
-# Hand-off views of the routed partition
+# Hand-off views of the routed level. The timing views read the functional SDC
+# without its driver on clk, and a session cannot drop constraints that it has
+# read, so each mode's constraints are resolved in a session of their own. The
+# top is not abstracted, and its hand-off holds the constraints alone.
+HANDOFF_SDC := $(foreach mode,func shift,SDC_MODE=$(mode) $(OPENROAD) flow/handoff_sdc.tcl &&)
+
 handoff: final
 ifeq ($(LEVEL),illite_ioc)
-	@echo "handoff: the top is not abstracted"; exit 1
+	$(call run_stage,handoff,$(HANDOFF_IN),$(HANDOFF_SDC) true,$(BUILD_DIR)/handoff/$(LEVEL).shift.sdc)
 else
-	$(call run_stage,handoff,$(HANDOFF_IN),$(foreach corner,ss ff tt,VIEW_STAGE=final CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) true,$(BUILD_DIR)/handoff/$(LEVEL)_tt.lib)
+	$(call run_stage,handoff,$(HANDOFF_IN),$(foreach corner,ss ff tt,VIEW_STAGE=final CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) $(HANDOFF_SDC) true,$(BUILD_DIR)/handoff/$(LEVEL).shift.sdc)
 endif
 
 # Partition views that the top reads
 blocks:
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block $(TOP_VIEWS) || exit 1; done
 
-# Every level to GDS, then the sign-off command and the own checks
+# Every level to GDS and its hand-off views, then the sign-off command and
+# the own checks
 signoff:
-	$(MAKE) --no-print-directory LEVEL=illite_ioc final
+	$(MAKE) --no-print-directory LEVEL=illite_ioc handoff
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block handoff || exit 1; done
 	scripts/signoff.sh
 
@@ -207,11 +214,10 @@ clean:
 # The final and handoff stages are no prerequisites, so that collecting the
 # views never starts a run of hours. A missing or stale view stops the copy
 # before any file is written.
-VIEWS_BUILD       ?= build
-VIEWS_CONSTRAINTS ?= constraints
-VIEWS_DIR         ?= $(VIEWS_BUILD)/views
-VIEWS_COLLECT     := LEVELS='$(LEVELS)' BLOCKS='$(BLOCKS)' \
-                     scripts/views/collect.sh $(VIEWS_BUILD) $(VIEWS_CONSTRAINTS) $(VIEWS_DIR)
+VIEWS_BUILD   ?= build
+VIEWS_DIR     ?= $(VIEWS_BUILD)/views
+VIEWS_COLLECT := LEVELS='$(LEVELS)' BLOCKS='$(BLOCKS)' \
+                 scripts/views/collect.sh $(VIEWS_BUILD) $(VIEWS_DIR)
 
 .PHONY: views views-a0 views-b0
 

@@ -40,8 +40,9 @@ B0_ECO_IN     := $(SETTINGS) eco/eco.tcl eco/report.tcl eco/$(LEVEL).tcl constra
 B0_FILL_IN    := $(SETTINGS) flow/fill.tcl $(B0_DIR)/repair/repair.odb $(B0_VIEWS)
 B0_FINAL_IN   := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
                  /opt/signoff/sdc.tcl $(B0_DIR)/fill/fill.odb $(B0_VIEWS) $(B0_GDS)
-B0_HANDOFF_IN := $(SETTINGS) flow/abstract.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
-                 $(B0_DIR)/final/final.odb $(B0_DIR)/final/final.spef
+B0_HANDOFF_IN := $(SETTINGS) flow/abstract.tcl flow/handoff_sdc.tcl constraints/$(LEVEL).func.sdc \
+                 constraints/$(LEVEL).shift.sdc constraints/$(LEVEL).b0.func.sdc constraints/$(LEVEL).b0.shift.sdc \
+                 /opt/signoff/sdc.tcl $(B0_DIR)/final/final.odb $(B0_DIR)/final/final.spef $(B0_VIEWS)
 B0_REPORT_IN  := $(SETTINGS) eco/figures.tcl eco/report.tcl constraints/$(LEVEL).b0.func.sdc \
                  constraints/$(LEVEL).func.sdc $(A0_DB) $(A0_DIR)/final.spef \
                  $(B0_DIR)/final/final.odb $(B0_DIR)/final/final.spef $(B0_VIEWS)
@@ -70,11 +71,14 @@ b0-fill: b0-eco
 b0-final: b0-fill
 	$(call run_stage,final,$(B0_FINAL_IN),$(B0_RUN) $(OPENROAD) flow/final.tcl && $(B0_RUN) flow/gds.sh $(LEVEL),$(B0_DIR)/final/final.gds)
 
+# Constraints of the B0 modes, one session each
+B0_HANDOFF_SDC := $(foreach mode,b0.func b0.shift,$(B0_RUN) SDC_MODE=$(mode) $(OPENROAD) flow/handoff_sdc.tcl &&)
+
 b0-handoff: b0-final
 ifeq ($(LEVEL),illite_ioc)
-	@echo "b0-handoff: the top is not abstracted"; exit 1
+	$(call run_stage,handoff,$(B0_HANDOFF_IN),$(B0_HANDOFF_SDC) true,$(B0_DIR)/handoff/$(LEVEL).b0.shift.sdc)
 else
-	$(call run_stage,handoff,$(B0_HANDOFF_IN),$(foreach corner,ss ff tt,$(B0_RUN) VIEW_STAGE=final CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) true,$(B0_DIR)/handoff/$(LEVEL)_tt.lib)
+	$(call run_stage,handoff,$(B0_HANDOFF_IN),$(foreach corner,ss ff tt,$(B0_RUN) VIEW_STAGE=final CORNERS=$(corner) $(OPENROAD) flow/abstract.tcl &&) $(B0_HANDOFF_SDC) true,$(B0_DIR)/handoff/$(LEVEL).b0.shift.sdc)
 endif
 
 b0-blocks:
@@ -93,7 +97,7 @@ b0-report: b0-final
 
 # Every level, then the equivalence and the own checks
 b0:
-	$(MAKE) --no-print-directory LEVEL=illite_ioc b0-final
+	$(MAKE) --no-print-directory LEVEL=illite_ioc b0-handoff
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level b0-report || exit 1; done
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level b0-equiv || exit 1; done
 	$(MAKE) --no-print-directory b0-checks

@@ -5,9 +5,8 @@
 set -euo pipefail
 
 build=$1
-constraints=$2
-out=$3
-shift 3
+out=$2
+shift 2
 revisions=("$@")
 levels=(${LEVELS:?from make})
 blocks=(${BLOCKS:?from make})
@@ -35,7 +34,7 @@ views() {
   echo "$root/final/final.v $level.v"
   echo "$root/final/final.spef $level.spef"
   for mode in func shift; do
-    echo "$constraints/$mode_name.$mode.sdc $mode_name.$mode.sdc"
+    echo "$root/handoff/$mode_name.$mode.sdc $mode_name.$mode.sdc"
   done
 }
 
@@ -53,26 +52,17 @@ for revision in "${revisions[@]}"; do
 
     # Stage stamps. A stage deletes its stamp when it starts and writes it
     # again only when it ends well.
-    stamps=($root/final/final.sha)
-    if is_block "$level"; then
-      stamps+=($root/handoff/handoff.sha)
-    fi
-    for stamp in "${stamps[@]}"; do
+    for stamp in $root/final/final.sha $root/handoff/handoff.sha; do
       [ -f "$stamp" ] || problems+=("missing  $stamp (stage not completed)")
     done
 
-    # Views and the files that they source
+    # Views
     while read -r source name; do
       if [ ! -f "$source" ]; then
         problems+=("missing  $source")
         continue
       fi
-      if [[ $name == *.sdc ]]; then
-        for sourced in $(sed -n 's|^source constraints/||p' "$source"); do
-          [ -f "$constraints/$sourced" ] || problems+=("missing  $constraints/$sourced (sourced by $source)")
-        done
-      fi
-      if [[ $name == *.lef || $name == *.lib ]] && [ "$source" -ot "$root/final/final.odb" ]; then
+      if [[ $name == *.lef || $name == *.lib || $name == *.sdc ]] && [ "$source" -ot "$root/final/final.odb" ]; then
         problems+=("stale    $source is older than $root/final/final.odb")
       fi
     done < <(views "$revision" "$level")
@@ -107,22 +97,7 @@ for revision in "${revisions[@]}"; do
   for level in "${levels[@]}"; do
     mkdir -p "$staging/$level"
     while read -r source name; do
-      target=$staging/$level/$name
-      if [[ $name == *.sdc ]]; then
-        # A B0 file sources its A0 file by a path of this checkout. The A0
-        # text is written in place of that line so that the view stands alone.
-        awk -v dir="$constraints" '
-          $1 == "source" && $2 ~ /^constraints\// {
-            file = dir "/" substr($2, 13)
-            while ((getline line < file) > 0) print line
-            close(file)
-            next
-          }
-          { print }' "$source" > "$target"
-        touch -r "$source" "$target"
-      else
-        cp -p "$source" "$target"
-      fi
+      cp -p "$source" "$staging/$level/$name"
     done < <(views "$revision" "$level")
   done
 
