@@ -247,20 +247,20 @@ per rail is shared as 1% in a partition and 2% at the top.
 =================
 
 Each level of each revision is handed over as one folder of views, taken from
-that level's final database and its constraints. ``make views`` copies the
-views of A0 (built in ``build/LEVEL``) and of B0 (built in ``build/b0/LEVEL``)
-into ``build/views/a0/LEVEL`` and ``build/views/b0/LEVEL``, and writes into
-each revision's folder a ``MANIFEST`` of every file with its SHA-256.
+that level's final database. ``make views`` copies the views of A0 (built in
+``build/LEVEL``) and of B0 (built in ``build/b0/LEVEL``) into
+``build/views/a0/LEVEL`` and ``build/views/b0/LEVEL``, and writes into each
+revision's folder a ``MANIFEST`` of every file with its SHA-256.
 ``make views-a0`` and ``make views-b0`` collect one revision alone.
 
 The target runs no stage of the flow. It copies nothing when a view is
-missing, when a stage has not completed, when a partition's abstract or timing
-view is older than its final database, or when the top's GDS is older than a
-partition's, and it names every such file.
+missing, when a stage has not completed, when an abstract, timing or
+constraints view is older than the level's final database, or when the top's
+GDS is older than a partition's, and it names every such file.
 
 The views of each level are listed in the following table, where ``LEVEL``
 stands for ``ioc_slice``, ``ioc_fabric`` or ``illite_ioc``. The sources lie in
-the level's build folder, except the constraints.
+the level's build folder.
 
 ===========  ===============================  =======================  ====================================================
 View         File                             Source                   How it is made
@@ -281,16 +281,17 @@ Netlist      ``LEVEL.v``                      ``final/final.v``        Written b
                                                                        instantiates the partitions, whose netlists are in
                                                                        their own folders.
 Parasitics   ``LEVEL.spef``                   ``final/final.spef``     Extracted by OpenRCX with the kit's only rule set.
-Constraints  ``LEVEL.func.sdc``,              ``constraints/``         The level's constraints of each mode. A B0 file
-             ``LEVEL.shift.sdc`` (A0),                                 sources its A0 file, whose text is written in place
-             ``LEVEL.b0.func.sdc``,                                    of that line so that the view stands alone.
-             ``LEVEL.b0.shift.sdc`` (B0)
+Constraints  ``LEVEL.func.sdc``,              ``handoff/``             Written by ``write_sdc`` from the final database
+             ``LEVEL.shift.sdc`` (A0),                                 with its SPEF, after the level's constraints of
+             ``LEVEL.b0.func.sdc``,                                    that mode are read as sign-off reads them at SS,
+             ``LEVEL.b0.shift.sdc`` (B0)                               one mode in each session.
 ===========  ===============================  =======================  ====================================================
 
 Each timing view is written in an OpenROAD session that reads the libraries of
 its own corner only. In that session the functional SDC sets no driving cell
 on ``clk``, because the timing model would otherwise count it into every arc.
-The abstract is written in the SS session alone.
+The abstract is written in the SS session alone. The top is not abstracted,
+and its hand-off stage writes the constraints views alone.
 
 The final stage extracts the parasitics once, with rule set 0 of
 ``rcx_patterns.rules``, and writes one ``final.spef``. The flow reads that
@@ -298,14 +299,32 @@ file for the SS and FF corners alike, and the TT timing view reads it as well,
 so one SPEF serves every corner and the corners differ in their cell libraries
 only.
 
-The constraints are Tcl, as the flow and sign-off read them. They source the
-port budget procedures of the installed sign-off command
-(``/opt/signoff/sdc.tcl``), which place the port delays against the mean clock
-arrival of the layout, so they must be read in an OpenROAD or OpenSTA session
-on the level's netlist and SPEF where that command is installed. The
-``final.sdc`` beside the final database is not a hand-off view. It holds the
-functional mode only, as the flow reads it, with ``scan_en`` left free instead
-of held at 0.
+The constraints views are plain SDC and need no file of the checkout or of
+the sign-off command. The checkout's constraints place each port budget
+against the mean clock arrival at the level's registers, which they measure
+on the layout. In the views, each port carries its own input or output delay
+with a ``-reference_pin`` at the clock pin of the register nearest that mean
+at SS. Clocks are propagated, and the case analysis, clock groups, maximum
+delays, false paths, derates, driving cells, loads and transition limits are
+those of the checkout's constraints of the same mode, with the driving cell
+on ``clk`` included. Times are in ps and loads in fF, the units of the kit's
+Liberty, and the files hold no ``set_units``. The reasons written beside each
+exception in the checkout's constraints are not carried into the views. The
+top's clock groups keep OpenSTA's ``-allow_paths``, under which the crossings
+stay timed against their maximum delays. A timer without that option must
+leave the groups out and keep the maximum delays and the false hold paths.
+
+Sign-off resolves the reference pin at each corner separately, and at TT and
+FF it can name another register near the same mean. The kit's clock gate
+models carry timing arcs that depend on ``scan_en``, so with ``scan_en`` held
+at 1 the registers behind a clock gate see no rising clock edge on the kit's
+Liberty. In shift mode the reference pin is therefore a register without a
+clock gate, and the paths of the gated registers are unconstrained in a
+session on the kit's Liberty.
+
+The ``final.sdc`` beside the final database is not a hand-off view. It holds
+the functional mode only, as the flow reads it, with ``scan_en`` left free
+instead of held at 0.
 
 The slice's A0 final database is that of floorplan revision 2. The fabric's
 and the top's A0 final databases are still those of revision 1, built before
@@ -313,3 +332,5 @@ their revision 2 floorplans, and their revision 2 final databases do not exist
 yet. No level has a B0 final database yet. Until these are built,
 ``make views`` stops and names every B0 view, and on the A0 side the top's
 GDS, which is older than the slice's and holds the slice's revision 1 layout.
+The constraints views exist once each level's ``handoff`` stage has run again,
+and until then they are named as missing as well.

@@ -71,7 +71,8 @@ Target            Result
 ``b0-fill``       ``build/b0/LEVEL/fill/fill.odb``
 ``b0-final``      final database, netlists, SPEF, SDC and GDS in
                   ``build/b0/LEVEL/final``
-``b0-handoff``    LEF and Liberty views of a partition in ``build/b0/LEVEL/handoff``
+``b0-handoff``    LEF and Liberty views of a partition and the SDC of each B0
+                  mode of a level, in ``build/b0/LEVEL/handoff``
 ``b0-blocks``     hand-off views of both partitions, which the top's ECO needs
 ``b0-report``     hold, setup and slew of A0 and B0 under the B0 constraints,
                   in ``build/b0/LEVEL/report/figures.rpt``

@@ -119,7 +119,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `fill`, `final`) |
-| `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty from its final database, which the top is built on |
+| `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty, which the top is built on, and a level's SDC of each mode, from its final database |
 | `make LEVEL=ioc_slice abstract` | a partition's views from its clock tree stage, for an early top (`TOP_VIEWS=abstract`) |
 | `make LEVEL=ioc_slice b0` | the B0 ECO of a level on a copy of its A0 final database (`eco/`) |
 | `scripts/top_lvs/run.sh` | the top's own LVS stand-in, and with `--expect-fail` its bad cases |
