@@ -164,8 +164,16 @@ while {1} {
   if {[lsearch -exact $retried $pin_name] < 0} {
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {5 * $dbu}]
-    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin_name] -> inst_name term_name
-    set box [[$block findInst $inst_name] getBBox]
+    # The message names the pin as the database does, brackets escaped
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set pin_inst [$block findInst $inst_name]
+    if {$pin_inst eq "NULL"} {
+      set pin_inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$pin_inst eq "NULL"} {
+      error "repair: no instance $inst_name for the pin that stopped the route"
+    }
+    set box [$pin_inst getBBox]
     foreach inst [$block getInsts] {
       set other [$inst getBBox]
       if {[$other xMax] < [$box xMin] - $halo || [$other xMin] > [$box xMax] + $halo ||
