@@ -49,6 +49,12 @@ R33  3a95325  illite_ioc  grt         -37.1     -68.2     +12.0      250
 R34  b8437f3  ioc_slice   sign-off    -24.0     -235.9    +11.8      0         0        6,054
 R35  b8437f3  ioc_slice   sign-off    -24.0     -235.9    +11.8
 R36  00fc29d  all         B0 trial    n/a       n/a       +10.0
+R37  486e5da  ioc_fabric  route       n/a       n/a       n/a                  10,969
+R38  trial    ioc_slice   repair      +13.9     n/a       n/a
+R39  trial    ioc_slice   pdn         n/a       n/a       n/a
+R40  89e14b7  ioc_slice   grt         +4.5      0.0       +11.9      11
+R41  c0939e8  ioc_slice   route       n/a       n/a       n/a        11        0
+R41  c0939e8  ioc_fabric  grt         +3.3      0.0       -9.7       649
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -97,6 +103,14 @@ that no longer failed (routing, LVS and DRC pass); R35 is the same run with
 those rows removed and ``--record``. R36 ran the B0 ECO scripts on copies of
 revision 1's A0 databases; its hold figure is the worst at FF before routing.
 
+R37 is the fabric's detailed route alone at fourteen threads, ended with the
+machine in its fifth pass (its DRC column is the count after the fourth). R38
+is the repair stage on R32's routed database up to its detailed route, R39 the
+flow's own static IR analysis of the slice's grid variants at the grid stage
+(figures in the record), R40 the slice with its new grid through global route,
+and R41 the rebuild of both partitions on a new machine from commit c0939e8
+(the slice through detailed route, the fabric through global route).
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -112,6 +126,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R25 to R33: *R25 to R33 Floorplan revision 2 at global and detailed route*
 * R34, R35: *R25 to R33 Floorplan revision 2 at global and detailed route*, section 6
 * R36: *B0 ECO trials on the revision 1 A0 databases*
+* R37 to R41: *R37 to R41 Repair after routing and the slice's supply grid*
 
 2. Own checks
 =============
