@@ -19,12 +19,16 @@ routing, LVS and DRC pass where revision 1 left 19,469 shorts, and what stays
 open is setup by 24.0 ps at SS, slew on 214 pins, two clock pins' slew at TT
 and the register files' IR drop, whose cause is found and whose fix takes
 effect at the slice's next build. The fabric's detailed route has not yet run
-to its end (its first pass left 67,574 violations after 85 minutes at five
-threads), so the fabric and the top have no routed database of revision 2
-yet, and their sign-off figures below are still revision 1's (R22, R23). The
+to its end (alone at fourteen threads it left 10,969 violations after four
+passes in about 3.5 hours, R37), so the fabric and the top have no routed
+database of revision 2 yet, and their sign-off figures below are still
+revision 1's (R22, R23). The fabric's global route leaves 649 overflows, all
+but a few at its crossbar cut, on a core of 69.66 um where FP-2 asks for about
+71.8 um (R41). The slice's new supply grid and the repair stage after
+detailed route (R38 to R41) have not yet reached a repaired database. The
 B0 ECO scripts are written and were tried on revision 1's databases (R36).
-The records are `runs/r09_floorplan_revision2.rst` and
-`runs/r10_b0_eco_revision1.rst`.
+The records are `runs/r09_floorplan_revision2.rst`,
+`runs/r10_b0_eco_revision1.rst` and `runs/r11_closure_revision2.rst`.
 
 ![Top of revision 2 at global route, 467 x 233 um: the north row and the fabric, the top strip, and four slice columns; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
