@@ -31,29 +31,40 @@ proc nm {value} {
 # 14,690 um2; 65 x 1.728 by 62 x 2.16 gives 111.24 x 132.84 um of core.
 set slice_width      112.32
 set slice_height     133.92
-# Channels between the slice columns and at the die's west and east ends
+# Channels between the slice columns, and at the die's west and east ends.
+# The end channels are wider than the column channels: they take the width
+# that the fabric's height needs (FP-2: 71.82 um of core for the crossbar's
+# horizontal cut), since the die is twice as wide as it is tall and the
+# slices keep their size. The west channel keeps the slice origins on the
+# x grid.
 set column_channel     3.456
+set west_channel       5.184
+set east_channel       6.048
 # Row of port buffers along the north edge
 set north_row_height   2.70
 # Top strip between the slices and the fabric (line bus, FP-1: at least 24 um)
 set top_strip_height  25.92
 
-set top_die_width  [nm [expr {4 * $slice_width + 5 * $column_channel}]]
+set top_die_width  [nm [expr {4 * $slice_width + 3 * $column_channel + $west_channel + $east_channel}]]
 set top_die_height [nm [expr {$top_die_width / 2}]]
 
-# The fabric spans the die less the end channels, from the top strip to the
-# north row, so that its north pins lie under the row of port buffers
+# The fabric spans the four slice columns and the channels between them, from
+# the top strip to the north row, so that its north pins lie under the row of
+# port buffers
 set fabric_origin_y [nm [expr {$slice_height + $top_strip_height}]]
-set fabric_width    [nm [expr {$top_die_width - 2 * $column_channel}]]
+set fabric_width    [nm [expr {4 * $slice_width + 3 * $column_channel}]]
 set fabric_height   [nm [expr {$top_die_height - $north_row_height - $fabric_origin_y}]]
+
+# The crossbar's middle in x of the top: the centre of the pin plan
+set crossbar_middle [nm [expr {$west_channel + $fabric_width / 2}]]
 
 set block_size(ioc_slice)  [list $slice_width $slice_height]
 set block_size(ioc_fabric) [list $fabric_width $fabric_height]
 
-set block_origin(u_fabric) [list $column_channel $fabric_origin_y]
+set block_origin(u_fabric) [list $west_channel $fabric_origin_y]
 foreach index {0 1 2 3} {
   set block_origin(u_slice$index) \
-    [list [nm [expr {$column_channel + $index * ($slice_width + $column_channel)}]] 0.0]
+    [list [nm [expr {$west_channel + $index * ($slice_width + $column_channel)}]] 0.0]
 }
 
 # Regions of the top's own rows, bottom and top in y: the top strip and the
@@ -87,6 +98,8 @@ set pin_length          0.40
 # supply pins lie where they cross its own. The pitch divides the step from
 # one slice column to the next (115.776 um = 9 x 12.864 um), so the four slice
 # instances see the same landing points; stacks then lie 12.9 um apart.
+# The first strap lies 2.976 um inside slice 0's west edge, as in every
+# slice column.
 set landing_pitch  12.864
-set landing_offset  6.432
+set landing_offset  8.160
 set landing_width   0.544

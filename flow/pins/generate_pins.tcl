@@ -144,7 +144,7 @@ proc spread {level edge layer names first count gap column} {
 # ---------------------------------------------------------------------------
 # Track numbers are counted from the die origin of the top. Columns 0 to 127
 # lie west of the centre segment and 128 to 255 east of it.
-set middle_track [track_index M5 [expr {$top_die_width / 2}]]
+set middle_track [track_index M5 $crossbar_middle]
 set centre_first [expr {$middle_track - $centre_tracks / 2}]
 set centre_last  [expr {$centre_first + $centre_tracks - 1}]
 
@@ -230,7 +230,7 @@ spread illite_ioc north M5 $headers $centre_first $centre_tracks 2 centre
 
 # Centre segment on M7: clk at the middle, the DMA header west of it and the
 # completion east of it, four tracks apart
-set middle [expr {$top_die_width / 2}]
+set middle $crossbar_middle
 set centre_low  [track_position M5 $centre_first]
 set centre_high [track_position M5 $centre_last]
 set west_group [concat \
@@ -381,7 +381,7 @@ foreach slice {0 1 2 3} {
 
 # South centre: clk at the middle of the south edge, over the channel between
 # slices 1 and 2, and the fabric's other pins beside it
-set fabric_middle [expr {$top_die_width / 2 - $fabric_origin_x}]
+set fabric_middle [expr {$crossbar_middle - $fabric_origin_x}]
 take_near ioc_fabric south M5 $fabric_middle 0 $fabric_width 2 clk centre
 set fabric_rest {}
 set placed_fabric {}
