@@ -159,13 +159,15 @@ VSS against the 3% of the chip (R23, R24).
 Floorplan revision 2 was judged at placement and global route of every level
 before detailed routing (*Illite-IOC Run Table*, runs R25 to R31). FP-1 holds:
 772 nets cross the top strip east of slice 0, on 47.7% of its M2, M4 and M6
-tracks, and 870 at its middle (53.8%), against 60% (R30). FP-2 holds in part.
-The fabric's core is 69.66 um rather than 71 um. The next wider die on the
-plan's grid (475.2 x 237.6 um) exceeds the 111,000 um2 outline, and a slice
-0.81 um shorter would give the fabric 71.8 um but leave the slice at 52.0% of
-its core with no margin. 2,469 nets cross its middle on 56.8% of the horizontal tracks (M4 66.5%, M6
-51.1% before the straps). Its global route leaves 666 overflows, all near that
-cut and the south pins at the die's centre (R29). FP-4 holds for the slice's
+tracks, and 870 at its middle (53.8%), against 60% (R30). FP-2 held only in
+part on that plan, whose fabric core was 69.66 um tall. 2,469 nets crossed the
+fabric's middle on 56.8% of the horizontal tracks (M4 66.5%, M6 51.1% before
+the straps), and its global route left 666 overflows, all near that cut and
+the south pins at the die's centre (R29). The plan now gives the fabric a core
+of 71.82 um by widening the end channels to 5.184 um (west) and 6.048 um
+(east), with the slices unchanged. The die grows to 470.88 x 235.44 um
+(110,864 um2), within the 111,000 um2 outline. FP-2 is judged by the fabric's
+first global route on the 470.88 um die (R42). FP-4 holds for the slice's
 standard cells, which stay within 0.96% with supplies at the landing points
 (R34); its register files miss for a cause of their own, the M5 straps over
 them (*Illite-IOC Run Table*, R34). FP-3 waits for the fabric's final database

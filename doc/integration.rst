@@ -214,7 +214,7 @@ hold corners               SS and FF, 5% OCV          same
 8. Pin order and floorplan
 ==========================
 
-The outline is a rectangle of 466.56 x 233.28 um (108,839 um2), 2:1 with its
+The outline is a rectangle of 470.88 x 235.44 um (110,864 um2), 2:1 with its
 long edge north. From north to south it holds a row of port buffers, the
 fabric partition, the top strip and four slice columns side by side, slice 0
 at the west end. The signals on each edge are listed in the following table.

@@ -712,30 +712,33 @@ The sizes are given in the following table.
      - Size (um)
      - Contents
    * - Die
-     - 466.56 x 233.28
-     - 108,839 um2
+     - 470.88 x 235.44
+     - 110,864 um2
    * - North row
-     - 466.56 x 2.70
+     - 470.88 x 2.70
      - one buffer for every north port
    * - Fabric
-     - 459.648 x 70.74, at (3.456, 159.84)
+     - 459.648 x 72.90, at (5.184, 159.84)
      - snoop broadcast, answer return, wr and fwd crossbars, link credits
    * - Top strip
-     - 466.56 x 25.92
+     - 470.88 x 25.92
      - DMA ingress and hash, line bus, completion merge, reset and scan
        distribution, ring interface at the west end
    * - Slice (each)
-     - 112.32 x 133.92, at x = 3.456 + 115.776 k
+     - 112.32 x 133.92, at x = 5.184 + 115.776 k
      - one tracker slice with six register files
    * - Channels
-     - 3.456 between columns and at the ends
+     - 3.456 between columns, 5.184 at the west end and 6.048 at the east
+       end
      - wires only
 
 A slice is sized at its utilization target of 52% from 7,637 um2 of cells,
 taps and macros. The fabric is sized by the cut across its middle, which about
 1,490 nets cross (1,088 of crossbar data and byte enables and about 400 headers,
 answers, credits and done reports), not by its cells, so it stands near 40%
-against its ceiling of 50%. The top strip is sized for the line bus to the four
+against its ceiling of 50%. The end channels are wider than those between the
+columns so that the die, twice as wide as it is tall, gives the fabric a core
+71.82 um tall for that cut. The top strip is sized for the line bus to the four
 slices, about 720 nets along it. Partition origins lie on a grid of 1.728 um in
 x and 2.16 um in y, on which the sites, rows and M1 to M7 tracks of every level
 coincide.

@@ -17,7 +17,8 @@ import sys
 SLICE_UTIL = 0.52
 FABRIC_CEILING = 0.50
 MARGIN = 0.54
-CHANNEL = 3.456
+COLUMN_CHANNEL = 3.456
+END_STEP = 0.864
 NORTH_ROW = 2.70
 TOP_STRIP_MIN = 24.0
 ROW = 0.27
@@ -72,43 +73,53 @@ fabric_height = fabric_core_height + 2 * MARGIN
 # ---------------------------------------------------------------------------
 # Exact outline
 # ---------------------------------------------------------------------------
-# Width 4 w + 5 c equals twice the height h + top strip + fabric + north row,
-# and the slice core (w - 2 m)(h - 2 m) holds the slice at its target. With
-# u = h - 2 m this is u^2 / 2 + k u = area.
+# Width 4 w + 3 c + e, with the end channels e at their least (2 c), equals
+# twice the height h + top strip + fabric + north row, and the slice core
+# (w - 2 m)(h - 2 m) holds the slice at its target. With u = h - 2 m this is
+# u^2 / 2 + k u = area.
+ends = 2 * COLUMN_CHANNEL
 stack = TOP_STRIP_MIN + fabric_height + NORTH_ROW
-k = (2 * (2 * MARGIN + stack) - 5 * CHANNEL) / 4 - 2 * MARGIN
+k = (2 * (2 * MARGIN + stack) - 3 * COLUMN_CHANNEL - ends) / 4 - 2 * MARGIN
 core_height = -k + math.sqrt(k * k + 2 * slice_core)
 slice_height = core_height + 2 * MARGIN
 slice_width = core_height / 2 + k + 2 * MARGIN
-width = 4 * slice_width + 5 * CHANNEL
+width = 4 * slice_width + 3 * COLUMN_CHANNEL + ends
 height = width / 2
 
 # ---------------------------------------------------------------------------
 # Snapped outline
 # ---------------------------------------------------------------------------
-# Slice widths on the x grid keep every column origin on it. The slice core
-# rounds up to whole rows, the fabric origin up to the y grid, and the fabric
-# down to whole rows, the rest going to the north row. The narrowest slice
-# whose fabric holds the cut is taken.
+# The slice is the narrowest whole number of x steps that holds its core at
+# the exact height, and its height then rounds up to the y grid, which keeps
+# its core in whole rows. The fabric origin rounds up to the y grid. The end
+# channels widen the die until the fabric, rounded down to whole rows, holds
+# the cut, and the rest of the height goes to the north row. The west channel
+# is kept on the x grid because every slice origin is measured from it.
 column = math.ceil(slice_width / GRID_X - 1e-6)
+snap_width = column * GRID_X
+snap_height = snap_up(slice_core / (snap_width - 2 * MARGIN) + 2 * MARGIN, GRID_Y)
+fabric_y = snap_up(snap_height + TOP_STRIP_MIN, GRID_Y)
+fabric_width = 4 * snap_width + 3 * COLUMN_CHANNEL
+
+end_steps = 0
 while True:
-    snap_width = column * GRID_X
-    snap_core = snap_up(slice_core / (snap_width - 2 * MARGIN), ROW)
-    snap_height = snap_core + 2 * MARGIN
-    fabric_y = snap_up(snap_height + TOP_STRIP_MIN, GRID_Y)
-    die_width = 4 * snap_width + 5 * CHANNEL
+    snap_ends = 2 * COLUMN_CHANNEL + end_steps * END_STEP
+    die_width = fabric_width + snap_ends
     die_height = die_width / 2
     snap_fabric = snap_down(die_height - NORTH_ROW - fabric_y - 2 * MARGIN, ROW) + 2 * MARGIN
     if snap_fabric >= fabric_height - 1e-6:
         break
-    column += 1
+    end_steps += 1
 
-step = snap_width + CHANNEL
+west_channel = snap_down(snap_ends / 2, GRID_X)
+east_channel = snap_ends - west_channel
+
+step = snap_width + COLUMN_CHANNEL
 step_tracks = round(step / M7_PITCH)
 divisor = next(n for n in range(1, step_tracks + 1)
                if step_tracks % n == 0 and step_tracks // n * M7_PITCH <= STACK_LIMIT)
 landing_pitch = step_tracks // divisor * M7_PITCH
-fabric_use = 100 * (fabric_cells + fabric_taps) / ((die_width - 2 * CHANNEL - 2 * MARGIN) * (snap_fabric - 2 * MARGIN))
+fabric_use = 100 * (fabric_cells + fabric_taps) / ((fabric_width - 2 * MARGIN) * (snap_fabric - 2 * MARGIN))
 
 # ---------------------------------------------------------------------------
 # Report
@@ -124,7 +135,9 @@ print(f"OUTLINE exact {width:.2f} x {height:.2f} um, {width * height:.0f} um2: "
 print(f"OUTLINE snapped {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.0f} um2: "
       f"slice {snap_width:.3f} x {snap_height:.3f} um, "
       f"top strip {fabric_y - snap_height:.3f} um, fabric origin y {fabric_y:.3f} um, "
-      f"fabric {die_width - 2 * CHANNEL:.3f} x {snap_fabric:.3f} um, "
+      f"fabric {fabric_width:.3f} x {snap_fabric:.3f} um, "
       f"north row {die_height - fabric_y - snap_fabric:.3f} um")
+print(f"channels: {COLUMN_CHANNEL:.3f} um between columns, west {west_channel:.3f} um, east {east_channel:.3f} um "
+      f"({snap_ends:.3f} um at the ends)")
 print(f"column step {step:.3f} um, landing pitch {landing_pitch:.3f} um ({divisor} per step), "
       f"fabric cells and taps {fabric_use:.1f}% of its core")
