@@ -41,10 +41,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The placer's timing-driven passes are left out: each one rebuffers every net
-# of the level, 15 minutes a pass on the slice against 3 for the whole
-# placement. Timing is repaired below, from the high-fanout nets up.
-global_placement -routability_driven -density $place_density
+# Timing-driven net weights from a virtual repair at 64% overflow. Its buffers
+# are never kept (-keep_resize_below_overflow 0), which bounds the pass to
+# about 2 minutes on the slice, where a kept rebuffering pass took 15. The
+# pass at 40% falls inside the routability iterations and is skipped there.
+# Timing is repaired below, from the high-fanout nets up.
+global_placement -routability_driven -timing_driven -density $place_density \
+  -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64 40}
 
 # ---------------------------------------------------------------------------
 # Scan stitching
