@@ -45,9 +45,13 @@ foreach inst [$block getInsts] {
 # are never kept (-keep_resize_below_overflow 0), which bounds the pass to
 # about 2 minutes on the slice, where a kept rebuffering pass took 15. The
 # pass at 40% falls inside the routability iterations and is skipped there.
-# Timing is repaired below, from the high-fanout nets up.
-global_placement -routability_driven -timing_driven -density $place_density \
-  -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64 40}
+# A level can turn the weights off (place_timing_driven 0). Timing is repaired
+# below, from the high-fanout nets up.
+set placer_options {}
+if {![info exists place_timing_driven] || $place_timing_driven} {
+  set placer_options {-timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64 40}}
+}
+global_placement -routability_driven -density $place_density {*}$placer_options
 
 # ---------------------------------------------------------------------------
 # Scan stitching

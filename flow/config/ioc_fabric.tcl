@@ -35,6 +35,11 @@ set hold_margin   15
 set repair_tns    20
 set rebuffer_fanout 40
 
+# The fabric starts global placement at 68% overflow, so the timing-driven
+# weights at 64% would come from an unspread placement, and their virtual
+# repair of 46,105 nets gave no progress line in 12 minutes
+set place_timing_driven 0
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
