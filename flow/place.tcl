@@ -51,7 +51,21 @@ set placer_options {}
 if {![info exists place_timing_driven] || $place_timing_driven} {
   set placer_options {-timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64 40}}
 }
+# Areas that a level keeps free during global placement only (place_keep_outs,
+# in um). Legalization and repair may use them afterwards.
+set keep_outs {}
+if {[info exists place_keep_outs]} {
+  foreach area $place_keep_outs {
+    lassign $area x_low y_low x_high y_high
+    lappend keep_outs [odb::dbBlockage_create $block \
+      [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+  }
+}
 global_placement -routability_driven -density $place_density {*}$placer_options
+foreach blockage $keep_outs {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ---------------------------------------------------------------------------
 # Scan stitching

@@ -40,6 +40,13 @@ set rebuffer_fanout 40
 # repair of 46,105 nets gave no progress line in 12 minutes
 set place_timing_driven 0
 
+# The snoop and answer paths of all four slices meet at the socket headers in
+# the centre of the north edge. Left alone, the placer gathers that hub at the
+# south end of the centre, beside the slices' pins, and every header crosses
+# the fabric's middle in the lower half of the core (1,147 overflows). Kept
+# free during global placement, the south centre pushes the hub north.
+set place_keep_outs {{200.0 0.0 260.0 30.0}}
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
