@@ -22,8 +22,10 @@ set macro_orient_west MY
 set macro_orient_east R0
 # Room above the first macro of a stack, for the scan pins at the north end
 # of the west edge and the column pins' wires, and between the macros of a
-# stack. With 4.32 um the corner above the first west macro overflowed M5.
-set macro_north_gap   8.64
+# stack. The corner above the first west macro overflowed M5 with 4.32 um,
+# and with 8.64 um it held 288 of 294 overflow units of the global route and
+# left the detailed route at 218 violations after 14 passes.
+set macro_north_gap  12.96
 set macro_stack_gap   2.16
 
 # Row halo in um on the pin side, the back and the north and south sides
