@@ -55,6 +55,13 @@ R39  trial    ioc_slice   pdn         n/a       n/a       n/a
 R40  89e14b7  ioc_slice   grt         +4.5      0.0       +11.9      11
 R41  c0939e8  ioc_slice   route       n/a       n/a       n/a        11        0
 R41  c0939e8  ioc_fabric  grt         +3.3      0.0       -9.7       649
+R42  b14b75e  ioc_fabric  grt         +3.4      0.0       +10.8      1,147
+R43  29f57db  ioc_slice   grt         +9.7      0.0       +13.2      35
+R44  b14b75e  illite_ioc  grt         +0.7      0.0       +12.2      757
+R45  29f57db  ioc_slice   route       n/a       n/a       n/a        35        218
+R46  trial    ioc_fabric  grt         +3.0      0.0       +6.2       112
+R47  141dd9d  ioc_fabric  grt         +9.4      0.0       +12.1      98
+R48  trial    ioc_slice   grt         +10.1     0.0       +13.9      7
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -111,6 +118,16 @@ flow's own static IR analysis of the slice's grid variants at the grid stage
 and R41 the rebuild of both partitions on a new machine from commit c0939e8
 (the slice through detailed route, the fabric through global route).
 
+R42 to R48 are the die of 470.88 x 235.44 um. R42 is the fabric's first
+global route on it, and R43 the slice's timing-driven placement through
+global route (+17.5 ps at placement against +9.7 ps without, at commit
+eeac705). R44 is the top on the partitions' clock-tree views, with two more
+placements as trials (figures in the record). R45 is R43's detailed route,
+stopped after 14 passes. R46 and R48 are trials from the committed grid
+databases: the fabric with its south centre kept free during global
+placement, and the slice with 12.96 um above its first macros. R47 is the
+fabric at commit 141dd9d, which keeps that area free.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -127,6 +144,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R34, R35: *R25 to R33 Floorplan revision 2 at global and detailed route*, section 6
 * R36: *B0 ECO trials on the revision 1 A0 databases*
 * R37 to R41: *R37 to R41 Repair after routing and the slice's supply grid*
+* R42 to R48: *R42 to R48 The 470.88 um die, timing-driven placement and the hub*
 
 2. Own checks
 =============
@@ -205,10 +223,10 @@ level within its target passes.
 
 The layout pictures are drawn by the project's picture script from the
 slice's final database of revision 2 (R34, ``layout_ioc_slice.png``), the
-fabric's global route (R29, ``layout_ioc_fabric.png``), the top's global route
-on the partitions' clock-tree views (R33, ``layout_illite_ioc.png``) and the
-top's floorplan of revision 2 (``layout_illite_ioc_floorplan.png``): macros
-and hardened partitions grey, flip-flops orange, logic blue, buffers green,
+fabric's global route (R47, ``layout_ioc_fabric.png``), the top's global route
+on the partitions' clock-tree views (R44, ``layout_illite_ioc.png``) and the
+top's floorplan of the 470.88 um die (R44,
+``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey, flip-flops orange, logic blue, buffers green,
 clock gates red, filler light grey.
 
 4. Known weaknesses
@@ -219,7 +237,16 @@ The following are known and not yet closed.
 * The fabric's detailed route is slow: its first pass took 85 minutes at
   five threads and 30 GB and left 67,574 violations (R32), on a core 1.3 um
   shorter than its crossbar cut asks for (FP-2). It shares the 47 GB machine
-  with no other route.
+  with no other route. On the 470.88 um die, with its south centre kept free
+  during global placement, its global route overflows by 98 (R47), and it
+  has not been detail-routed there.
+* The top's north row overflows at its centre, 757 at global route on the
+  clock-tree views (R44), where the socket header pins stand two M5 tracks
+  apart, each with a port buffer and most with a hold buffer.
+* Timing-driven global placement gives different databases at three and at
+  four threads, with the same figures (R43). The top's make rebuilds a
+  partition's views, and with them any of its stages whose inputs changed,
+  even while that partition's own make is running (R45).
 * The repair stage after detailed route reroutes the whole level in a new
   session, so it is passed through on the slice (R32), whose sign-off then
   misses setup by 24.0 ps and slew at 214 pins (R34).
@@ -231,7 +258,8 @@ The following are known and not yet closed.
   strap every 2.7 um was planned.
 * The top's tree clocks the fabric's pin about 136 ps ahead of the top's
   registers, so the socket valid inputs into the fabric miss by 37.1 ps at
-  global route (R33).
+  global route (R33). On the 470.88 um die, with timing-driven placement,
+  the same top read +0.7 ps at global route (R44).
 * The slice's mutant draw of R34 and R35 left one survivor of 30, the commit
   arbiter's mask bit described below. The directed case commit_round_robin
   (commit c2db733) now catches it: 30 of 30 and 20 of 20 with the same draw.
