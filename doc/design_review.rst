@@ -105,7 +105,7 @@ FP-1   The top strip cannot carry the line bus   high      The top strip is at l
        tracks before its own logic.
 FP-2   About 1,490 horizontal nets cross the     high      The fabric is sized by this cut (a core of    fabric global route
        fabric's middle, 71% of M4 and M6 on a              about 71 um at 60% of M4 and M6), not by its  (overflow and use at its
-       57.4 um core, 75% after the straps.                 cells.                                        middle, R29)
+       57.4 um core, 75% after the straps.                 cells.                                        middle, R29, R42, R47)
 FP-3   The fabric misses 50% once its crossbar   medium    Taken up by FP-2's height.                    target utilization of
        is buffered.                                                                                      the fabric's final
                                                                                                          database
@@ -166,9 +166,13 @@ the straps), and its global route left 666 overflows, all near that cut and
 the south pins at the die's centre (R29). The plan now gives the fabric a core
 of 71.82 um by widening the end channels to 5.184 um (west) and 6.048 um
 (east), with the slices unchanged. The die grows to 470.88 x 235.44 um
-(110,864 um2), within the 111,000 um2 outline. FP-2 is judged by the fabric's
-first global route on the 470.88 um die (R42). FP-4 holds for the slice's
-standard cells, which stay within 0.96% with supplies at the landing points
-(R34); its register files miss for a cause of their own, the M5 straps over
+(110,864 um2), within the 111,000 um2 outline. The fabric's first global
+route on it still overflowed by 1,147, at its middle and in the half next to
+the slices, where the placer had gathered the snoop and answer hub of all
+four slices (R42). With that area kept free during global placement the hub
+forms further north and the overflow falls to 98, most of it near the east
+end of the socket header pins (R47), so FP-2 holds in part. FP-4 holds for
+the slice's standard cells, which stay within 0.96% with supplies at the
+landing points (R34); its register files miss for a cause of their own, the M5 straps over
 them (*Illite-IOC Run Table*, R34). FP-3 waits for the fabric's final database
 and FP-5 for the top's sign-off.
