@@ -325,6 +325,34 @@ estimate_parasitics -placement
 # are legalized into the north row, between the port and the fabric's pin.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_[lindex $vt_list 0]
 
+# Ports on the strip port layer cross the fabric to the top strip, so their
+# buffers start in the strip's northmost row, clear of the north row
+if {[info exists strip_port_layer]} {
+  set strip_row [expr {round(([lindex $top_strip_band 1] - 0.27) * $dbu)}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set on_layer 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $strip_port_layer} {
+          set on_layer 1
+        }
+      }
+    }
+    if {!$on_layer} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        $inst setLocation [lindex [$inst getLocation] 0] $strip_row
+      }
+    }
+  }
+}
+
 # Synthesis leaves one tie cell of each kind, so each constant load gets its
 # own copy beside it
 foreach tie {TIEHIx1 TIELOx1} pin {H L} {

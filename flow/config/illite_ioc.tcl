@@ -32,6 +32,11 @@ set hold_margin   15
 set repair_tns    20
 set rebuffer_fanout 40
 
+# The DMA, completion and reset ports on M7 run over the fabric to the top
+# strip. Their buffers in the north row, among the socket header pins, left
+# 1,712 overflow units at its centre (R50).
+set strip_port_layer M7
+
 # The partitions' views carry their clock insertion delay, which only the
 # top's tree offsets, so hold is repaired once that tree is built
 set hold_after_tree 1
