@@ -62,6 +62,10 @@ R45  29f57db  ioc_slice   route       n/a       n/a       n/a        35        2
 R46  trial    ioc_fabric  grt         +3.0      0.0       +6.2       112
 R47  141dd9d  ioc_fabric  grt         +9.4      0.0       +12.1      98
 R48  trial    ioc_slice   grt         +10.1     0.0       +13.9      7
+R49  271124a  ioc_slice   grt         +10.1     0.0       +13.9      7
+R50  271124a  illite_ioc  grt         +0.6      0.0       +14.4      966
+R51  trial    illite_ioc  grt         +3.8      0.0       +15.0      274
+R51  c456501  illite_ioc  grt         +3.8      0.0       +15.0      274
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -118,7 +122,7 @@ flow's own static IR analysis of the slice's grid variants at the grid stage
 and R41 the rebuild of both partitions on a new machine from commit c0939e8
 (the slice through detailed route, the fabric through global route).
 
-R42 to R48 are the die of 470.88 x 235.44 um. R42 is the fabric's first
+R42 to R51 are the die of 470.88 x 235.44 um. R42 is the fabric's first
 global route on it, and R43 the slice's timing-driven placement through
 global route (+17.5 ps at placement against +9.7 ps without, at commit
 eeac705). R44 is the top on the partitions' clock-tree views, with two more
@@ -126,7 +130,10 @@ placements as trials (figures in the record). R45 is R43's detailed route,
 stopped after 14 passes. R46 and R48 are trials from the committed grid
 databases: the fabric with its south centre kept free during global
 placement, and the slice with 12.96 um above its first macros. R47 is the
-fabric at commit 141dd9d, which keeps that area free.
+fabric at commit 141dd9d, which keeps that area free. R49 is the slice at
+commit 271124a, whose detailed route was still running when the table was
+written. R50 and R51 are the top on the clock-tree views of R47 and R49, R51
+with its M7 ports' buffers in the top strip.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -144,7 +151,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R34, R35: *R25 to R33 Floorplan revision 2 at global and detailed route*, section 6
 * R36: *B0 ECO trials on the revision 1 A0 databases*
 * R37 to R41: *R37 to R41 Repair after routing and the slice's supply grid*
-* R42 to R48: *R42 to R48 The 470.88 um die, timing-driven placement and the hub*
+* R42 to R51: *R42 to R51 The 470.88 um die, timing-driven placement and the hub*
 
 2. Own checks
 =============
@@ -224,7 +231,7 @@ level within its target passes.
 The layout pictures are drawn by the project's picture script from the
 slice's final database of revision 2 (R34, ``layout_ioc_slice.png``), the
 fabric's global route (R47, ``layout_ioc_fabric.png``), the top's global route
-on the partitions' clock-tree views (R44, ``layout_illite_ioc.png``) and the
+on the partitions' clock-tree views (R51, ``layout_illite_ioc.png``) and the
 top's floorplan of the 470.88 um die (R44,
 ``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey, flip-flops orange, logic blue, buffers green,
 clock gates red, filler light grey.
@@ -244,7 +251,7 @@ The following are known and not yet closed.
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.
 * Timing-driven global placement gives different databases at three and at
-  four threads, with the same figures (R43). The top's make rebuilds a
+  four threads, with the same figures (R43); at four threads it repeats. The top's make rebuilds a
   partition's views, and with them any of its stages whose inputs changed,
   even while that partition's own make is running (R45).
 * The repair stage after detailed route reroutes the whole level in a new

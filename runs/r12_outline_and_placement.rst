@@ -1,5 +1,5 @@
 ===================================================================
-R42 to R48 The 470.88 um die, timing-driven placement and the hub
+R42 to R51 The 470.88 um die, timing-driven placement and the hub
 ===================================================================
 
 1. Runs
@@ -21,6 +21,13 @@ R42 to R48 The 470.88 um die, timing-driven placement and the hub
   global route (THREADS=4, ROUTE_THREADS=5).
 * R48: a trial of the slice with 12.96 um above the first macro of each
   stack, against 8.64 um, from synthesis through global route.
+* R49: the slice at commit 271124a, which takes that room, through global
+  route, and its detailed route (ROUTE_THREADS=9).
+* R50: the top on the clock-tree views of R47's fabric and R49's slice
+  (commit 271124a), through global route.
+* R51: a trial of the top's placement from R50's grid database with the
+  buffers of its M7 ports in the top strip, through global route, then the
+  top at commit c456501, which takes that placement.
 
 2. The fabric on the 470.88 um die
 ==================================
@@ -71,6 +78,7 @@ b14b75e), which places at +5.2 ps.
 
 Two timing-driven placements of the slice from the same grid database, at
 three and at four threads, gave the same figures but databases that differ.
+Two at four threads, from R49's grid database, gave the same database.
 The second was started by the top's make, which rebuilds a partition's
 views, while the slice's own make was routing: the place stage's script had
 changed, so that make ran the slice's placement and tree stage again and
@@ -163,23 +171,51 @@ global route overflowed by 7 against 35 (53 congestion units against 294,
 none of them more than 15 in one 10 um square), and read +10.1 ps at SS and
 +13.9 ps of hold at FF, with 34,726 cells at 49.8%, 6.8% SLVT and 2.26% of
 cell area in hold buffers. Placement read +8.7 ps against +17.5 ps. The room
-is the slice's setting since commit 271124a, and the slice's build from that
-commit was started after these runs.
+is the slice's setting since commit 271124a. R49 built the slice at that
+commit and repeated R48's figures at every stage up to global route (+10.1
+ps, 7 overflows, 34,726 cells); its detailed route was still running when
+this record was written.
 
-8. Open after these runs
+8. The top's north row
+======================
+
+R50 built the top again on the clock-tree views of R47's fabric and R49's
+slice. It read +90.7 ps at placement and +0.6 ps at SS, +14.4 ps of hold at
+FF and 966 overflows after global route (M6 404, M2 234, M3 131, M4 127),
+with 20,065 cells and 7.47% of cell area in hold buffers. 1,712 of its 1,734
+overflow units lie in the north row between x = 220 and 240 um, where the
+DMA header, reset and completion ports stand on M7 four tracks apart beside
+the clock. Each of those nets drops from its M7 port to a buffer in the north
+row, among the socket header pins on M5, and climbs back to M7 to cross the
+fabric to the top strip. The M7 ports are 643 besides the clock (DMA data,
+byte enables, header and completion, and the reset).
+
+R51 placed those ports' buffers in the top strip's northmost row, at their
+port's x, before repair and legalization. In the trial the global route
+overflowed by 274 against 966 (M3 128, M2 65, M6 51), and read +3.8 ps at SS
+and +15.0 ps of hold at FF, with 20,216 cells and 7.74% of cell area in hold
+buffers. Of the 475 overflow units left, 291 lie in three columns over the
+fabric (x = 80, 180 and 320 um, 97 each) and 80 in the north row at x = 220
+to 240 um. The top built from synthesis at commit c456501, which places
+those buffers so, repeated every figure of the trial. Its make also placed
+the fabric again, since the place stage's script had changed: the new
+placement read the same figures as R47's but differed from it byte for
+byte, so the fabric's tree stage ran again and the top's fabric view comes
+from that tree, not from R47's.
+
+9. Open after these runs
 ========================
 
 * The fabric's global route still overflows by 98, most of it east of
   the area held free and near the socket header pins (R46, R47). Its
   detailed route, which took more than 3.5 hours in R37, has not been run on
   the 470.88 um die.
-* The top's north row overflows at its centre, where the socket header pins
-  stand two M5 tracks apart and each needs a port buffer, and most input
-  nets also a hold buffer, in a row 2.43 um tall. Port buffers placed over
-  their own pins before global placement, and the hold that the fabric's
-  view asks of the socket inputs, are the next steps (R44).
+* The top's global route still overflows, in three columns over the fabric
+  and at the north row's centre (R51). The socket inputs into the fabric
+  take a hold buffer each in the north row, and the hold that the fabric's
+  view asks of them has not been looked into.
 * The top has been built only on the partitions' clock-tree views.
 * No level has a repaired or signed-off database on the 470.88 um die.
-* Timing-driven placement is not repeatable across thread counts, and the
+* Timing-driven placement repeats at a fixed thread count only, and the
   top's make rebuilds a partition whose stage inputs changed, even while
   that partition's own make is running.
