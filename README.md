@@ -48,7 +48,7 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Global route overflow | none | slice 7 (R49; 35 in R43, revision 1: 33,049), fabric 98 (R47; 1,147 in R42, revision 1: 9), top 274 on the clock-tree views (966 in R50; revision 1: 135,044) | R49, R43, R47, R42, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice +8.7 / +10.1 ps, fabric +6.8 / +9.4 ps, top +90.7 / +3.8 ps on the clock-tree views | R49, R47, R51 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the die of 466.56 um (R41), 218 after 14 passes on the timing-driven placement, stopped (R45), and R49 running when this was written (8,999 after its third pass;  revision 1: 162,926 after one); fabric 10,969 after four passes on the die of 466.56 um, stopped (R37); top not routed | R41, R45, R37 |
+| Detailed route | no violation | slice: none after 17 passes on the die of 466.56 um (R41), 218 after 14 passes on the timing-driven placement, stopped (R45), and R49 running when this was written (8,999 after its third pass; revision 1: 162,926 after one); fabric 10,969 after four passes on the die of 466.56 um, stopped (R37); top not routed | R41, R45, R49, R37 |
 | Setup at sign-off, SS | no violation | slice -24.0 ps (24 endpoints); revision 1: fabric -32.1 ps, top -184.6 ps | R34; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice none; revision 1: fabric none, top -40.7 ps FF | R34; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 214 pins at SS (235.6 ps), clock 80.7 ps at TT on 2 pins; revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R34; R22, R23 |
