@@ -77,6 +77,10 @@ R56  c2d011e  illite_ioc  grt         +10.1     0.0       +11.4      336
 R57  5f2595d  ioc_slice   repair      n/a       n/a       n/a                  0
 R57  5f2595d  ioc_slice   final       -151.4    -12582.6  +15.1                0
 R58  5f2595d  ioc_slice   sign-off    -151.4    -12560    +14.4      7         0
+R59  10b621b  ioc_slice   grt         +10.1     0.0       +14.7      14
+R59  10b621b  ioc_slice   route       -34.9     -325.7    +14.8      14        0
+R59  c491b2e  ioc_slice   repair      n/a       n/a       n/a                  0
+R60  c491b2e  ioc_slice   sign-off    +0.09     0.0       +14.3      14        0
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -161,7 +165,14 @@ each path from ``clk`` to its own registers, a trial from R53's placement and
 the same from synthesis at commit c2d011e. R57 is the slice's repair stage on
 R54's route with each route attempt in a session of its own, clean in its
 second attempt, and its final extraction; R58 is the sign-off run of that
-final database, its DRC column the router's count.
+final database, its DRC column the router's count. R59 is the slice on M6
+straps of 0.576 um (commit 10b621b) from its grid stage, in a second working
+tree whose flow files equal those of the main tree, through global route,
+detailed route (its timing the flow's extraction) and the repair of commits
+8114546 and c491b2e, clean in the third of its route attempts. R60 is the
+full sign-off run of that final database; it ended SIGNOFF FAIL on the
+electrical check alone (237 pins over the slew limit at SS) and on its record
+check, which compares setup with R35's recorded figure.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -181,10 +192,17 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R37 to R41: *R37 to R41 Repair after routing and the slice's supply grid*
 * R42 to R51: *R42 to R51 The 470.88 um die, timing-driven placement and the hub*
 * R52 to R55: *R52 to R55 The top's strip ports and the slice's route, repair and sign-off*
-* R56 to R58: *R56 to R58 The top's register latency, the repair's route sessions, the M6 grid*
+* R56 to R60: *R56 to R60 The top's register latency, the repair's route sessions, the M6 grid*
 
 2. Own checks
 =============
+
+On the slice on M6 straps of 0.576 um, R59's final database (signed off in
+R60), the targets script passed every target: utilization 49.93%, SLVT
+7.27%, hold buffers 2.38% of cell area, and every register file clocked ahead
+of its launching flops (by 3.8 ps at SS and 1.8 ps at FF at the least). The
+registers' clock arrives at 285.5 ps mean at SS (skew 74.6 ps) and 175.9 ps
+at FF (53.3 ps). Scan shift flushed all eight chains in 988 cycles.
 
 On the new die's slice, R57's final database (before the repair of commit
 8114546), the targets script passed every target: utilization 49.97%, SLVT

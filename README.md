@@ -15,14 +15,17 @@ above the strip and a row of port buffers along the north edge, in a die of
 routed to no violation and run through sign-off once on the earlier die
 (R34, R35, SIGNOFF OPEN with 23 checks passing). On the new die its route is
 clean (R54) and its repair stage's route too, once each attempt ran in a
-session of its own (R57); sign-off of that database (R58) passed routing,
-LVS, IR (VDD 0.67%, VSS 0.97%), hold and clock slew, and failed on -151.4 ps
-of setup and 61 slew misses behind the repair's new buffers, and on 63 M6
-width markers, one on each of the grid's 0.864 um M6 straps. The repair now
-keeps to threshold-voltage swaps, upsizing, pin swaps and hold buffers
-(commit 8114546), and the grid has M6 straps of 0.576 um (commit 10b621b);
-the slice rebuilt on that grid routed to no violation in 17 passes and reads
--34.9 ps at SS from its extraction (R59). The fabric's global route
+session of its own (R57); sign-off of that database (R58) failed on
+-151.4 ps of setup and 61 slew misses behind the repair's new buffers, and
+on 63 M6 width markers, one on each of the grid's 0.864 um M6 straps. The
+repair now keeps to threshold-voltage swaps, upsizing, pin swaps and hold
+buffers (commit 8114546), and the grid has M6 straps of 0.576 um (commit
+10b621b). The slice rebuilt on that grid routed to no violation in 17 passes
+(-34.9 ps at SS from its extraction), and its repair's route was clean in its
+third session (R59). Its sign-off (R60) passed 24 checks, setup (+0.09 ps at
+SS), hold (+14.3 ps), DRC, routing, LVS, IR (VDD 0.67%, VSS 0.97%) and clocks
+among them; electrical stays open on 237 slew misses at SS (258.8 ps), and
+the record check fails until a run records the new setup figure. The fabric's global route
 overflows by 96 (R52); it has no detailed route on the new die, since its
 route needs more than 30 GB and four hours alone. The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
@@ -49,27 +52,27 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b (R59), none after 23 on the earlier grid (R54), and its repair stage's route none after 22 passes in its second session (R57); fabric 10,969 after four passes on the die of 466.56 um, stopped (R37), not routed on the new die; top not routed | R59, R54, R57, R37 |
-| Setup at sign-off, SS | no violation | slice -151.4 ps (162 endpoints) behind R57's repair buffers (R58), -24.0 ps in R34 (24 endpoints); revision 1: fabric -32.1 ps, top -184.6 ps | R58, R34; R22, R23 |
-| Hold at sign-off, every corner | no violation | slice +14.4 ps (R58), none missed in R34; revision 1: fabric none, top -40.7 ps FF | R58, R34; R22, R23 |
-| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 61 pins at SS up to 971.4 ps behind R57's repair buffers, clock slew within the limit (R58); R34: 214 pins at SS (235.6 ps), clock 80.7 ps at TT on 2 pins; revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R58, R34; R22, R23 |
-| Routing, LVS, DRC at sign-off | none | slice routing and LVS pass, DRC 63 markers of M6.W.2, one on each 0.864 um M6 strap (R58, R55; R34 all pass); revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R58, R55, R34; R22, R23 |
+| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 10,969 after four passes on the die of 466.56 um, stopped (R37), not routed on the new die; top not routed | R59, R54, R57, R37 |
+| Setup at sign-off, SS | no violation | slice +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
+| Hold at sign-off, every corner | no violation | slice +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
+| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
+| Routing, LVS, DRC at sign-off | none | slice routing, LVS and DRC pass on the grid of 10b621b (R60); R58: DRC 63 markers of M6.W.2 on the 0.864 um straps; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R60, R58, R34; R22, R23 |
 | Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
-| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.67%, VSS 0.97% on the grid of R40 (R58, R55; R34: VSS 5.87%, VDD 3.28% at register files), not yet measured on the grid of 10b621b; revision 1: fabric 0.53%, top 317% on an unjoined rail | R58, R55, R34; R22, R23 |
-| Utilization | slice 52%, fabric at most 50% | slice 49.97% on R57's final database (49.9% at global route in R59); fabric 42.3% at global route | R57, R59, R47 |
-| SLVT share | at most 28% of cells | slice 7.12% (R57); fabric 4.6% at global route | R57, R47 |
-| Hold buffers | under 10% of cell area | slice 2.26% (R57); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R57, R47, R56 |
-| Register files clocked ahead of their flops | every macro, SS and FF | slice -18.5 ps at SS, -10.1 ps at FF at the least (R57) | R57 |
+| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.670%, VSS 0.965% on the grid of 10b621b (R60), 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; revision 1: fabric 0.53%, top 317% on an unjoined rail | R60, R58, R34; R22, R23 |
+| Utilization | slice 52%, fabric at most 50% | slice 49.93% on R59's final database (R60); fabric 42.3% at global route | R60, R47 |
+| SLVT share | at most 28% of cells | slice 7.27% (R60); fabric 4.6% at global route | R60, R47 |
+| Hold buffers | under 10% of cell area | slice 2.38% (R60); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R60, R47, R56 |
+| Register files clocked ahead of their flops | every macro, SS and FF | slice -3.8 ps at SS, -1.8 ps at FF at the least (R60; R57: -18.5 / -10.1 ps) | R60, R57 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
-| Scan shift, every chain | flushes | slice 8 chains pass on R57's final database (988 cycles); revision 1: every level | R57; R24 |
+| Scan shift, every chain | flushes | slice 8 chains pass on R59's final database (988 cycles, R60); revision 1: every level | R60, R57; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: every final netlist | R34; R24 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0 | every bench run of R34 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | R34 |
-| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,933 on R57's final database (34,827 at global route in R59); fabric 74,391 at global route; top 18,662 at global route on the clock-tree views | R57, R59, R52, R56 |
+| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,829 on R59's final database (R60; 34,827 at global route); fabric 74,391 at global route; top 18,662 at global route on the clock-tree views | R60, R59, R52, R56 |
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 20 of 20 with the directed case commit_round_robin (29 of 30 in R34 and R35 before it); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | c2db733; R22, R23 |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF FAIL on R57's database: 23 checks pass, routing and LVS among them; clocks (its pending row removed) and record fail; slack (-151.4 ps), electrical (61 pins) and drc (63 M6.W.2) open (R58); R35 on the earlier die: SIGNOFF OPEN, 23 pass; fabric and top not run on revision 2 | R58, R35 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF FAIL on R59's database: 24 checks pass, slack, drc, routing, LVS, IR and clocks among them; electrical open (237 slew misses at SS), record fails until a run records setup +0.09 ps (R60); R58: 23 pass, slack -151.4 ps; R35 on the earlier die: SIGNOFF OPEN, 23 pass; fabric and top not run on revision 2 | R60, R58, R35 |
 | B0 ECO | 10 ps hold, 120 ps slew, at most 3% of cells moved | scripts and configurations written; on revision 1's databases the ECO moved 2.34% / 0.32% / 0.54% of cells and held hold at +10.0 ps before routing, and no level reached a routed B0 database | R36 |
 
 The cell counts are well over the plan's estimates. The fabric holds its
