@@ -62,7 +62,7 @@ CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/clone_gates.tc
 GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
-REPAIR_IN    := $(SETTINGS) flow/repair.sh flow/repair.tcl flow/repair_route.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+REPAIR_IN    := $(SETTINGS) flow/repair.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
 FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/repair/repair.odb $(BLOCK_VIEWS)
 FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \

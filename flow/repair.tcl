@@ -88,6 +88,16 @@ dict for {net pins} $far {
 }
 puts "repair: $split clock leaf nets split"
 
+# Slew: weak drivers of routed nets take a stronger flavour or size
+# (flow/slew_sizing.tcl). The target leaves 10% of the 150 ps limit for the
+# wires that resized cells' nets get anew and for sign-off's own extraction.
+# A net still over the limit behind its strongest driver is split. It runs on
+# the SPEF alone: the parasitics are estimated again below, since
+# repair_timing after replace_cell on estimated and read parasitics stopped
+# with EST-0104 in a trial.
+source flow/slew_sizing.tcl
+lassign [slew_sizing 135.0 150.0 3] slew_resized slew_split slew_left
+
 # Nets that the repair makes or changes need parasitics of their own: with
 # the SPEF alone, a new cell's output net has none and reads as ideal. Every
 # net is estimated from the placement first and the SPEF then read over the
@@ -103,8 +113,8 @@ foreach corner $corners {
 # repair_design put 205 buffers on 160 nets for 211 slew misses, and the
 # global route of the 1,215 changed nets detoured there (its estimate fell
 # from -40.6 to -113.5 ps, the final extraction to -151.4 ps at SS, and 61
-# pins read up to 971 ps of slew at sign-off, R58). Slew and the global
-# route's optimism are for the stages before the route to meet.
+# pins read up to 971 ps of slew at sign-off, R58). The global route's
+# optimism is for the stages before the route to meet.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_buffering
 unset_dont_use {HB*xp67_ASAP7*}
