@@ -22,16 +22,21 @@ they are. Each script runs the following steps in one OpenROAD session.
 2. Every sequential cell is barred from use, so that no flop is resized, and
    the clock tree's buffers and nets are set dont_touch.
 3. Fill is removed and an incremental global route is opened.
-4. ``repair_design`` mends slew and capacitance, ``repair_timing -setup``
-   wins back setup by sizing and Vt swaps alone, and ``repair_timing -hold``
-   adds hold buffers.
+4. Each driver of a net with a load over 108 ps (10% under the limit),
+   flops excepted, takes a stronger Vt or size of the same function in place,
+   and a net still over 120 ps behind its strongest driver gets a buffer for
+   its far loads (``flow/slew_sizing.tcl``, as in the A0 repair).
+   ``repair_design`` then mends the slew and capacitance left, the flops'
+   nets among them, ``repair_timing -setup`` wins back setup by sizing and Vt
+   swaps alone, and ``repair_timing -hold`` adds hold buffers.
 5. Every cell that was neither added nor resized is set LOCKED, detailed
    placement legalizes the rest, and the cells are set PLACED again.
 6. The wires of every net on an added, resized or moved cell are destroyed,
    the incremental global route is closed and ``detailed_route`` routes them.
-   Should the router stop with DRT-1231 (a rerouted pin with no access point
-   in its routing window), every signal wire is destroyed, the guides kept,
-   and the route is run once more.
+   The route runs in sessions of its own (``eco/route.sh``): should the
+   router stop with DRT-1231 (a pin with no access point in its routing
+   window), the nets within 5 um of each pin it names are freed and the
+   route is run again in a new session, three attempts at most.
 
 Fill, extraction, the hand-off views and the GDS then come from the flow's
 own ``flow/fill.tcl``, ``flow/final.tcl``, ``flow/abstract.tcl`` and

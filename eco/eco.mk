@@ -31,7 +31,7 @@ endif
 # ---------------------------------------------------------------------------
 # Stage inputs
 # ---------------------------------------------------------------------------
-B0_ECO_IN     := $(SETTINGS) eco/eco.tcl eco/report.tcl eco/$(LEVEL).tcl eco/route.sh flow/repair.tcl flow/repair_route.tcl constraints/$(LEVEL).b0.func.sdc \
+B0_ECO_IN     := $(SETTINGS) eco/eco.tcl eco/report.tcl eco/$(LEVEL).tcl eco/route.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl constraints/$(LEVEL).b0.func.sdc \
                  constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl $(A0_DB) $(A0_DIR)/final.spef $(B0_VIEWS)
 B0_FILL_IN    := $(SETTINGS) flow/fill.tcl $(B0_DIR)/repair/repair.odb $(B0_VIEWS)
 B0_FINAL_IN   := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \

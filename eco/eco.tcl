@@ -94,6 +94,16 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 # Slew repair
 # ---------------------------------------------------------------------------
+# Weak drivers first take a stronger flavour or size in place, flops
+# excepted (flow/slew_sizing.tcl): on R59's route that left one of 58 nets
+# over the limit without a new wire. repair_design then buffers what is left,
+# the flops' nets among them.
+set ::slew_sizing_flops none
+source flow/slew_sizing.tcl
+set b0_slew_limit 120.0
+lassign [slew_sizing [expr {$b0_slew_limit * (100 - $eco_slew_margin) / 100.0}] $b0_slew_limit 3] \
+  eco_slew_resized eco_slew_split eco_slew_left
+write_b0_figures $out/after_sizing.rpt "after slew sizing"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 write_b0_figures $out/after_design.rpt "after slew repair"
 

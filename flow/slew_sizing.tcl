@@ -117,6 +117,13 @@ proc slew_sizing_try {inst net cells target best best_slew} {
   return [list $best $best_slew]
 }
 
+# What a flop that drives a net over the target may take: "size" (a flavour,
+# else a larger size) in the A0 repair, "none" in the B0 ECO, whose frozen
+# logic keeps every flop's master
+if {![info exists ::slew_sizing_flops]} {
+  set ::slew_sizing_flops size
+}
+
 proc slew_sizing {target limit rounds} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -138,7 +145,12 @@ proc slew_sizing {target limit rounds} {
       }
       set inst [get_cells -of_objects $driver]
       set db_inst [sta::sta_to_db_inst $inst]
-      if {[[$db_inst getMaster] isBlock] || [string match clkbuf* [get_full_name $inst]]} {
+      if {[[$db_inst getMaster] isBlock]
+          || [regexp {^(clkbuf|clkload|delaybuf|clock_split)} [get_full_name $inst]]} {
+        continue
+      }
+      if {$::slew_sizing_flops eq "none" && [[$db_inst getMaster] isSequential]} {
+        puts "slew sizing: [get_full_name $inst] keeps its master (flop)"
         continue
       }
       set now [get_property $inst ref_name]
