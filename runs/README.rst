@@ -81,6 +81,7 @@ R59  10b621b  ioc_slice   grt         +10.1     0.0       +14.7      14
 R59  10b621b  ioc_slice   route       -34.9     -325.7    +14.8      14        0
 R59  c491b2e  ioc_slice   repair      n/a       n/a       n/a                  0
 R60  c491b2e  ioc_slice   sign-off    +0.09     0.0       +14.3      14        0
+R61  c456501  ioc_fabric  route       n/a       n/a       n/a        96        3,532
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -173,6 +174,10 @@ detailed route (its timing the flow's extraction) and the repair of commits
 full sign-off run of that final database; it ended SIGNOFF FAIL on the
 electrical check alone (237 pins over the slew limit at SS) and on its record
 check, which compares setup with R35's recorded figure.
+R61 is the fabric's detailed route from R52's global route, stopped in its
+eighth pass for want of convergence; its DRC column is the router's count
+after the seventh. The record of R61 and R62 is *R61 and R62 The fabric's
+detailed route and slew repair by sizing*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -193,6 +198,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R42 to R51: *R42 to R51 The 470.88 um die, timing-driven placement and the hub*
 * R52 to R55: *R52 to R55 The top's strip ports and the slice's route, repair and sign-off*
 * R56 to R60: *R56 to R60 The top's register latency, the repair's route sessions, the M6 grid*
+* R61, R62: *R61 and R62 The fabric's detailed route and slew repair by sizing*
 
 2. Own checks
 =============
@@ -301,8 +307,12 @@ The following are known and not yet closed.
   five threads and 30 GB and left 67,574 violations (R32), on a core 1.3 um
   shorter than its crossbar cut asks for (FP-2). It shares the 47 GB machine
   with no other route. On the 470.88 um die, with its south centre kept free
-  during global placement, its global route overflows by 98 (R47), and it
-  has not been detail-routed there.
+  during global placement, its global route overflows by 96 (R52), and its
+  detailed route (R61, 39 GB at fourteen threads) fell by only 7 to 17% a
+  pass from its fourth pass and was stopped at 3,532 violations after
+  seven. Its placement packed the logic into the middle third at up to 65%;
+  the fabric is placed again at a target density of 0.50 (commit 63ff2e9),
+  not yet judged.
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.
@@ -313,10 +323,12 @@ The following are known and not yet closed.
 * The repair stage after detailed route keeps to threshold-voltage swaps,
   upsizing, pin swaps and hold buffers (commit 8114546), since buffers put in
   after the route detoured through the slice's densest area (R57, R58). Slew
-  misses after the route (211 pins at SS with a 10% margin on R54's route) and
-  the global route's optimism of about 40 to 50 ps against extraction (R54,
-  R59) are therefore left to the stages before the route, which do not meet
-  them yet.
+  misses after the route (237 pins at SS in R60) are mended by sizing their
+  drivers in the same stage (commit 9882401), which a trial on R59's route
+  took to one net over 150 ps, split by a buffer; no routed database has
+  been signed off with it yet. The global route's optimism of about 40 to
+  50 ps against extraction (R54, R59) is left to the stages before the
+  route, which do not meet it yet.
 * An incremental detailed route on a routed database can stop with DRT-1231
   on pins that the repair did not touch, mostly scan-enable pins (R54, R57,
   R59). The repair stage frees the nets within 5 um of each such pin and

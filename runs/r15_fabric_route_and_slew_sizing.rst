@@ -82,3 +82,75 @@ kernel for memory in its first route attempt, 6 minutes into the route,
 after the router had again named ``u_ingress.g_slot[3].line_data[284]/SE``
 (DRT-1231), the pin that R59's first attempt named too. The stage was run
 again once R61 had ended.
+
+3. The scan-enable pins without access point
+============================================
+
+The pins that stop the repair's route with DRT-1231 follow from the routed
+database, not from the repair: the first attempt of this stage named
+``u_ingress.g_slot[3].line_data[284]/SE`` first, as R59's did, with other
+cells changed. Read from R59's ``repair_eco.odb`` and ``route.odb``, the five
+flops that R59's attempts named keep every net wired (clock, D, SE, SI, QN;
+one D net excepted, ``lookup_addr[31]``), and none of the 161 cells on their
+five scan-enable nets changed its master in the repair (110 cells did). The
+router therefore reroutes wires of nets that the repair left alone and then
+finds no access point on a scan-enable pin (an M2 bar along the cell's lower
+edge, beside the rail). The repair stage keeps freeing the nets within 5 um
+of each named pin and routing again in a new session; the cause inside the
+router is not found.
+
+4. The fabric's detailed route (R61)
+====================================
+
+R52's global route (overflow 96: M2 26, M4 57, M5 2, M6 11) was routed at
+fourteen threads. Violations after each pass, with the pass times:
+
+=====  ==========  ========  =========
+Pass   Violations  Minutes   Peak (GB)
+=====  ==========  ========  =========
+1      55,689      25        34.6
+2      16,798      45        39.2
+3      14,822      36        39.2
+4      5,140       about 30  39.2
+5      4,241       about 25  39.2
+6      3,798       about 25  39.2
+7      3,532       about 25  39.2
+=====  ==========  ========  =========
+
+From the fourth pass on the count fell by 7 to 17% a pass, against the
+slice's 50% or more at the same stage (R59: 1,826, 766, 334), and at that
+rate the 40 passes of the route stage would not have cleared it. The route
+was stopped in its eighth pass (3,362 at 20%), after 4 h 22 min, and left no
+database. After the seventh pass the violations were spread over M2 to M6:
+shorts 260 on M2, 260 on M3, 226 on M4, 102 on M5; end-of-line keep-out 300
+on M2, 309 on M3, 585 on M4, 263 on M5; metal spacing 313 on M3 and 180 on
+M5; cut spacing 138 on V3 and 121 on V4.
+
+The global route's congestion report places 354 overflowing edges, all of
+them horizontal, between x = 230 and 300 um of the fabric (64 of them in the
+10 um square at x = 260, y = 60 um), over the whole height of its core.
+The placement behind it, read in columns 20 um wide from R52's database:
+
+==============  ===========  ======
+Column (um)     Utilization  Pins
+==============  ===========  ======
+0 to 20         8.2%         4,099
+20 to 120       26.5 - 42.6% 11,535 - 16,629 each
+120 to 200      56.0 - 60.2% 22,222 - 26,241 each
+200 to 260      43.3 - 49.9% 18,956 - 21,057 each
+260 to 280      64.6%        30,158
+280 to 300      61.6%        28,592
+300 to 340      57.6 - 59.9% 23,873 - 23,914 each
+340 to 440      25.3 - 37.9% 10,991 - 15,245 each
+440 to 460      5.1%         2,969
+==============  ===========  ======
+
+The fabric's cells fill 42.3% of its core, but global placement at a target
+density of 0.62 packed the crossbar's logic into the middle third, and the
+densest columns, where the pins are thickest, are those where the crossing
+nets of FP-2 meet the most local wiring. Commit 63ff2e9 sets the fabric's
+target density to 0.50, so that the placer spreads the logic towards the
+ends, which stood at a quarter to a third. The fabric was placed again with
+it while the slice's repair ran; it is to be judged at global route
+(overflow, and the utilization of the middle columns) before any detailed
+route.

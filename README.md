@@ -25,9 +25,15 @@ buffers (commit 8114546), and the grid has M6 straps of 0.576 um (commit
 third session (R59). Its sign-off (R60) passed 24 checks, setup (+0.09 ps at
 SS), hold (+14.3 ps), DRC, routing, LVS, IR (VDD 0.67%, VSS 0.97%) and clocks
 among them; electrical stays open on 237 slew misses at SS (258.8 ps), and
-the record check fails until a run records the new setup figure. The fabric's global route
-overflows by 96 (R52); it has no detailed route on the new die, since its
-route needs more than 30 GB and four hours alone. The top, on the
+the record check fails until a run records the new setup figure. Those
+slew misses lie on drivers too weak for their routed wires, and the repair
+stage now sizes them (commit 9882401; a trial on R59's route left one net
+over the limit, which it splits); the slice's repair with it was running
+when this was written (R62). The fabric's global route overflows by 96 (R52),
+and its detailed route on the new die fell by only 7 to 17% a pass to 3,532
+violations after seven passes (R61, 39 GB) and was stopped: placement had
+packed its logic into the middle third at up to 65%, so the fabric is placed
+again at a target density of 0.50 (commit 63ff2e9). The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
 R56): three delay buffers come off each path from the clock to its own
 registers, which stood about 87 ps after the fabric's (R53: -50.2 ps on the
@@ -52,7 +58,7 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 10,969 after four passes on the die of 466.56 um, stopped (R37), not routed on the new die; top not routed | R59, R54, R57, R37 |
+| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R37 |
 | Setup at sign-off, SS | no violation | slice +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
