@@ -82,6 +82,7 @@ R59  10b621b  ioc_slice   route       -34.9     -325.7    +14.8      14        0
 R59  c491b2e  ioc_slice   repair      n/a       n/a       n/a                  0
 R60  c491b2e  ioc_slice   sign-off    +0.09     0.0       +14.3      14        0
 R61  c456501  ioc_fabric  route       n/a       n/a       n/a        96        3,532
+R63  63ff2e9  ioc_fabric  grt         +10.5     0.0       +12.6      290
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -176,8 +177,10 @@ electrical check alone (237 pins over the slew limit at SS) and on its record
 check, which compares setup with R35's recorded figure.
 R61 is the fabric's detailed route from R52's global route, stopped in its
 eighth pass for want of convergence; its DRC column is the router's count
-after the seventh. The record of R61 and R62 is *R61 and R62 The fabric's
-detailed route and slew repair by sizing*.
+after the seventh. R63 is the fabric from synthesis at a target density of
+0.50 through global route, whose overflow rose to 290. The record of R61 to
+R63 is *R61 to R63 The fabric's detailed route and congestion, slew repair
+by sizing*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
@@ -198,7 +201,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R42 to R51: *R42 to R51 The 470.88 um die, timing-driven placement and the hub*
 * R52 to R55: *R52 to R55 The top's strip ports and the slice's route, repair and sign-off*
 * R56 to R60: *R56 to R60 The top's register latency, the repair's route sessions, the M6 grid*
-* R61, R62: *R61 and R62 The fabric's detailed route and slew repair by sizing*
+* R61 to R63: *R61 to R63 The fabric's detailed route and congestion, slew repair by sizing*
 
 2. Own checks
 =============
@@ -310,9 +313,10 @@ The following are known and not yet closed.
   during global placement, its global route overflows by 96 (R52), and its
   detailed route (R61, 39 GB at fourteen threads) fell by only 7 to 17% a
   pass from its fourth pass and was stopped at 3,532 violations after
-  seven. Its placement packed the logic into the middle third at up to 65%;
-  the fabric is placed again at a target density of 0.50 (commit 63ff2e9),
-  not yet judged.
+  seven. Its placement packed the logic into the middle third at up to 65%,
+  but spreading it at a target density of 0.50 raised the global route's
+  overflow to 290 in the same places (R63): the crossing of the middle,
+  east of the south centre kept free, binds.
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.

@@ -1,6 +1,6 @@
-==============================================================================
-R61 and R62 The fabric's detailed route and slew repair by sizing
-==============================================================================
+============================================================================
+R61 to R63 The fabric's detailed route and congestion, slew repair by sizing
+============================================================================
 
 1. Runs
 =======
@@ -10,6 +10,8 @@ R61 and R62 The fabric's detailed route and slew repair by sizing
   on the machine for most of its run.
 * Trials of slew repair by sizing on R59's routed database, in a scratch
   folder (section 2).
+* R63: the fabric from synthesis through global route at a target density
+  of 0.50 (commit 63ff2e9, THREADS=2, ROUTE_THREADS=2), beside R62.
 * R62: the slice's repair stage with the slew sizing of commit 9882401 on
   R59's routed database, then fill, final and the hand-off views.
 
@@ -126,8 +128,9 @@ shorts 260 on M2, 260 on M3, 226 on M4, 102 on M5; end-of-line keep-out 300
 on M2, 309 on M3, 585 on M4, 263 on M5; metal spacing 313 on M3 and 180 on
 M5; cut spacing 138 on V3 and 121 on V4.
 
-The global route's congestion report places 354 overflowing edges, all of
-them horizontal, between x = 230 and 300 um of the fabric (64 of them in the
+The global route's congestion report lists 354 overflowing places, all of
+them horizontal congestion, nearly all between x = 230 and 300 um of the
+fabric (64 of them in the
 10 um square at x = 260, y = 60 um), over the whole height of its core.
 The placement behind it, read in columns 20 um wide from R52's database:
 
@@ -154,3 +157,35 @@ ends, which stood at a quarter to a third. The fabric was placed again with
 it while the slice's repair ran; it is to be judged at global route
 (overflow, and the utilization of the middle columns) before any detailed
 route.
+
+5. The fabric at a target density of 0.50 (R63)
+===============================================
+
+The fabric was built again from synthesis with commit 63ff2e9 (THREADS=2,
+ROUTE_THREADS=2) while the slice's repair ran. Placement spread the logic as
+intended, and setup held, but the global route overflowed three times as
+much:
+
+=====================================  ==============  ==============
+Figure                                 R52 (0.62)      R63 (0.50)
+=====================================  ==============  ==============
+Densest 20 um column (x = 260 to 280)  64.6%, 30,158   57.5%, 26,839
+                                       pins            pins
+Setup at SS after placement            +6.8 ps (R47)   +8.3 ps
+Setup at SS at global route            +10.5 ps        +10.5 ps
+Hold at FF at global route             +8.8 ps         +12.6 ps
+Global route demand                    1,934,587       2,047,912
+Overflow (M2 / M4 / M6)                96 (26/57/11)   290 (54/180/55)
+Congestion report entries              354             361
+Of them at x = 260 to 280 um           274             213
+Cells                                  74,391          73,765
+=====================================  ==============  ==============
+
+The overflowing places stay where they were, most of them just east of the
+south centre that global placement keeps free (x = 200 to 260 um, y = 0 to
+30 um), with 51 more at x = 160 to 180 um, and each overflows by more: the
+longer wires of the spread placement add to the crossing. The crossing of
+the fabric's middle binds there, not the cells' density, and the flow
+returns the fabric's target density to 0.62. This is the first of the attempts at the fabric's
+congestion on the 470.88 um die that does not pay; no detailed route was
+started from it.

@@ -30,13 +30,13 @@ set scan_split_x 1
 # Placement
 # ---------------------------------------------------------------------------
 # The fabric's cells fill 42% of its core. At a target density of 0.62 the
-# placer packed the crossbar's logic into the middle third (56 to 65% of the
-# core in each 20 um column from x = 120 to 340 um, 25 to 35% towards the
-# ends), and R52's global route overflowed in 354 places, all but a few
-# horizontal at x = 230 to 300 um; the detailed route (R61) fell by 7% a
-# pass from 3,798 violations and was stopped. 0.50 spreads it along the
-# fabric's length.
-set place_density 0.50
+# placer packs the crossbar's logic into the middle third (56 to 65% of the
+# core in each 20 um column from x = 120 to 340 um), and R52's global route
+# overflowed by 96 there, horizontally at x = 230 to 300 um. At 0.50 (R63)
+# the densest column fell to 57.5%, but the wires grew and the overflow rose
+# to 290, 213 of it at x = 260 to 280 um, just east of the south centre kept
+# free below: the crossing itself, not the density, binds there.
+set place_density 0.62
 set setup_margin  10
 set hold_margin   15
 set repair_tns    20

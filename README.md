@@ -32,8 +32,10 @@ over the limit, which it splits); the slice's repair with it was running
 when this was written (R62). The fabric's global route overflows by 96 (R52),
 and its detailed route on the new die fell by only 7 to 17% a pass to 3,532
 violations after seven passes (R61, 39 GB) and was stopped: placement had
-packed its logic into the middle third at up to 65%, so the fabric is placed
-again at a target density of 0.50 (commit 63ff2e9). The top, on the
+packed its logic into the middle third at up to 65%, but placed again at a
+target density of 0.50 the fabric overflowed more (290, R63) in the same
+places, east of the south centre kept free, and the density is back at
+0.62. The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
 R56): three delay buffers come off each path from the clock to its own
 registers, which stood about 87 ps after the fabric's (R53: -50.2 ps on the
