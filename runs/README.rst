@@ -82,6 +82,7 @@ R59  10b621b  ioc_slice   route       -34.9     -325.7    +14.8      14        0
 R59  c491b2e  ioc_slice   repair      n/a       n/a       n/a                  0
 R60  c491b2e  ioc_slice   sign-off    +0.09     0.0       +14.3      14        0
 R61  c456501  ioc_fabric  route       n/a       n/a       n/a        96        3,532
+R62  1233976  ioc_slice   final       +0.3      0.0       +14.4      14        0
 R63  63ff2e9  ioc_fabric  grt         +10.5     0.0       +12.6      290
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
@@ -177,7 +178,9 @@ electrical check alone (237 pins over the slew limit at SS) and on its record
 check, which compares setup with R35's recorded figure.
 R61 is the fabric's detailed route from R52's global route, stopped in its
 eighth pass for want of convergence; its DRC column is the router's count
-after the seventh. R63 is the fabric from synthesis at a target density of
+after the seventh. R62 is the slice's repair stage with slew sizing on R59's
+route, then fill and final, its figures the final stage's own extraction
+(12 pins over the slew limit at SS, 237 in R60). R63 is the fabric from synthesis at a target density of
 0.50 through global route, whose overflow rose to 290. The record of R61 to
 R63 is *R61 to R63 The fabric's detailed route and congestion, slew repair
 by sizing*.

@@ -83,7 +83,26 @@ The stage's first run (three route threads, beside R61) was stopped by the
 kernel for memory in its first route attempt, 6 minutes into the route,
 after the router had again named ``u_ingress.g_slot[3].line_data[284]/SE``
 (DRT-1231), the pin that R59's first attempt named too. The stage was run
-again once R61 had ended.
+again once R61 had ended, at fourteen threads. Its first attempt named only
+that pin (974 nets freed), its second ``u_ingress.g_slot[3].line_data[86]/SE``
+at 70% of its first pass (660 nets freed), as R59's did, and its third ended
+with no violation; the stage took 9,388 s. Fill, final and the hand-off views
+followed. The final stage's own extraction of R62, before any sign-off run:
+
+=========================================  ==========  ==========
+Figure                                     R59 final   R62 final
+=========================================  ==========  ==========
+Setup at SS                                +0.1 ps     +0.3 ps
+Hold at FF                                 +14.3 ps    +14.4 ps
+Pins over 150 ps (the final report)        237         12
+Worst slew                                 258.8 ps    167.3 ps
+Cells                                      34,829      34,830
+SLVT share                                 7.3%        7.6%
+=========================================  ==========  ==========
+
+The twelve pins left lie on nets that the route drew anew, among them the D
+pins of ``line_addr[30]`` in three tracker entries (up to 166.8 ps); the
+sizing read them under 135 ps on the wires before the route.
 
 3. The scan-enable pins without access point
 ============================================

@@ -28,8 +28,10 @@ among them; electrical stays open on 237 slew misses at SS (258.8 ps), and
 the record check fails until a run records the new setup figure. Those
 slew misses lie on drivers too weak for their routed wires, and the repair
 stage now sizes them (commit 9882401; a trial on R59's route left one net
-over the limit, which it splits); the slice's repair with it was running
-when this was written (R62). The fabric's global route overflows by 96 (R52),
+over the limit, which it splits). The slice's repair with it routed clean
+and its final stage reads 12 pins over the limit (167.3 ps worst), setup
++0.3 ps and hold +14.4 ps from the flow's own extraction (R62); it has not
+been signed off yet. The fabric's global route overflows by 96 (R52),
 and its detailed route on the new die fell by only 7 to 17% a pass to 3,532
 violations after seven passes (R61, 39 GB) and was stopped: placement had
 packed its logic into the middle third at up to 65%, but placed again at a
