@@ -208,3 +208,9 @@ the fabric's middle binds there, not the cells' density, and the flow
 returns the fabric's target density to 0.62. This is the first of the attempts at the fabric's
 congestion on the 470.88 um die that does not pay; no detailed route was
 started from it.
+
+The project's own checks on R62's final database pass: utilization 49.93%,
+SLVT 7.57%, hold buffers 2.38% of cell area, register files ahead of their
+flops by 3.1 ps at SS and 1.3 ps at FF at the least; the registers' clock at
+286.6 ps mean at SS (skew 73.5 ps) and 176.8 ps at FF (51.4 ps). Scan shift
+flushed all eight chains in 988 cycles (81 s).
