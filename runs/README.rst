@@ -84,6 +84,12 @@ R60  c491b2e  ioc_slice   sign-off    +0.09     0.0       +14.3      14        0
 R61  c456501  ioc_fabric  route       n/a       n/a       n/a        96        3,532
 R62  1233976  ioc_slice   final       +0.3      0.0       +14.4      14        0
 R63  63ff2e9  ioc_fabric  grt         +10.5     0.0       +12.6      290
+R64  b2fac47  ioc_slice   route       n/a       n/a       n/a                  0
+R65  trial    ioc_fabric  place       +5.7      n/a       n/a
+R66  trial    ioc_fabric  grt         +10.2     0.0       n/a        346
+R67  trial    ioc_fabric  pdn         n/a       n/a       n/a
+R68  trial    ioc_fabric  place       n/a       n/a       n/a
+R69  92a02c0  ioc_fabric  grt         n/a       n/a       n/a        94
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -185,6 +191,19 @@ route, then fill and final, its figures the final stage's own extraction
 R63 is *R61 to R63 The fabric's detailed route and congestion, slew repair
 by sizing*.
 
+R64 is the slice rebuilt from synthesis on a new machine at commit b2fac47;
+its detailed route ended with no violation after seventeen passes, as R59's
+did. R65 and R66 are the fabric
+with narrow keep-outs over its densest columns during global placement; R65
+was stopped in its clock-tree stage, R66 overflowed by 346. R67 measured the
+fabric's supply grid (the M4 and M6 tracks its shapes close, and the flow's
+own static drop of six grids on R65's placement); R68, M3 straps every
+1.8 um, stopped in detailed placement (DPL-0036). R69 is the fabric on the
+grid of commit 92a02c0 through the first route of its global-route stage,
+whose repair had not ended when the session's runs stopped; its overflow is
+that route's. The record of R64 to R69 is *R64 to R69 The fabric's supply
+grid and M4, local density caps, a rebuild*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -205,6 +224,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R52 to R55: *R52 to R55 The top's strip ports and the slice's route, repair and sign-off*
 * R56 to R60: *R56 to R60 The top's register latency, the repair's route sessions, the M6 grid*
 * R61 to R63: *R61 to R63 The fabric's detailed route and congestion, slew repair by sizing*
+* R64 to R69: *R64 to R69 The fabric's supply grid and M4, local density caps, a rebuild*
 
 2. Own checks
 =============
@@ -319,7 +339,18 @@ The following are known and not yet closed.
   seven. Its placement packed the logic into the middle third at up to 65%,
   but spreading it at a target density of 0.50 raised the global route's
   overflow to 290 in the same places (R63): the crossing of the middle,
-  east of the south centre kept free, binds.
+  east of the south centre kept free, binds. Narrow keep-outs over the
+  densest columns did no better (346, R66).
+* The fabric's supply grid on M5 straps closed 32.9% of M4 tracks to every
+  horizontal wire by the M4 pads of its stacked vias, while the global
+  router counted 0.5% for them, so its overflow understated what the detailed
+  router meets. The grid on M3 straps (commit 92a02c0) closes 6.9%, but the
+  change is judged so far only by track counts, the global route (R69) and
+  the flow's own static drop at FF with an input activity of 0.2, not by a
+  detailed route or by sign-off's IR check. Its M3 straps lie over 56 of the
+  fabric's 624 M3 pins on the south edge, and the placer keeps cells with
+  M2 pins (SDFHx1) from under them, where they cover 9.3% of each row; straps
+  every 1.8 um left 36 cells unplaced (R68).
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.
