@@ -37,13 +37,13 @@ violations after seven passes (R61, 39 GB) and was stopped: placement had
 packed its logic into the middle third at up to 65%, but placed again at a
 target density of 0.50 the fabric overflowed more (290, R63) in the same
 places, east of the south centre kept free, and the density is back at
-0.62. Narrow keep-outs over the densest columns did no better (346, R66). The
-cause is in the supply grid: its stacked vias from the rails to the M5 straps
+0.62. Narrow keep-outs over the densest columns did no better (346, R66). A
+likely cause, not yet shown by a detailed route, lies in the supply grid: its stacked vias from the rails to the M5 straps
 put an M4 pad at every rail on each strap pair, which closed 32.9% of M4
 tracks to every horizontal wire across the fabric, while the global router
 counted them as 0.5%. On M3 straps joined to the M6 straps only where they
 cross (commit 92a02c0), 6.9% of M4 is closed, at a lower static drop on the
-same placement; that fabric's first global route overflows by 94 with 70
+same placement (the flow's own analysis, not sign-off's); that fabric's first global route overflows by 94 with 70
 congestion entries, against 354 (R69), and its detailed route, where the pads bind, is the next run. The slice was rebuilt
 from synthesis on a new machine, and its detailed route ended with no
 violation after seventeen passes, as R59's did (R64); its repair follows. The top, on the
