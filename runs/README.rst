@@ -89,7 +89,7 @@ R65  trial    ioc_fabric  place       +5.7      n/a       n/a
 R66  trial    ioc_fabric  grt         +10.2     0.0       n/a        346
 R67  trial    ioc_fabric  pdn         n/a       n/a       n/a
 R68  trial    ioc_fabric  place       n/a       n/a       n/a
-R69  92a02c0  ioc_fabric  grt         n/a       n/a       n/a        94
+R69  92a02c0  ioc_fabric  grt         -5.7      -38.3     +12.6      94
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -199,9 +199,9 @@ was stopped in its clock-tree stage, R66 overflowed by 346. R67 measured the
 fabric's supply grid (the M4 and M6 tracks its shapes close, and the flow's
 own static drop of six grids on R65's placement); R68, M3 straps every
 1.8 um, stopped in detailed placement (DPL-0036). R69 is the fabric on the
-grid of commit 92a02c0 through the first route of its global-route stage,
-whose repair had not ended when the session's runs stopped; its overflow is
-that route's. The record of R64 to R69 is *R64 to R69 The fabric's supply
+grid of commit 92a02c0 through global route; its overflow is the stage's first
+route's, and its congestion report after the repairs lists 516 places against
+R52's 354. The record of R64 to R69 is *R64 to R69 The fabric's supply
 grid and M4, local density caps, a rebuild*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the

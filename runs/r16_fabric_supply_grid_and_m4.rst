@@ -21,8 +21,7 @@ committed files.
 * R68: R66's keep-outs with M3 straps every 1.8 um (a trial); stopped in
   placement by DPL-0036.
 * R69: the fabric on the M3 grid of section 4, without the narrow keep-outs
-  (commit 92a02c0; THREADS=4 and ROUTE_THREADS=4), through the first route of
-  its global-route stage.
+  (commit 92a02c0; THREADS=4 and ROUTE_THREADS=4), through global route.
 
 2. Narrow keep-outs over the densest columns (R65, R66)
 =======================================================
@@ -127,28 +126,30 @@ placement. Its global route against R52's:
 =====================================  ================  ================
 Figure                                 R52               R69
 =====================================  ================  ================
-Global route demand                    1,934,587         2,036,253
-Overflow (M2 / M4 / M5 / M6)           96 (26/57/2/11)   94 (40/36/3/14)
-Congestion report entries              354               70
-Of them at x = 260 to 280 um           274               44
+Global route demand, first route       1,934,587         2,036,253
+Overflow, first route (M2/M4/M5/M6)    96 (26/57/2/11)   94 (40/36/3/14)
+Congestion report after the repairs    354 places        516 places
+Of them at x = 260 to 280 um           274               329
 M4 resource after derating             not recorded      900,565 of
                                                          1,208,175
-Setup at SS / hold at FF               +10.5 / +8.8 ps   not measured
+Setup at SS / hold at FF               +10.5 / +8.8 ps   -5.7 / +12.6 ps
+Cells                                  74,391            74,314
 =====================================  ================  ================
 
 The global router sees little of the change, as section 3 expects: it
-derated M4 by 25.46% here, so its total overflow stayed where it was, but
-the overflowing places fell from 354 to 70, most of them at x = 260 to
-280 um, and M4's overflow from 57 to 36. The pads that the new grid removes
-bind in the detailed route, which has not run on this grid yet: R61's route
-of R52 (55,689 violations after its first pass, 3,532 after its seventh) is
-the figure to compare. The global-route stage's repair on the route's
-parasitics (826 buffers for 538 slew misses, then setup repair from 327
-endpoints) had not ended when the session's runs were stopped, so R69 has no
-timing figure at global route and no database after its clock-tree stage;
-the figures above are the stage's first route. The fabric's detailed route
-needs about 35 to 39 GB at fourteen threads and cannot run beside the
-slice's; the global-route stage and that route are the next runs.
+derated M4 by 25.46% here, and its first route's overflow stayed where it
+was, with less of it on M4 (36 against 57). Its first route's own report
+listed 70 places; after the stage's repairs (826 buffers for 538 slew
+misses, setup and hold repair, each followed by an incremental route) the
+report lists 516, most of them at x = 260 to 280 um as before, against 354 in
+R52. Setup at SS ended at -5.7 ps (TNS -38.3 ps), hold at FF at +12.6 ps;
+utilization 42.3%, hold buffers 3.45% of cell area, SLVT 4.9% (the stage's
+own report). The pads that the new grid removes bind in the detailed route,
+which has not run on this grid yet: R61's route of R52 (55,689 violations
+after its first pass, 3,532 after its seventh) is the figure to compare. If
+that route does not converge either, the grid change stays in only if it
+pays there. The fabric's detailed route needs about 35 to 39 GB at fourteen
+threads and cannot run beside the slice's; it is the next run.
 
 6. The slice on the new machine (R64)
 =====================================

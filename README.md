@@ -43,8 +43,10 @@ put an M4 pad at every rail on each strap pair, which closed 32.9% of M4
 tracks to every horizontal wire across the fabric, while the global router
 counted them as 0.5%. On M3 straps joined to the M6 straps only where they
 cross (commit 92a02c0), 6.9% of M4 is closed, at a lower static drop on the
-same placement (the flow's own analysis, not sign-off's); that fabric's first global route overflows by 94 with 70
-congestion entries, against 354 (R69), and its detailed route, where the pads bind, is the next run. The slice was rebuilt
+same placement (the flow's own analysis, not sign-off's); that fabric's first global route overflows by 94 (R52: 96),
+and after the stage's repairs its congestion report lists 516 places against
+R52's 354, setup -5.7 ps at SS and hold +12.6 ps (R69); the global router
+does not see the pads, and its detailed route, where they bind, is the next run. The slice was rebuilt
 from synthesis on a new machine, and its detailed route ended with no
 violation after seventeen passes, as R59's did (R64); its repair follows. The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
@@ -71,7 +73,7 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the grid of 92a02c0 not yet routed (first global route: 94 overflows, 70 congestion entries, R69), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R37 |
+| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the grid of 92a02c0 not yet routed (first global route: 94 overflows; 516 congestion entries after the stage's repairs, against 354 in R52; R69), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R37 |
 | Setup at sign-off, SS | no violation | slice +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
