@@ -19,6 +19,43 @@ if {[info exists ::env(REPAIR_ROUTE)]} {
   source flow/repair_route.tcl
   exit
 }
+
+# Last round, on the repair's own route (REPAIR_FLAVOUR=extract, then swap):
+# the route draws anew the nets of every changed cell and, after a DRT-1231
+# stop, every net near the named pin, and those wires are not the ones that
+# the sizing read. R62's final extraction found 12 pins over the 150 ps limit
+# at SS (worst 167.3 ps), all on such nets, among them the D pins of
+# line_addr[30] in three tracker entries, which the sizing had read under
+# 135 ps. The routed database is extracted in a session of its own, and
+# drivers of nets over 135 ps then take only a faster flavour of their own
+# size, which needs no wire (flow/slew_sizing.tcl, flavour-only). The result
+# is repair.odb; the final stage extracts it again.
+if {[info exists ::env(REPAIR_FLAVOUR)]} {
+  if {$::env(REPAIR_FLAVOUR) eq "extract"} {
+    read_db $out/repair_routed.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/repair_routed.spef
+    exit
+  }
+  read_db $out/repair_routed.odb
+  prepare_design
+  set ::clock_tree_built 1
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $out/repair_routed.spef
+  }
+  write_stage_summary $out/routed.rpt repair
+  set ::slew_sizing_flavour_only 1
+  set ::slew_sizing_hold_floor $hold_margin
+  source flow/slew_sizing.tcl
+  lassign [slew_sizing 135.0 150.0 3] flavour_resized flavour_split flavour_left
+  puts "repair: flavour round on the routed database: $flavour_resized drivers swapped, $flavour_left nets left over 135 ps"
+  write_stage_summary $out/flavour.rpt repair
+  write_db $out/repair.odb
+  exit
+}
 if {![info exists ::env(REPAIR_SPEF_DONE)]} {
   read_db $build_dir/route/route.odb
   define_process_corner -ext_model_index 0 X

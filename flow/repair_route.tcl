@@ -128,4 +128,4 @@ if {$left > 0} {
 puts "repair: detailed route clean in attempt $attempt"
 check_antennas -report_file $out/antennas.rpt
 global_connect
-write_db $out/repair.odb
+write_db $out/repair_routed.odb

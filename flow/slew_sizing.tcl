@@ -124,6 +124,30 @@ if {![info exists ::slew_sizing_flops]} {
   set ::slew_sizing_flops size
 }
 
+# Flavour-only sizing (::slew_sizing_flavour_only 1), for the repair stage's
+# last round on its own route: every driver may take only another
+# threshold-voltage flavour of its own size, which shares its layout, so that
+# no wire changes and no route follows; no net is split, since a buffer needs
+# one. A swap to a faster flavour shortens the paths through the driver, so
+# it is taken only if the worst hold slack through the driver's output stays
+# at ::slew_sizing_hold_floor ps or above, or does not fall where it already
+# lies below that.
+if {![info exists ::slew_sizing_flavour_only]} {
+  set ::slew_sizing_flavour_only 0
+}
+if {![info exists ::slew_sizing_hold_floor]} {
+  set ::slew_sizing_hold_floor 0.0
+}
+
+# Worst hold slack through PIN over the loaded corners, in ps
+proc slew_sizing_hold {pin} {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
 proc slew_sizing {target limit rounds} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -166,14 +190,18 @@ proc slew_sizing {target limit rounds} {
         if {$cell_name eq $now} {
           continue
         }
-        if {$sequential && ![string match ${size}_ASAP7_75t_* $cell_name]} {
-          lappend other $cell_name
+        if {($sequential || $::slew_sizing_flavour_only)
+            && ![string match ${size}_ASAP7_75t_* $cell_name]} {
+          if {!$::slew_sizing_flavour_only} {
+            lappend other $cell_name
+          }
         } else {
           lappend same $cell_name
         }
       }
       set best $now
       set best_slew [slew_sizing_worst $net]
+      set hold_before [slew_sizing_hold $driver]
       foreach group [list $same $other] {
         lassign [slew_sizing_try $inst $net $group $target $best $best_slew] best best_slew
         replace_cell $inst $best
@@ -182,6 +210,16 @@ proc slew_sizing {target limit rounds} {
         }
       }
       replace_cell $inst $best
+      if {$::slew_sizing_flavour_only && $best ne $now} {
+        set hold_after [slew_sizing_hold $driver]
+        if {$hold_after < $::slew_sizing_hold_floor && $hold_after < $hold_before} {
+          replace_cell $inst $now
+          puts [format "slew sizing: %s keeps %s, %s would take hold through it from %.1f to %.1f ps" \
+            [get_full_name $inst] $now $best $hold_before $hold_after]
+          set best $now
+          set best_slew [slew_sizing_worst $net]
+        }
+      }
       if {$best ne $now} {
         incr resized
         incr changed
@@ -201,6 +239,11 @@ proc slew_sizing {target limit rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   dict for {name net} [slew_sizing_nets $limit] {
+    if {$::slew_sizing_flavour_only} {
+      puts [format "slew sizing: %s left over the limit at %.1f ps (flavours only)" \
+        $name [slew_sizing_worst $net]]
+      continue
+    }
     set loads {}
     set far {}
     foreach pin [get_pins -of_objects $net] {
