@@ -766,11 +766,6 @@ slice instances have the same supply pins, which lie where the M7 straps cross
 the partition's M6 straps (stacks at most 12.9 um apart). Every row of the top
 reaches M7 by stacked vias at each strap. Each register file's M4 supply
 stripes get M5 straps of their own halfway between the core's, so each stripe
-is fed every 2.7 um. The fabric's rails meet vertical M3
-straps of 0.090 um every 2.7 um (V2 alone), which join its horizontal M6
-straps of 0.160 um every 5.4 um by stacked vias where they cross. A grid of M5
-straps joined to every rail, as the slice's is, would put an M4 pad at every
-rail's height on each strap pair and close a third of M4 to the fabric's
-horizontal crossing; the fabric's M4 carries pads only under its M6 straps. The static IR drop of 3% for each rail is shared as 1% in
+is fed every 2.7 um. The static IR drop of 3% for each rail is shared as 1% in
 a partition and 2% at the top. The macros draw 1.2 mW for each 64x64 and
 0.8 mW for each 32x46.

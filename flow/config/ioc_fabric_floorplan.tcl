@@ -35,9 +35,9 @@ set supply_layers {M1 M6}
 set grid_rails   {M1     0.018
                   M2     0.018}
 set grid_straps {
-                  M3 0.090 0.072 2.70 0.840
-                  M6 0.160 0.096 5.40 1.053
+                  M5     0.120  0.072   5.40   0.840
+                  M6     0.288  0.096   5.40   1.053
 }
-set grid_connects  {M1 M2  M2 M3  M3 M6}
+set grid_connects  {M1 M2  M2 M5  M5 M6}
 set grid_cut_pitch {}
 set macro_connects {}
