@@ -90,6 +90,8 @@ R66  trial    ioc_fabric  grt         +10.2     0.0       n/a        346
 R67  trial    ioc_fabric  pdn         n/a       n/a       n/a
 R68  trial    ioc_fabric  place       n/a       n/a       n/a
 R69  92a02c0  ioc_fabric  grt         -5.7      -38.3     +12.6      94
+R70  92a02c0  ioc_fabric  route       n/a       n/a       n/a        94        64,574
+R72  f358432  ioc_fabric  grt         +1.4      0.0       +12.7      101
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -204,6 +206,14 @@ route's, and its congestion report after the repairs lists 516 places against
 R52's 354. The record of R64 to R69 is *R64 to R69 The fabric's supply
 grid and M4, local density caps, a rebuild*.
 
+R70 is the fabric's detailed route from R69's global route on the M3 grid,
+stopped in its second pass; its DRC column is the router's count after the
+first pass (R61: 55,689). R71 is the slice's repair stage on R64's route with
+the last slew round by flavour swaps (commit c31eccd). R72 is the fabric
+built again on R52's grid (commit f358432) through global route. The record
+of R70 to R72 is *R70 to R72 The fabric's route on M3 straps, the slice's
+last slew round*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -225,6 +235,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R56 to R60: *R56 to R60 The top's register latency, the repair's route sessions, the M6 grid*
 * R61 to R63: *R61 to R63 The fabric's detailed route and congestion, slew repair by sizing*
 * R64 to R69: *R64 to R69 The fabric's supply grid and M4, local density caps, a rebuild*
+* R70 to R72: *R70 to R72 The fabric's route on M3 straps, the slice's last slew round*
 
 2. Own checks
 =============
@@ -341,16 +352,17 @@ The following are known and not yet closed.
   overflow to 290 in the same places (R63): the crossing of the middle,
   east of the south centre kept free, binds. Narrow keep-outs over the
   densest columns did no better (346, R66).
-* The fabric's supply grid on M5 straps closed 32.9% of M4 tracks to every
+* The fabric's supply grid on M5 straps closes 32.9% of M4 tracks to every
   horizontal wire by the M4 pads of its stacked vias, while the global
-  router counted 0.5% for them, so its overflow understated what the detailed
-  router meets. The grid on M3 straps (commit 92a02c0) closes 6.9%, but the
-  change is judged so far only by track counts, the global route (R69) and
-  the flow's own static drop at FF with an input activity of 0.2, not by a
-  detailed route or by sign-off's IR check. Its M3 straps lie over 56 of the
-  fabric's 624 M3 pins on the south edge, and the placer keeps cells with
-  M2 pins (SDFHx1) from under them, where they cover 9.3% of each row; straps
-  every 1.8 um left 36 cells unplaced (R68).
+  router counts 0.5% for them, so its overflow understates what the detailed
+  router meets. A grid on M3 straps (commit 92a02c0) closed 6.9%, but its
+  detailed route did worse than R61's (64,574 violations after the first
+  pass against 55,689, most on M2, and 2.6 times slower; R70), and the grid
+  is back to R52's (commit f358432). That route wrote no markers, so where
+  its violations lay was not read; its M3 straps lie over the cells' pins,
+  whose access then escapes on M2, which fits its counts but is not shown.
+  The fabric's congestion has had three attempts that do not pay (R63,
+  R66, R69 and R70).
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.

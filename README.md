@@ -37,18 +37,24 @@ violations after seven passes (R61, 39 GB) and was stopped: placement had
 packed its logic into the middle third at up to 65%, but placed again at a
 target density of 0.50 the fabric overflowed more (290, R63) in the same
 places, east of the south centre kept free, and the density is back at
-0.62. Narrow keep-outs over the densest columns did no better (346, R66). A
-likely cause, not yet shown by a detailed route, lies in the supply grid: its stacked vias from the rails to the M5 straps
-put an M4 pad at every rail on each strap pair, which closed 32.9% of M4
-tracks to every horizontal wire across the fabric, while the global router
-counted them as 0.5%. On M3 straps joined to the M6 straps only where they
-cross (commit 92a02c0), 6.9% of M4 is closed, at a lower static drop on the
-same placement (the flow's own analysis, not sign-off's); that fabric's first global route overflows by 94 (R52: 96),
-and after the stage's repairs its congestion report lists 516 places against
-R52's 354, setup -5.7 ps at SS and hold +12.6 ps (R69); the global router
-does not see the pads, and its detailed route, where they bind, is the next run. The slice was rebuilt
+0.62. Narrow keep-outs over the densest columns did no better (346, R66). The
+supply grid's stacked vias from the rails to the M5 straps put an M4 pad at
+every rail on each strap pair, which closes 32.9% of M4 tracks to every
+horizontal wire across the fabric, while the global router counts them as
+0.5%. On M3 straps joined to the M6 straps only where they cross (commit
+92a02c0) 6.9% of M4 was closed, but the fabric's detailed route did worse:
+64,574 violations after its first pass in 64 minutes, most of them on M2,
+against R61's 55,689 in 25, and 41,498 at 60% of its second pass (R70,
+stopped). The grid is back to R52's (commit f358432). That is the third
+attempt at the fabric's congestion that does not pay (R63, R66, R69 and
+R70), and the fabric's routing rows stay pending with R61's 3,532 violations
+as the best figure. The slice was rebuilt
 from synthesis on a new machine, and its detailed route ended with no
-violation after seventeen passes, as R59's did (R64); its repair follows. The top, on the
+violation after seventeen passes, as R59's did (R64). Its repair stage now
+ends with a last slew round on its own route, by flavour swaps that need no
+wire (commit c31eccd), against R62's 12 pins on nets that the repair's route
+drew anew; that stage on R64's route (R71) had not ended when this was
+written. The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
 R56): three delay buffers come off each path from the clock to its own
 registers, which stood about 87 ps after the fabric's (R53: -50.2 ps on the
@@ -56,7 +62,7 @@ socket inputs into the fabric). The fabric and the top have no routed
 database of revision 2, and their sign-off figures below are still revision
 1's (R22, R23). The B0 ECO scripts are written and were tried on revision 1's
 databases (R36). The records are `runs/r09_floorplan_revision2.rst` to
-`runs/r16_fabric_supply_grid_and_m4.rst`.
+`runs/r17_fabric_m3_route_and_slice_flavours.rst`.
 
 ![Top of revision 2 at global route on the partitions' clock-tree views (R53, commit 71e6bf4), 471 x 235 um: the north row and the fabric, the top strip, and four slice columns; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -73,13 +79,13 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the grid of 92a02c0 not yet routed (first global route: 94 overflows; 516 congestion entries after the stage's repairs, against 354 in R52; R69), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R37 |
+| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
 | Routing, LVS, DRC at sign-off | none | slice routing, LVS and DRC pass on the grid of 10b621b (R60); R58: DRC 63 markers of M6.W.2 on the 0.864 um straps; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R60, R58, R34; R22, R23 |
 | Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
-| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.670%, VSS 0.965% on the grid of 10b621b (R60), 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric on the grid of 92a02c0: 0.81% / 0.87% from the flow's own analysis at placement (FF, not sign-off; 0.85% / 0.90% on the earlier grid, R67); revision 1: fabric 0.53%, top 317% on an unjoined rail | R60, R58, R34, R67; R22, R23 |
+| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.670%, VSS 0.965% on the grid of 10b621b (R60), 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric on R52's grid: 0.85% / 0.90% from the flow's own analysis at placement (FF, not sign-off, R67; 0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R60, R58, R34, R67; R22, R23 |
 | Utilization | slice 52%, fabric at most 50% | slice 49.93% on R59's final database (R60); fabric 42.3% at global route | R60, R47 |
 | SLVT share | at most 28% of cells | slice 7.27% (R60); fabric 4.6% at global route | R60, R47 |
 | Hold buffers | under 10% of cell area | slice 2.38% (R60); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R60, R47, R56 |
