@@ -362,7 +362,10 @@ The following are known and not yet closed.
   its violations lay was not read; its M3 straps lie over the cells' pins,
   whose access then escapes on M2, which fits its counts but is not shown.
   The fabric's congestion has had three attempts that do not pay (R63,
-  R66, R69 and R70).
+  R66, R69 and R70). A trial global route with M4 derated for the pads
+  (0.50 in place of 0.25) overflows by 3,419, 2,043 of its 2,400 congested
+  places at x = 240 to 280 um: the crossing does not fit on R52's grid
+  once the pads are counted.
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.

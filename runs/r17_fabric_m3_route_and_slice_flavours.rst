@@ -13,7 +13,8 @@ R70 to R72 The fabric's route on M3 straps, the slice's last slew round
   (``make LEVEL=ioc_slice THREADS=4 ROUTE_THREADS=14 handoff``) (section 3).
 * R72: the fabric built again on R52's supply grid (commit f358432,
   ``make LEVEL=ioc_fabric THREADS=4 ROUTE_THREADS=4 grt``), beside R71
-  (section 4).
+  (section 4), and a trial global route of its clock-tree database with M4
+  derated for the grid's pads (section 5).
 
 2. The fabric's detailed route on M3 straps (R70)
 =================================================
@@ -75,8 +76,10 @@ split, 50 new or resized cells legalised within 0.3 um, 261 nets routed
 again. The route's first attempt stopped with DRT-1231 at
 ``u_ingress.g_slot[3].line_data[284]/SE`` (974 nets freed), its second at
 ``u_ingress.g_slot[3].line_data[86]/SE``, as in R62; the third attempt left
-15,678, 3,250 and 2,564 violations after its first three passes and had not
-ended when this section was written.
+15,678, 3,250, 2,564, 512, 230, 194, 100, 61, 61 and then 2 violations after
+its passes (the later passes on one thread, about 15 minutes each), and had
+not ended when this section was written; it ran in a session that ends
+before the stage can, so the stage is to be run again.
 
 4. The fabric on R52's grid again (R72)
 =======================================
@@ -104,3 +107,37 @@ SLVT share                             not recorded      4.5%
 Placement took 1,209 s, the clock-tree stage 1,967 s and the global-route
 stage 3,340 s. The congestion lies where R52's did, at x = 260 to 280 um
 (259 of 375 places; 54 at 240 to 260 and 35 at 280 to 300).
+
+5. The fabric's crossing with the pads counted (R72, trial)
+===========================================================
+
+The global router derates every layer by a quarter and counts the M4 pads of
+the grid's stacked vias as about 0.5% more (R67), where they close 32.9% of
+M4 tracks to every wire across a strap pair. A trial global route of R72's
+clock-tree database (``global_route`` as in the stage, no repair, two
+threads) with M4 derated by 0.50 in place of 0.25 (0.75 x 0.67 of its tracks
+left), the other layers as in the stage:
+
+=====================================  ================  ================
+Figure                                 M4 at 0.25        M4 at 0.50
+                                       (stage, R72)      (trial)
+=====================================  ================  ================
+M4 resource                            890,075           589,733
+Overflow (M2 / M3 / M4 / M5 / M6)      101 (27/0/58/     3,419 (1,600/34/
+                                       4/12)             1,115/23/647)
+Congested places                       375 (after the    2,400
+                                       repairs)
+Of them at x = 240 to 280 um           313               2,043
+Wire length                            1,295,293 um      1,395,226 um
+Setup at SS, global-route estimate     not read          -98.2 ps
+Time                                   minutes           about 2.5 hours
+=====================================  ================  ================
+
+With the M4 the grid leaves, the fabric's crossing at x = 240 to 280 um does
+not fit: the wires moved to M2 and M6 and overflow there too. This agrees
+with R61's route, which stalled at 3,532 violations over M2 to M6 in the same
+columns, and with R70's, where the M3 straps gave M4 back but cost the pins'
+access on M2 and M3. On this die and these layers (M2 to M6, the top owning
+M7), the crossing needs the M4 that a grid joined on M5 takes; a grid that
+leaves M4 free must leave the cells' M3 access free as well. That is the
+cause behind the fabric's routing rows.
