@@ -77,9 +77,17 @@ again. The route's first attempt stopped with DRT-1231 at
 ``u_ingress.g_slot[3].line_data[284]/SE`` (974 nets freed), its second at
 ``u_ingress.g_slot[3].line_data[86]/SE``, as in R62; the third attempt left
 15,678, 3,250, 2,564, 512, 230, 194, 100, 61, 61 and then 2 violations after
-its passes (the later passes on one thread, about 15 minutes each), and had
-not ended when this section was written; it ran in a session that ends
-before the stage can, so the stage is to be run again.
+its passes (the later passes on one thread, about 15 minutes each), and none after its
+seventeenth; the stage took 17,813 s beside R72. The flavour round on that
+route read 28 nets over 135 ps, swapped 17 drivers and left 13, two of them
+over 150 ps: ``net7719`` (167.3 ps) behind a BUFx6f already in SLVT, which
+drives the D pins of ``line_addr[30]`` in the tracker entries, and
+``_15356_`` (161.3 ps) behind an OA222x2 taken to SLVT. The final stage's
+own extraction reads the same as R62: setup +0.3 ps at SS, hold +14.4 ps,
+and the same 12 pins over 150 ps (worst ``_34679_/A2`` at 167.3 ps), all
+loads of those two nets. The round does not pay for them: their drivers have
+no faster flavour, and they need a larger size or a split, which changes a
+wire. Sign-off of this database has not run.
 
 4. The fabric on R52's grid again (R72)
 =======================================

@@ -53,8 +53,10 @@ from synthesis on a new machine, and its detailed route ended with no
 violation after seventeen passes, as R59's did (R64). Its repair stage now
 ends with a last slew round on its own route, by flavour swaps that need no
 wire (commit c31eccd), against R62's 12 pins on nets that the repair's route
-drew anew; that stage on R64's route (R71) had not ended when this was
-written. The top, on the
+drew anew; on R64's route (R71) it swapped 17 drivers, but the final stage
+still reads the same 12 pins over the limit (167.3 ps), setup +0.3 ps and
+hold +14.4 ps: the pins are loads of two nets whose drivers are already SLVT
+and need a larger size or a split. That database has not been signed off. The top, on the
 partitions' clock-tree views, now meets setup at global route (+10.1 ps,
 R56): three delay buffers come off each path from the clock to its own
 registers, which stood about 87 ps after the fabric's (R53: -50.2 ps on the
