@@ -27,11 +27,12 @@ DR-1   An entry freed while its ``wr`` beats     high      The entry stays alloc
        snoop be answered I, so a socket reads              of its line are answered CNFLT or held until
        the old line from memory.                           then (rules 1 and 2).
 DR-2   A snoop answered I while FWDM data is in  high      A snoop is answered I only while its line     message model, bench run
-       flight loses the forwarded bytes, and               has no active entry or the entry's INV is     isnrace
-       CNFLT answers in both directions retry              not yet sent, and CNFLT from the cycle its
-       for ever.                                           INV is sent, recorded for each socket. A
-                                                           CNFLT from a socket that was answered CNFLT
-                                                           counts as I (rules 1, 3 and 11).
+       flight loses the forwarded bytes, and               has no active entry or the entry's first      isnrace
+       CNFLT answers in both directions retry              INV is not yet sent, and CNFLT from the
+       for ever.                                           cycle its first INV is sent, recorded for
+                                                           each socket. A CNFLT from a socket that was
+                                                           answered CNFLT counts as I (rules 1, 3 and
+                                                           11).
 DR-3   The tally closes on the fourth answer     high      The tally counts written FWDM beats and       pipeline model, bench
        before the FWDM beats reach the banks,              closes only when both are written (rule 4).   run merge
        so COMMIT sends stale bytes with every

@@ -146,11 +146,12 @@ only for its own requests.
 
 The ring has no back-pressure. Whatever drives ``ring_in`` must leave at least
 two idle cycles between packets, and each agent keeps the same gap on
-``ring_out``. A request to an agent that is still answering another is answered
-busy, so software should wait for each response before it sends the next
-request to the same agent. Agents on one ring are addressed by ``hop``, the
-number of agents that a request passes before the addressed one, so the hub's
-two agents can share a ring.
+``ring_out``. A request to an agent that is still serving the register access
+of another request is answered busy (*Illite-IOC Interface*, section 8.9), so
+software should wait for each response before it sends the next request to the
+same agent. Agents on one ring are addressed by ``hop``, the number of agents
+that a request passes before the addressed one, so the hub's two agents can
+share a ring.
 
 6. The hub's two agents
 =======================

@@ -99,9 +99,13 @@ Output                                                         Core reset (``rst
 
 A core reset clears the slices, the fabric, the DMA ingress and the core
 registers. A ring reset clears the ring interface only, and the core keeps its
-registers and its traffic. ``sktP_link_up`` rises one cycle after the logic
-behind the port leaves reset. Resets in the middle of traffic are covered in
+registers and its traffic. Resets in the middle of traffic are covered in
 section 9.
+
+Every core output holds its reset value from the third rising ``clk`` edge
+after ``rst_n`` falls, and ``ring_out_valid`` is 0 from the second rising
+``ring_clk`` edge after ``ring_rst_n`` falls. ``sktP_link_up`` and
+``dma_ready`` rise at the fifth rising ``clk`` edge after ``rst_n`` rises.
 
 3. Inbound DMA and completions
 ==============================
@@ -123,9 +127,10 @@ Port           Dir  Width  Clock    Meaning
 =============  ===  =====  =======  =================================================
 
 Each DMA transfer is one line write. Byte n of the line is enabled by
-``dma_be[n]``. The cycle in which a line is taken when ``dma_ready`` falls is
-given in section 8.8. A completion is transferred in a cycle with ``cpl_valid``
-and ``cpl_ready`` both high.
+``dma_be[n]``. ``dma_valid`` may fall, and the offered line change, in a cycle
+without a transfer. The cycle in which a line is taken when ``dma_ready`` falls
+is given in section 8.8. A completion is transferred in a cycle with
+``cpl_valid`` and ``cpl_ready`` both high.
 
 3.1 Slice and home
 ------------------
@@ -261,9 +266,9 @@ Channel  Direction        Receiver     Initial credits
 =======  ===============  ===========  ===================================
 ``snp``  agent to socket  socket       4 to 16, set by the socket
 ``rsp``  socket to agent  agent        16
-``fwd``  socket to agent  agent        16 beats
+``fwd``  socket to agent  agent        6 beats
 ``wr``   agent to socket  home socket  4 to 16 beats, set by the socket
-``isn``  socket to agent  agent        16
+``isn``  socket to agent  agent        6
 ``isr``  agent to socket  socket       4 to 16, set by the socket
 =======  ===============  ===========  ===================================
 
@@ -388,10 +393,15 @@ other response  header, for a request with ``op`` 0 or 3, or a write request
 ==============  ==============================================================
 
 A request with ``hop`` not zero is forwarded with ``hop`` lowered by one, and a
-response is forwarded unchanged. A request with ``hop`` zero is taken by the
-agent, which sends a response header with ``resp`` set to 1, ``status`` set and
-the other fields copied from the request. The agent's response goes out between
-forwarded packets, not inside one. The status codes are listed in the following
+response is forwarded unchanged. A request with ``hop`` zero is addressed to the
+agent, which answers it with a response header with ``resp`` set to 1,
+``status`` set and the other fields copied from the request. The agent's
+response goes out between forwarded packets, not inside one.
+
+Busy takes precedence over every other status. A request with ``op`` 0 or 3,
+or a write request without its data word, is answered bad address also during
+a core reset, while a read or write of an unlisted address during a core reset
+is answered ``CORE_RESET``. The status codes are listed in the following
 table.
 
 ====  ==============  =========================================================
@@ -451,8 +461,6 @@ A write clears the bits of ``STALE`` that are written with 1 and leaves the
 others. The clear is applied ahead of the events of the same cycle, so an answer
 dropped in the cycle of a clearing write is counted after the clear.
 
-An ``rsp`` answer of kind 3 is taken as I and is not counted in ``STALE``.
-
 7. Sustained rate
 =================
 
@@ -493,10 +501,11 @@ whether the combine comes before or after the merge, because the merge ORs in
 mask bits written in the cycle of its read.
 
 A chained entry sends its INV only after the older entry is freed, so the older
-entry's ``wr``, REL and completions come first. The chain is limited only by
-the number of entries. When a slice has no free entry, the write that needs one
-waits in the slice's ingress. Once the ingress is full the top stops its line
-bus, and ``dma_ready`` falls. No write is lost.
+entry's ``wr`` and REL come first, and its completions have been handed to the
+top. The chain is limited only by the number of entries. When a slice has no
+free entry, the write that needs one waits in the slice's ingress. Once the
+ingress is full the top stops its line bus, and ``dma_ready`` falls. No write
+is lost.
 
 The completions of writes to one line can return in any order, like those of
 different lines (section 3.2).
@@ -512,12 +521,15 @@ Line state when the snoop is looked up                Answer on ``isr``  Recorde
 ====================================================  =================  ======================
 no entry                                              I                  nothing
 entries in FILL or WAIT only                          I                  nothing
-active entry in SNOOP, INV not yet sent               I                  nothing
-active entry in SNOOP, INV sent                       CNFLT              CNFLT sent to socket P
+active entry in SNOOP, before its first INV           I                  nothing
+active entry in SNOOP, from its first INV             CNFLT              CNFLT sent to socket P
 active entry in COMMIT, before its first ``wr`` beat  CNFLT              CNFLT sent to socket P
 active entry in COMMIT, from its first ``wr`` beat    held               nothing
 active entry in DONE                                  held               nothing
 ====================================================  =================  ======================
+
+An entry that retries therefore answers CNFLT also between the retry and its
+next INV.
 
 A held snoop is looked up again every cycle and is answered by the table once
 the active entry is freed, so it is answered CNFLT if a chained entry has sent
@@ -579,14 +591,14 @@ the line's state at that time.
 8.5 Stale and unexpected answers
 --------------------------------
 
-An ``rsp`` answer or ``fwd`` beat whose id names no entry in SNOOP, and a
-``fwd`` beat from a socket that has not answered that entry FWDM, is dropped
-and adds one to ``ERROR.STALE`` (rule 9). Its credit is returned as for any
-other transfer. A second answer from one socket to one INV is dropped and
-counted in the same way, and the entry keeps the first. An ``rsp`` answer of
-kind 3 is taken as I. A late answer from before a core reset could name a new
-entry with the same id, which is why the socket end of each link is reset with
-the agent (section 9).
+An ``rsp`` answer of any kind or a ``fwd`` beat whose id names no entry in
+SNOOP, and a ``fwd`` beat from a socket that has not answered that entry FWDM,
+is dropped and adds one to ``ERROR.STALE`` (rule 9). Its credit is returned as
+for any other transfer. A second answer from one socket to one INV is dropped
+and counted in the same way, and the entry keeps the first. An ``rsp`` answer
+of kind 3 that is not dropped is taken as I. A late answer from before a core
+reset could name a new entry with the same id, which is why the socket end of
+each link is reset with the agent (section 9).
 
 A socket sends its FWDM answer on ``rsp`` no later than the first ``fwd`` beat
 of the line, in the same cycle or earlier. The two beats can arrive in either
@@ -653,10 +665,14 @@ falls, which the registered ``dma_ready`` could not stop.
 8.9 Register ring requests
 --------------------------
 
-A request is answered busy from the cycle in which the agent takes another
-request until the last word of that request's response has been sent. The order
-of the agent's response and the packets that it forwards is free, and a
-response leaves between forwarded packets.
+A read request, or a write request with its data word, is given a register
+access. A request is answered busy from the cycle in which the agent starts an
+access for another request until the last word of that request's response has
+been sent. Only a request given an access makes later requests busy, and a
+request answered busy or bad address without one (``op`` 0 or 3, or a write
+without its data word) does not. The order of the agent's response and the
+packets that it forwards is free, and a response leaves between forwarded
+packets.
 
 A read response always carries its data word, which is 0 unless the status is
 OK. A request with ``op`` 0 or 3, and a write request without its data word,
@@ -684,18 +700,18 @@ unanswered. The socket end of each link is reset with the agent and drops
 ``sktP_peer_up`` while it is in reset (*Illite-IOC Integration Notes*, section
 4.1), so no answer, beat or credit crosses the reset. When the reset ends,
 ``sktP_link_up`` rises, credits are granted by the rules of section 4.2, and
-``dma_ready`` rises once the logic behind it has left reset. A line offered in
-the first cycle after the reset ends waits until ``dma_ready`` is 1. A ring
-access to a core register during the reset, or in flight when it begins, is
-answered ``CORE_RESET``.
+``dma_ready`` rises once the logic behind it has left reset (section 2.1). A
+line offered in the first cycle after the reset ends waits until ``dma_ready``
+is 1. A ring access to a core register during the reset, or in flight when it
+begins, is answered ``CORE_RESET``.
 
-After ``rst_n`` rises, ring accesses to the core are still answered
-``CORE_RESET`` for about three ring cycles, until the core's level has crossed
-into the ring domain.
+A ring request that reaches ``ring_in`` at the fourth ``ring_clk`` edge after
+``rst_n`` rises, or later, is handled as usual. An earlier one can be answered
+``CORE_RESET``.
 
 A ring reset alone sets ``ring_out_valid`` to 0. A core access in flight when
 the ring reset begins is finished by the core and its answer is discarded. Ring
-words are taken from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises,
+words are taken from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
 and words that arrive earlier are neither taken nor forwarded. From that edge a
 request is handled as usual. DMA and socket traffic is not affected.
 

@@ -34,7 +34,7 @@ The agent side follows the entry states and rules of the specification
 (section 4). A DMA write is combined into the youngest entry of the line when
 that entry is in FILL, WAIT or SNOOP, and otherwise takes a new entry chained
 behind it. An incoming snoop is answered I without an active entry, CNFLT from
-the INV until the first ``wr`` beat, and is held from the first ``wr`` beat
+its first INV until the first ``wr`` beat, and is held from the first ``wr`` beat
 until the entry is freed. The specification holds snoops from the cycle after
 the commit picks the entry, which is earlier, so ``wr_cnflt`` is exact in both. The entry is freed, its REL sent and its
 completions returned when the home has ordered the write.

@@ -108,9 +108,9 @@ follows the same rules.
 The link levels are ``skt*_link_up`` (agent to socket), ``skt*_peer_up``
 (socket to agent), and between the partitions ``slice_up``, ``fab_up`` and
 ``top_up``. A level is registered and rises one cycle after its own logic
-leaves reset. A receiver grants its initial credits in consecutive cycles, so
-the sender can tell them from later returns. Because a receiver waits for its sender's level, no credit is lost
-whichever end leaves reset first.
+leaves reset. A receiver grants its initial credits in consecutive cycles.
+Because a receiver waits for its sender's level, no credit is lost whichever
+end leaves reset first.
 
 .. list-table:: Initial credits
    :header-rows: 1
@@ -173,7 +173,7 @@ Each socket link port ``sktP_`` has six channels. A transfer is a cycle with
      - the sender has its own request for the line outstanding
    * - 3
      - reserved
-     - taken as I, and not counted
+     - taken as I unless dropped by rule 9
 
 .. list-table:: Snoop kinds (``snp_kind``)
    :header-rows: 1
@@ -263,9 +263,9 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
 1. At most one entry of a line is past WAIT at a time, the line's active
    entry. An incoming snoop is answered I when the line has no active entry
    (no entry, or only entries in FILL or WAIT). From the cycle in which the
-   active entry's INV is issued until it issues its first ``wr`` beat, the
-   snoop is answered CNFLT, and the entry records that it answered CNFLT to
-   that socket.
+   active entry's first INV is issued until it issues its first ``wr`` beat,
+   also between a retry and the next INV, the snoop is answered CNFLT, and the
+   entry records that it answered CNFLT to that socket.
 2. From the cycle in which the active entry issues its first ``wr`` beat until
    it is freed, an incoming snoop of the line is held in the slice, unanswered.
    It is looked up again every cycle and is answered by rule 1 once the entry
@@ -298,14 +298,15 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
    behind the youngest one.
 8. Writes to different lines may complete in any order. The root port orders
    them by completions.
-9. An answer or forwarded beat whose ``id`` names no entry in SNOOP, a second
-   answer from one socket to one INV, or a beat for a socket that has not
-   answered FWDM, is dropped and counted in the error status (``STALE``
-   count). An answer of the reserved kind is taken as I.
+9. An answer of any kind or a forwarded beat whose ``id`` names no entry in
+   SNOOP, a second answer from one socket to one INV, or a beat for a socket
+   that has not answered FWDM, is dropped and counted in the error status
+   (``STALE`` count). An answer of the reserved kind that is not dropped is
+   taken as I.
 10. An FWDM beat is written under the DMA bytes only: the write mask is the
     inverse of the byte-valid mask.
-11. Before an entry in SNOOP has issued its INV, an incoming snoop of its line
-    is answered I. The socket's own request then meets the INV, which that
+11. Before an entry in SNOOP has issued its first INV, an incoming snoop of its
+    line is answered I. The socket's own request then meets the INV, which that
     socket answers CNFLT, and the entry retries.
 12. The tally copies its CNFLT-sent bits each time it issues an INV and applies
     rule 3 with that copy when it closes. A CNFLT sent after the INV therefore
@@ -475,34 +476,35 @@ back-pressure: the ring must leave at least two idle cycles between packets.
      - register byte address
 
 A request with ``hop`` not zero is forwarded with ``hop`` lowered by one. A
-response is forwarded unchanged. A request with ``hop`` zero is taken: a
-read is one header word, a write a header word and a data word. The agent
-answers with a response header (``resp`` = 1, ``status`` set, other fields
-copied), followed by the data word for a read. A request that arrives while the
-agent is still answering another is answered busy. The agent's response goes out
-between forwarded packets.
+response is forwarded unchanged. A request with ``hop`` zero is addressed to
+the agent: a read is one header word, a write a header word and a data word.
+The agent answers with a response header (``resp`` = 1, ``status`` set, other
+fields copied), followed by the data word for a read. The agent's response goes
+out between forwarded packets.
 
 A read response always carries its data word, which is zero unless the
-status is OK. A request with ``op`` 0 or 3, or a write without its data word, is
-answered bad address with a header alone. A request is answered busy from the
-cycle in which the agent takes another request until that request's response
-has been sent. A forwarded word leaves three ring cycles after it arrived, and
+status is OK. The ring side holds one register access at a time, for a read or
+for a write with its data word. A request that gets no access, because another
+is held or because it is not such a read or write, is answered busy or bad
+address without one, by the rules of the *Illite-IOC Interface*, sections 5
+and 8.9. A forwarded word leaves three ring cycles after it arrived, and
 the forwarding buffer holds four words, enough for one response inserted into
 the densest traffic that the two-cycle gap allows.
 
-After ``ring_rst_n`` rises, ring words are taken from the fifth ``ring_clk``
-edge. After ``rst_n`` rises, ring accesses are answered ``CORE_RESET`` for about
-three more ring cycles, until the core's level has crossed into the ring domain.
-Each reset must stay low for at least four cycles of its clock. Every core
-output reaches its reset value at the third rising ``clk`` edge after ``rst_n``
-falls (the synchronizer's clear, the top's register for each partition, the
-partition's input register), and the ring outputs at the second rising
-``ring_clk`` edge after ``ring_rst_n`` falls.
+Each reset must stay low for at least four cycles of its clock. A core reset
+reaches the logic through the synchronizer's clear, the top's register for each
+partition and the partition's input register. A ring reset reaches the ring
+interface through the synchronizer's clear and one register, and on release
+the synchronizer's two flops and that register hold it for three ``ring_clk``
+edges, so ring words are taken from the fourth. The cycles at which the ports
+enter and leave each reset are given in the *Illite-IOC Interface*, sections
+2.1 and 9.
 
 The ring side passes each access to the core through a four-phase request and
 acknowledge handshake over ``ioc_sync``, with address and data held stable while
-the request is high. When the core is in reset, or enters reset during an
-access, the access completes with status ``CORE_RESET``.
+the request is high. The core's level ``core_up`` crosses into the ring domain
+the same way. When the core is in reset, or enters reset during an access, the
+access completes with status ``CORE_RESET``.
 
 7.4 Core registers
 ------------------
