@@ -159,11 +159,12 @@ endif
 blocks:
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block $(TOP_VIEWS) || exit 1; done
 
-# Every level to GDS and its hand-off views, then the sign-off command and
-# the own checks
+# Every level to GDS and its hand-off views, the B0 ECO of every level on
+# them, then the sign-off command on A0 and B0 and the own checks
 signoff:
 	$(MAKE) --no-print-directory LEVEL=illite_ioc handoff
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block handoff || exit 1; done
+	$(MAKE) --no-print-directory b0
 	scripts/signoff.sh
 
 # ---------------------------------------------------------------------------

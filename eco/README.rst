@@ -113,7 +113,11 @@ A0, tightens the hold uncertainty of ``clk`` (and ``ring_clk`` at the top) to
 10 ps, reads the B0 constraints ``constraints/LEVEL.b0.MODE.sdc``, and holds
 the final layout to its A0 start in a ``[frozen]`` table. Its ``[vars]``
 ``a0_final`` and ``a0_synth`` name the A0 database folder and synthesized
-netlist (``-D a0_final=...`` for another copy).
+netlist (``-D a0_final=...`` for another copy). ``make signoff`` runs the
+B0 ECO of every level after the A0 hand-off, then ``scripts/signoff.sh``
+runs ``signoff run`` on the three A0 and the three B0 configurations, and
+``make views-b0`` copies the B0 views only where that level's B0 verdict is
+PASS or OPEN and newer than its final database.
 
 ``eco/equivalence.sh`` proves each B0 netlist against its A0 netlist. Fill
 and tap cells are removed, the combinational cells take their functions

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# signoff.sh : sign-off and own checks of every routed level
+# signoff.sh : sign-off and own checks of A0 and B0
 # ---------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -23,23 +23,27 @@ record() {
   fi
 }
 
-# The command's own verdict line decides, so an open item still counts as open
+# The command's own verdict line decides, so an open item still counts as
+# open. NAME is a configuration in signoff/, ioc_slice or ioc_slice_b0.
 signoff_level() {
-  local level=$1
-  signoff run signoff/$level.toml --out $out/$level > $out/$level.txt 2>&1
-  tail -n 1 $out/$level.txt
-  tail -n 1 $out/$level.txt | grep -q '^SIGNOFF PASS'
+  local name=$1
+  signoff run signoff/$name.toml --out $out/$name > $out/$name.txt 2>&1
+  tail -n 1 $out/$name.txt
+  tail -n 1 $out/$name.txt | grep -q '^SIGNOFF PASS'
 }
 
 # ---------------------------------------------------------------------------
-# Sign-off of each level
+# Sign-off of each level, A0 and B0
 # ---------------------------------------------------------------------------
-# The partitions run side by side, the top after them
-record signoff_ioc_slice signoff_level ioc_slice &
-slice_job=$!
-record signoff_ioc_fabric signoff_level ioc_fabric
-wait $slice_job
-record signoff_illite_ioc signoff_level illite_ioc
+# The partitions run side by side, the top after them. The hand-off copy of
+# each revision's views (make views) reads these verdicts.
+for revision in "" _b0; do
+  record signoff_ioc_slice$revision signoff_level ioc_slice$revision &
+  slice_job=$!
+  record signoff_ioc_fabric$revision signoff_level ioc_fabric$revision
+  wait $slice_job
+  record signoff_illite_ioc$revision signoff_level illite_ioc$revision
+done
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -58,6 +62,7 @@ for level in $levels; do
 done
 record xreset_rtl scripts/xreset/run.sh rtl
 record xreset_netlist scripts/xreset/run.sh netlist
+record xreset_final scripts/xreset/run.sh final
 
 # Every check that started must have left a verdict
 cat "$out"/*.verdict > $out/summary.txt

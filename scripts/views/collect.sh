@@ -42,6 +42,11 @@ level_root() {
   if [ "$1" = b0 ]; then echo "$build/b0/$2"; else echo "$build/$2"; fi
 }
 
+# Output of scripts/signoff.sh for one level, its last line the verdict
+verdict_file() {
+  if [ "$1" = b0 ]; then echo "$build/signoff/${2}_b0.txt"; else echo "$build/signoff/$2.txt"; fi
+}
+
 # ---------------------------------------------------------------------------
 # Missing and stale views
 # ---------------------------------------------------------------------------
@@ -55,6 +60,18 @@ for revision in "${revisions[@]}"; do
     for stamp in $root/final/final.sha $root/handoff/handoff.sha; do
       [ -f "$stamp" ] || problems+=("missing  $stamp (stage not completed)")
     done
+
+    # Sign-off verdict of this database. An open verdict (every miss on the
+    # pending list) is handed off and written to the manifest; a failed,
+    # missing or older one stops the copy.
+    verdict_file=$(verdict_file "$revision" "$level")
+    if [ ! -f "$verdict_file" ]; then
+      problems+=("missing  $verdict_file (signoff run not done)")
+    elif [ "$verdict_file" -ot "$root/final/final.odb" ]; then
+      problems+=("stale    $verdict_file is older than $root/final/final.odb")
+    elif ! tail -n 1 "$verdict_file" | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
+      problems+=("failed   $verdict_file: $(tail -n 1 "$verdict_file")")
+    fi
 
     # Views
     while read -r source name; do
@@ -101,8 +118,11 @@ for revision in "${revisions[@]}"; do
     done < <(views "$revision" "$level")
   done
 
-  # Manifest
+  # Manifest and verdicts
   (cd "$staging" && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | xargs sha256sum > MANIFEST)
+  for level in "${levels[@]}"; do
+    echo "$level $(tail -n 1 "$(verdict_file "$revision" "$level")")"
+  done > "$staging/VERDICTS"
 
   rm -rf "${out:?}/$revision"
   mv "$staging" "$out/$revision"
