@@ -282,7 +282,8 @@ Check                                   Result                                  
 ``scripts/scan_shift/run.sh LEVEL``     every chain flushed at every level (slice 8 chains, 76 s;    PASS
                                         fabric 8, 583 s; top 5, 249 s)
 ``scripts/xreset/run.sh rtl``           no control output unknown after reset                        PASS
-``scripts/xreset/run.sh netlist``       the same on each level's final netlist                       PASS
+``scripts/xreset/run.sh netlist``       the same on each level's synthesized netlist (R21 to R23's    PASS
+                                        synthesis); the final netlists were not simulated
 ======================================  ===========================================================  ======
 
 Insertion delay and skew at the register clock pins, as the targets script

@@ -192,4 +192,43 @@ if {[llength $macros]} {
   target macro_clock_offset_$corner $measured "[format %.1f $limit(macro_clock_offset)]ps" \
     [expr {$measured ne "" && $worst <= $limit(macro_clock_offset)}]
 }
+# ---------------------------------------------------------------------------
+# Register-file paths under the kit's corner spread
+# ---------------------------------------------------------------------------
+# The register files have a typical view only, which the SDC derates by 10%.
+# Here their delays and checks are scaled instead by the spread of the kit's
+# own flops, from the clock-to-output of DFFHQNx1_ASAP7_75t_R at the first
+# table entry (TT 46.9 ps, SS 68.9 ps, FF 33.8 ps), times the SDC's 5% OCV.
+set spread(ss) [expr {68.9 / 46.9 * 1.05}]
+set spread(ff) [expr {33.8 / 46.9 * 0.95}]
+if {[llength $macros]} {
+  set regfiles [get_cells -filter "ref_name =~ fakeregfile*"]
+  set check_kind [dict get {ss setup ff hold} $corner]
+  set delay_kind [dict get {ss max ff min} $corner]
+  set side [dict get {ss -late ff -early} $corner]
+  set_timing_derate $side -cell_delay $spread($corner) [get_lib_cells */fakeregfile_*]
+  set_timing_derate $side -cell_check $spread($corner) [get_lib_cells */fakeregfile_*]
+
+  set worst ""
+  foreach direction {from to} {
+    set paths [find_timing_paths -$direction $regfiles -path_delay $delay_kind -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      check regfile_paths_${direction}_$corner 0 "no timed path $direction a register file at $corner"
+      set worst unmeasured
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    report regfile_${check_kind}_$corner [format "worst path %s the register files %.1f ps, %s to %s" $direction $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$worst ne "unmeasured" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+    report_checks -$direction $regfiles -path_delay $delay_kind -format full_clock_expanded -digits 1
+  }
+  set measured [expr {$worst eq "" || $worst eq "unmeasured" ? "" : [format %.1fps $worst]}]
+  target regfile_${check_kind}_$corner $measured "[format %.1f [expr {0.0 - $limit(regfile_shortfall) + 0.0}]]ps" \
+    [expr {$measured ne "" && $worst >= -$limit(regfile_shortfall)}]
+  note [format "register files derated by %.3f at %s for the kit's corner spread" $spread($corner) $corner]
+}
 puts "SESSION done"

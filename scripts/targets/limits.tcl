@@ -22,6 +22,10 @@ set limit(hold_buffer_area)       10.0  ;# % of standard-cell area
 # Macro clock arrival minus the mean arrival of its launching flops
 set limit(macro_clock_offset)        0.0  ;# ps
 
+# Most that a register-file path's slack may fall below zero, with the
+# register files derated by the kit's corner spread
+set limit(regfile_shortfall)         0.0  ;# ps
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

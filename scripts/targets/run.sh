@@ -43,7 +43,11 @@ expected_lines() {
       for corner in ss ff; do
         echo "REPORT latency_$corner"
         [ "$level" = ioc_slice ] && echo "TARGET macro_clock_offset_$corner"
-      done ;;
+      done
+      if [ "$level" = ioc_slice ]; then
+        echo "TARGET regfile_setup_ss"
+        echo "TARGET regfile_hold_ff"
+      fi ;;
   esac
   return 0
 }

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 # scripts/xreset/run.sh rtl
 # scripts/xreset/run.sh netlist [LEVEL...]
+# scripts/xreset/run.sh final
 # scripts/xreset/run.sh expect-fail [CASE...]
 set -u
 cd "$(dirname "$0")/../.."
@@ -50,18 +51,20 @@ fabric_rtl() {
   echo "$dir/ioc_fabric_rtl.v"
 }
 
-# $(gate_level LEVEL DIR) prints the netlist, its flop wrappers and the
-# combinational cell models
+# $(gate_level NAME DIR NETLIST...) prints the netlists, joined as NAME, with
+# their flop wrappers
 gate_level() {
-  local level=$1 dir=$2
-  local netlist=build/$level/synth/synth.v
-  if [ ! -f "$netlist" ]; then
-    return 1
-  fi
+  local name=$1 dir=$2
+  shift 2
+  local netlist
+  for netlist in "$@"; do
+    [ -f "$netlist" ] || return 1
+  done
   mkdir -p "$dir"
-  tclsh scripts/xreset/gate_netlist.tcl "$seq_model" "$netlist" "$dir/$level.v" "$dir/flops.v" \
+  cat "$@" > "$dir/$name.in.v"
+  tclsh scripts/xreset/gate_netlist.tcl "$seq_model" "$dir/$name.in.v" "$dir/$name.v" "$dir/flops.v" \
     > "$dir/gate_netlist.log" 2>&1 || return 1
-  echo "$dir/$level.v $dir/flops.v $cell_models"
+  echo "$dir/$name.v $dir/flops.v"
 }
 
 # $(sources RTL_ROOT DIR NETLIST_LEVEL) prints every source of one run
@@ -70,16 +73,26 @@ sources() {
   local slice top fabric
   slice="$(ls $root/slice/*.sv)"
   top="$(ls $root/top/*.sv)"
+  local cells=""
   case $netlist_level in
-    ioc_slice)  slice=$(gate_level ioc_slice "$dir") || return 1 ;;
-    ioc_fabric) fabric=$(gate_level ioc_fabric "$dir") || return 1 ;;
-    illite_ioc) top=$(gate_level illite_ioc "$dir") || return 1 ;;
+    ioc_slice)  slice=$(gate_level ioc_slice "$dir" build/ioc_slice/synth/synth.v) || return 1 ;;
+    ioc_fabric) fabric=$(gate_level ioc_fabric "$dir" build/ioc_fabric/synth/synth.v) || return 1 ;;
+    illite_ioc) top=$(gate_level illite_ioc "$dir" build/illite_ioc/synth/synth.v) || return 1 ;;
+    final)
+      # Every level's final netlist in one file, since the top's instances
+      # of the partitions carry the scan ports that layout adds
+      top=$(gate_level final "$dir" build/ioc_slice/final/final.v build/ioc_fabric/final/final.v \
+            build/illite_ioc/final/final.v) || return 1
+      slice=" "
+      fabric=" "
+      ;;
   esac
+  [ "$netlist_level" = none ] || cells=$cell_models
   if [ -z "${fabric:-}" ]; then
     fabric=$(fabric_rtl "$root" "$dir") || return 1
   fi
   # The kit's SEQ models hold the flops and the clock gate of the RTL wrappers
-  echo scripts/xreset/xreset_tb.sv $root/ioc_pkg.sv $root/lib/*.sv $slice $fabric $top sim/*.v $seq_model
+  echo scripts/xreset/xreset_tb.sv $root/ioc_pkg.sv $root/lib/*.sv $slice $fabric $top $cells sim/*.v $seq_model
 }
 
 # ---------------------------------------------------------------------------
@@ -164,6 +177,18 @@ case $mode in
     done
     ;;
 
+  final)
+    for level in $levels; do
+      if [ ! -f build/$level/final/final.v ]; then
+        echo "xreset final: build/$level/final/final.v is missing"
+        status=1
+      fi
+    done
+    if [ $status = 0 ]; then
+      simulate final rtl final || status=1
+    fi
+    ;;
+
   expect-fail)
     # Each case is a patch of the RTL whose header names, on lines
     # "expect: OUTPUT", the outputs that must be reported unknown
@@ -208,7 +233,7 @@ case $mode in
     ;;
 
   *)
-    echo "usage: scripts/xreset/run.sh rtl | netlist [LEVEL...] | expect-fail [CASE...]"
+    echo "usage: scripts/xreset/run.sh rtl | netlist [LEVEL...] | final | expect-fail [CASE...]"
     exit 2
     ;;
 esac

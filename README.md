@@ -92,9 +92,10 @@ marked revision 1 come from the strip floorplan that revision 2 replaces
 | SLVT share | at most 28% of cells | slice 7.27% (R60); fabric 4.6% at global route | R60, R47 |
 | Hold buffers | under 10% of cell area | slice 2.38% (R60); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R60, R47, R56 |
 | Register files clocked ahead of their flops | every macro, SS and FF | slice -3.8 ps at SS, -1.8 ps at FF at the least (R60; R57: -18.5 / -10.1 ps) | R60, R57 |
+| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | slice +22.9 ps setup at SS and +32.0 ps hold at FF at global route, estimated parasitics (R73, estimate) | R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
 | Scan shift, every chain | flushes | slice 8 chains pass on R59's final database (988 cycles, R60); revision 1: every level | R60, R57; R24 |
-| Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: every final netlist | R34; R24 |
+| Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0 | every bench run of R34 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | R34 |
 | Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,829 on R59's final database (R60; 34,827 at global route); fabric 74,391 at global route; top 18,662 at global route on the clock-tree views | R60, R59, R52, R56 |
@@ -161,9 +162,10 @@ Other targets:
 | `make LEVEL=ioc_slice final` | one level to GDS (stages `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `fill`, `final`) |
 | `make LEVEL=ioc_slice handoff` | a partition's hand-off LEF and Liberty, which the top is built on, and a level's SDC of each mode, from its final database |
 | `make LEVEL=ioc_slice abstract` | a partition's views from its clock tree stage, for an early top (`TOP_VIEWS=abstract`) |
-| `make LEVEL=ioc_slice b0` | the B0 ECO of a level on a copy of its A0 final database (`eco/`) |
+| `make b0` | the B0 ECO of every level on copies of the A0 final databases, with its reports, equivalence and checks (`eco/`) |
 | `scripts/top_lvs/run.sh` | the top's own LVS stand-in, and with `--expect-fail` its bad cases |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | every level to GDS and its B0 ECO, then `signoff run` on each level's A0 and B0 configuration and the project's own checks (`scripts/signoff.sh`) |
+| `make views` | each revision's hand-off views, copied only where that level's sign-off verdict (PASS, or OPEN with every miss pending) is newer than its database |
 | `make bench` | the testbench on the RTL at every level, through sign-off |
 | `make model` | the protocol models (outside CI) |
 | `make LEVEL=ioc_slice check-floorplan` | floorplan and scan targets of a placed level |
