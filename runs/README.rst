@@ -10,6 +10,13 @@ at SS with 5% derates and 35 ps of setup uncertainty, and hold at FF. Area is
 the standard-cell area without taps or macros. Overflow and DRC are blank
 until a run reaches global and detailed routing.
 
+Every timing figure of the slice, and of the top and flat timing through the
+slice, is an estimate: the register files have a typical-only Liberty view,
+read at every corner with a 10% derate in the slice's SDC, which the kit's
+own corner spread of about +47% at SS and -28% at FF does not support. The
+targets script reports the register-file paths again with that spread
+(``regfile_setup_ss``, ``regfile_hold_ff``).
+
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 Run  Commit   Level       Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area um2
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========

@@ -75,24 +75,33 @@ it. Setup is at SS with 5% derates and 35 ps uncertainty, hold at FF. Rows
 marked revision 1 come from the strip floorplan that revision 2 replaces
 (R21 to R24, commit d69d7f4).
 
+The register files have a typical-only Liberty view (0.7 V, 25 C), read at
+every corner and derated by 10% in the slice's SDC. Every setup, hold, slew
+and clock figure of the slice, and of the top and flat timing through the
+slice, rests on that view and is an estimate, marked (est.) below. The kit's
+own flops spread much wider between corners (DFFHQNx1 clock-to-output 68.9,
+46.9 and 33.8 ps at SS, TT and FF), so the 10% derate is not shown to cover
+SS and FF. The register-file row below reports the worst register-file paths
+again with that spread.
+
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Outline | 2:1, long edge north, at most 111,000 um2 | 470.88 x 235.44 um, 110,864 um2 | floorplan, eeac705 |
 | Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
-| Placed / global-route WNS at SS | within about 5% of the period | slice +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
+| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
 | Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R70, R37 |
-| Setup at sign-off, SS | no violation | slice +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
-| Hold at sign-off, every corner | no violation | slice +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
-| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
+| Setup at sign-off, SS | no violation | slice (est.) +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
+| Hold at sign-off, every corner | no violation | slice (est.) +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
+| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
 | Routing, LVS, DRC at sign-off | none | slice routing, LVS and DRC pass on the grid of 10b621b (R60); R58: DRC 63 markers of M6.W.2 on the 0.864 um straps; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R60, R58, R34; R22, R23 |
 | Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
 | Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.670%, VSS 0.965% on the grid of 10b621b (R60), 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric on R52's grid: 0.85% / 0.90% from the flow's own analysis at placement (FF, not sign-off, R67; 0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R60, R58, R34, R67; R22, R23 |
 | Utilization | slice 52%, fabric at most 50% | slice 49.93% on R59's final database (R60); fabric 42.3% at global route | R60, R47 |
 | SLVT share | at most 28% of cells | slice 7.27% (R60); fabric 4.6% at global route | R60, R47 |
 | Hold buffers | under 10% of cell area | slice 2.38% (R60); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R60, R47, R56 |
-| Register files clocked ahead of their flops | every macro, SS and FF | slice -3.8 ps at SS, -1.8 ps at FF at the least (R60; R57: -18.5 / -10.1 ps) | R60, R57 |
-| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | slice +22.9 ps setup at SS and +32.0 ps hold at FF at global route, estimated parasitics (R73, estimate) | R73 |
+| Register files clocked ahead of their flops | every macro, SS and FF | slice (est.) -3.8 ps at SS, -1.8 ps at FF at the least (R60; R57: -18.5 / -10.1 ps) | R60, R57 |
+| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | slice (est.) +22.9 ps setup at SS and +32.0 ps hold at FF at global route, placement parasitics (R73) | R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
 | Scan shift, every chain | flushes | slice 8 chains pass on R59's final database (988 cycles, R60); revision 1: every level | R60, R57; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
