@@ -146,7 +146,9 @@ only for its own requests.
 
 The ring has no back-pressure. Whatever drives ``ring_in`` must leave at least
 two idle cycles between packets, and each agent keeps the same gap on
-``ring_out``. A request to an agent that is still serving the register access
+``ring_out``. A ring master must also leave idle time for the agents'
+answers, by the rule of the *Illite-IOC Interface*, section 5: one cycle owed
+for each request that it sends to any agent, at most five owed. A request to an agent that is still serving the register access
 of another request is answered busy (*Illite-IOC Interface*, section 8.9), so
 software should wait for each response before it sends the next request to the
 same agent. Agents on one ring are addressed by ``hop``, the number of agents

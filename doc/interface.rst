@@ -365,6 +365,16 @@ A packet is a series of 32-bit words in consecutive cycles with
 ``ring_in_valid`` high, and ``ring_in_last`` marks its last word. The ring has
 no back-pressure, so it must leave at least two idle cycles between packets.
 ``ring_out`` drives the next agent's ``ring_in`` and keeps the same gap.
+
+Because an answer can be one word longer than its request, a ring master must
+also leave idle time for the answers. It owes one cycle for every request that
+it addresses to any agent of the ring, and every idle cycle that it leaves
+beyond the two-cycle gap pays one owed cycle back, down to zero. It must never
+owe more than five cycles, counting the request just sent. Within this rule no
+request and no forwarded word is lost on a ring of two agents. An answer goes
+out in idle time, so it can wait until the master has paid what it owes.
+Beyond the rule an agent can leave a request unanswered, but it never drops
+or splits a forwarded packet while the two-cycle gap is kept.
 The header word is the first word of a packet, and its fields are listed in the
 following table.
 
@@ -679,13 +689,14 @@ OK. A request with ``op`` 0 or 3, and a write request without its data word,
 is answered bad address with a header alone.
 
 When no response has been inserted ahead of it, a forwarded word leaves
-``ring_out`` three ring cycles after it arrived. A response inserted between
-forwarded packets delays the words behind it, which wait in a forwarding buffer
-of four words. The buffer holds enough for one response inserted into the
-densest traffic that the two-cycle gap allows.
-
-A forwarded word waits at most the two words of one inserted response, so it
-leaves ``ring_out`` at most five ring cycles after it arrived.
+``ring_out`` three ring cycles after it arrived, counted from its cycle on
+``ring_in`` to its cycle on ``ring_out``. Forwarded words go ahead of the
+agent's responses, and a response starts only between packets while no
+forwarded word has waited. A two-word response inserted ahead of a word delays
+it by its two words and the two idle cycles after them, and no later response
+adds to that delay, so a forwarded word leaves ``ring_out`` at most seven ring
+cycles after it arrived. A forwarded packet always leaves whole, with no idle
+cycle between its words, as long as ``ring_in`` keeps the two-cycle gap.
 
 A ring master must not send a read request of more than one word or a write
 request of more than two, and the agent's answer to one is not specified. Header

@@ -487,9 +487,14 @@ status is OK. The ring side holds one register access at a time, for a read or
 for a write with its data word. A request that gets no access, because another
 is held or because it is not such a read or write, is answered busy or bad
 address without one, by the rules of the *Illite-IOC Interface*, sections 5
-and 8.9. A forwarded word leaves three ring cycles after it arrived, and
-the forwarding buffer holds four words, enough for one response inserted into
-the densest traffic that the two-cycle gap allows.
+and 8.9. Forwarded words wait in a buffer of four words and go ahead of the
+agent's own answers. The response of a register access waits in the access
+slot, and busy and bad-address answers wait in a queue of five, until an idle
+cycle between packets finds no forwarded word kept waiting. Under the ring
+master's rule of the *Illite-IOC Interface*, section 5, an agent holds at most
+twelve cycles of answers when a request arrives (four owed by the master, four
+held back by the agent before it on the ring and four of its own register
+access), which is four answers of three or more cycles and the new one.
 
 Each reset must stay low for at least four cycles of its clock. A core reset
 reaches the logic through the synchronizer's clear, the top's register for each

@@ -32,7 +32,17 @@ module ioc_top_ring (
   localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd2;
   localparam logic [1:0] STATUS_BUSY        = 2'd3;
 
+  // A forwarded word waits at most four cycles behind one inserted answer,
+  // however many are queued, so packets that keep the two-cycle gap fill at
+  // most three entries. The fourth lets a header be taken only with room for
+  // its data word as well.
   localparam int FIFO_DEPTH = 4;
+
+  // When a request arrives, an agent holds at most twelve ring cycles of
+  // answers: four owed by the ring master, four kept back by the agent before
+  // it on the ring and four of its own register access. An answer takes three
+  // or four cycles, so five entries hold these and the new one.
+  localparam int ANSWER_DEPTH = 5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -43,17 +53,30 @@ module ioc_top_ring (
     RESPOND
   } access_state_t;
 
+  typedef enum logic [1:0] {
+    FORWARD,
+    RESPONSE,
+    ANSWER
+  } source_t;
+
   typedef struct packed {
     logic        last;
     logic [31:0] data;
   } word_t;
+
+  // A stream answer keeps the request fields that it returns
+  typedef struct packed {
+    logic [1:0]  op;
+    logic        bad_address;
+    logic [22:0] fields;
+  } answer_t;
 
   // Input stage
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_last;
   logic        at_header;
-  logic        packet_taken;
+  logic        packet_kept;
 
   logic        header;
   logic        is_response;
@@ -62,8 +85,6 @@ module ioc_top_ring (
   logic        take;
   logic        slot_load;
   logic        answer_now;
-  logic [1:0]  answer_status;
-  logic        filler;
 
   // Forwarding buffer
   word_t       fifo [FIFO_DEPTH];
@@ -71,9 +92,21 @@ module ioc_top_ring (
   logic [1:0]  fifo_write_pointer;
   logic [1:0]  fifo_read_pointer;
   logic [2:0]  fifo_count;
+  logic [2:0]  fifo_left;
+  logic        fifo_fresh;
   logic        push;
   word_t       push_word;
   logic        pop;
+
+  // Answer queue
+  answer_t     answers [ANSWER_DEPTH];
+  answer_t     answer_entry;
+  answer_t     answer_head;
+  logic [2:0]  answer_write_pointer;
+  logic [2:0]  answer_read_pointer;
+  logic [2:0]  answer_count;
+  logic        answer_push;
+  logic        answer_pop;
 
   // Access slot
   access_state_t state;
@@ -87,12 +120,16 @@ module ioc_top_ring (
 
   // Output stage
   logic        in_packet;
-  logic        from_response;
+  source_t     source;
   logic [1:0]  gap;
+  logic        boundary;
+  logic        insert_ok;
   logic        response_ready;
+  logic        response_send;
   logic        response_done;
   word_t       response_header;
   logic [31:0] response_data;
+  word_t       answer_header;
 
   // ---------------------------------------------------------------------------
   // Input stage and packet parse
@@ -116,57 +153,48 @@ module ioc_top_ring (
   assign take        = header && !is_response && (hop == 4'd0);
 
   // A taken read, or a taken write with its data word to follow, uses the
-  // access slot. Every other taken request is answered in the stream.
+  // access slot. Every other taken request is answered from the answer queue.
   assign slot_load  = take && (state == IDLE) && ((op == OP_READ) || ((op == OP_WRITE) && !in_last));
   assign answer_now = take && !slot_load;
 
-  assign answer_status = (state == IDLE) ? STATUS_BAD_ADDRESS : STATUS_BUSY;
-
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      at_header    <= 1'b1;
-      packet_taken <= 1'b0;
-      filler       <= 1'b0;
+      at_header   <= 1'b1;
+      packet_kept <= 1'b0;
     end else begin
       if (in_valid) begin
         at_header <= in_last;
       end
       if (header) begin
-        packet_taken <= take;
+        packet_kept <= push;
       end
-      filler <= answer_now && (op == OP_READ);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Forwarding buffer
   // ---------------------------------------------------------------------------
-  // The word of the cycle after an answered read is its zero data word. The
-  // ring leaves two idle cycles after a packet, so no forwarded word is lost.
+  // Entries still held after this cycle's pop
+  assign fifo_left = fifo_count - {2'b00, pop};
+
+  // A packet whose header finds no room for two words is dropped whole. Only
+  // traffic that breaks the two-cycle gap gets here.
   always_comb begin
     push           = 1'b0;
     push_word.last = in_last;
     push_word.data = in_data;
-    if (filler) begin
-      push           = 1'b1;
-      push_word.last = 1'b1;
-      push_word.data = '0;
-    end else if (answer_now) begin
-      push           = 1'b1;
-      push_word.last = (op != OP_READ);
-      push_word.data = {1'b1, in_data[30:25], answer_status, in_data[22:0]};
-    end else if (header && !take) begin
-      push = 1'b1;
+    if (header && !take) begin
+      push = (fifo_left <= 3'(FIFO_DEPTH - 2));
       if (!is_response) begin
         push_word.data[28:25] = hop - 4'd1;
       end
-    end else if (in_valid && !at_header && !packet_taken) begin
-      push = 1'b1;
+    end else if (in_valid && !at_header) begin
+      push = packet_kept && (fifo_left != 3'(FIFO_DEPTH));
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (push && (fifo_count != 3'(FIFO_DEPTH))) begin
+    if (push) begin
       fifo[fifo_write_pointer] <= push_word;
     end
   end
@@ -176,14 +204,49 @@ module ioc_top_ring (
       fifo_write_pointer <= '0;
       fifo_read_pointer  <= '0;
       fifo_count         <= '0;
+      fifo_fresh         <= 1'b0;
     end else begin
-      if (push && (fifo_count != 3'(FIFO_DEPTH))) begin
+      if (push) begin
         fifo_write_pointer <= fifo_write_pointer + 2'd1;
       end
       if (pop) begin
         fifo_read_pointer <= fifo_read_pointer + 2'd1;
       end
-      fifo_count <= fifo_count + {2'b00, push && (fifo_count != 3'(FIFO_DEPTH))} - {2'b00, pop};
+      fifo_count <= fifo_left + {2'b00, push};
+      fifo_fresh <= push && (fifo_left == 3'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Answer queue
+  // ---------------------------------------------------------------------------
+  // A request that finds the queue full is not answered. Only a ring master
+  // that owes more idle cycles than allowed gets here.
+  assign answer_push = answer_now && (answer_count != 3'(ANSWER_DEPTH));
+
+  assign answer_entry.op          = op;
+  assign answer_entry.bad_address = (state == IDLE);
+  assign answer_entry.fields      = in_data[22:0];
+
+  always_ff @(posedge ring_clk) begin
+    if (answer_push) begin
+      answers[answer_write_pointer] <= answer_entry;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      answer_write_pointer <= '0;
+      answer_read_pointer  <= '0;
+      answer_count         <= '0;
+    end else begin
+      if (answer_push) begin
+        answer_write_pointer <= (answer_write_pointer == 3'(ANSWER_DEPTH - 1)) ? 3'd0 : answer_write_pointer + 3'd1;
+      end
+      if (answer_pop) begin
+        answer_read_pointer <= (answer_read_pointer == 3'(ANSWER_DEPTH - 1)) ? 3'd0 : answer_read_pointer + 3'd1;
+      end
+      answer_count <= answer_count + {2'b00, answer_push} - {2'b00, answer_pop};
     end
   end
 
@@ -314,12 +377,28 @@ module ioc_top_ring (
   assign response_header.data = {1'b1, slot_header[28:23], status, slot_header[22:0]};
   assign response_data        = (status == STATUS_OK) ? read_data : 32'd0;
 
+  assign answer_head        = answers[answer_read_pointer];
+  assign answer_header.last = (answer_head.op != OP_READ);
+  assign answer_header.data = {1'b1, answer_head.op, 4'd0,
+                               answer_head.bad_address ? STATUS_BAD_ADDRESS : STATUS_BUSY,
+                               answer_head.fields};
+
   assign fifo_head = fifo[fifo_read_pointer];
 
-  assign pop = (fifo_count != 3'd0) && (in_packet ? !from_response : (gap == 2'd0) && !response_ready);
+  // A response or answer goes out only between packets, and only while no
+  // forwarded word has been kept waiting. One inserted ahead of a word that
+  // arrived in the previous cycle delays it by four cycles at most, and no
+  // later insertion adds to that delay.
+  assign boundary  = !in_packet && (gap == 2'd0);
+  assign insert_ok = boundary && ((fifo_count == 3'd0) || fifo_fresh);
 
-  assign response_done = (in_packet && from_response) ||
-                         (!in_packet && (gap == 2'd0) && response_ready && response_header.last);
+  assign response_send = insert_ok && response_ready;
+  assign answer_pop    = insert_ok && !response_ready && (answer_count != 3'd0);
+
+  assign pop = (fifo_count != 3'd0) &&
+               (in_packet ? (source == FORWARD) : (boundary && !response_send && !answer_pop));
+
+  assign response_done = (in_packet && (source == RESPONSE)) || (response_send && response_header.last);
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -327,26 +406,35 @@ module ioc_top_ring (
       ring_out_data  <= '0;
       ring_out_last  <= 1'b0;
       in_packet      <= 1'b0;
-      from_response  <= 1'b0;
+      source         <= FORWARD;
       gap            <= 2'd0;
     end else begin
       ring_out_valid <= 1'b0;
       if (gap != 2'd0) begin
         gap <= gap - 2'd1;
       end
-      if (in_packet && from_response) begin
+      if (in_packet && (source != FORWARD)) begin
         ring_out_valid <= 1'b1;
-        ring_out_data  <= response_data;
+        ring_out_data  <= (source == RESPONSE) ? response_data : 32'd0;
         ring_out_last  <= 1'b1;
         in_packet      <= 1'b0;
         gap            <= 2'd2;
-      end else if (!in_packet && (gap == 2'd0) && response_ready) begin
+      end else if (response_send) begin
         ring_out_valid <= 1'b1;
         ring_out_data  <= response_header.data;
         ring_out_last  <= response_header.last;
         in_packet      <= !response_header.last;
-        from_response  <= 1'b1;
+        source         <= RESPONSE;
         if (response_header.last) begin
+          gap <= 2'd2;
+        end
+      end else if (answer_pop) begin
+        ring_out_valid <= 1'b1;
+        ring_out_data  <= answer_header.data;
+        ring_out_last  <= answer_header.last;
+        in_packet      <= !answer_header.last;
+        source         <= ANSWER;
+        if (answer_header.last) begin
           gap <= 2'd2;
         end
       end else if (pop) begin
@@ -354,7 +442,7 @@ module ioc_top_ring (
         ring_out_data  <= fifo_head.data;
         ring_out_last  <= fifo_head.last;
         in_packet      <= !fifo_head.last;
-        from_response  <= 1'b0;
+        source         <= FORWARD;
         if (fifo_head.last) begin
           gap <= 2'd2;
         end
