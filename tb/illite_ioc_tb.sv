@@ -568,14 +568,26 @@ module illite_ioc_tb;
     longint      start;
   } ring_packet_t;
 
+  // Words of ring_out by the rising ring_clk edge that launched them
+  typedef struct {
+    longint      at;
+    logic [31:0] data;
+    logic        last;
+  } ring_word_t;
+
   ring_packet_t ring_received [$];
   ring_packet_t ring_building;
+  ring_word_t   ring_out_words [$];
+  bit           ring_logging    = 1'b0;
+  longint       ring_edges      = 0;
   bit           ring_assembling = 1'b0;
   longint       ring_cycle      = 0;
   longint       ring_last_end   = -10;
   int           ring_low_edges  = 0;
   int           ring_high_edges = 0;
   bit           ring_was_reset  = 1'b0;
+
+  always @(posedge ring_clk) ring_edges++;
 
   always @(negedge ring_clk) begin
     bit ring_quiet;
@@ -603,6 +615,7 @@ module illite_ioc_tb;
         ring_building.start = ring_cycle;
         ring_assembling = 1'b1;
       end
+      if (ring_logging) ring_out_words.push_back('{at: ring_edges, data: ring_out_data, last: ring_out_last});
       if (ring_building.count < 4) ring_building.words[ring_building.count] = ring_out_data;
       ring_building.count++;
       if (ring_out_last === 1'b1) begin
@@ -1217,8 +1230,96 @@ module illite_ioc_tb;
     end
     measure_rate(200, 600, "aligned_rate_pct");
     drain(2000);
+    test_streams();
     expect_register(REG_LINES, 32'(model.lines_accepted), "LINES");
     expect_register(REG_COMPLETIONS, 32'(model.completions), "COMPLETIONS");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // streams: page-aligned sequential streams at one line a cycle
+  // ------------------------------------------------------------------------
+  localparam int STREAM_WARM_CYCLES    = 1500;
+  localparam int STREAM_MEASURE_CYCLES = 4000;
+
+  // Placements come from their own source, so that every run that plays the
+  // streams places them alike
+  random_source placement;
+
+  // Random 4 KB page as a line address
+  function automatic line_addr_t random_page();
+    line_addr_t line;
+    line = line_addr_t'(placement.next());
+    line[ADDR_BITS-1] = 1'b0;
+    line[5:0]         = '0;
+    return line;
+  endfunction
+
+  // Pages whose lines at every offset fall in one slice. The pages share
+  // bits 19:0, which no stream carries out of, and their upper bits fold to
+  // one slice.
+  function automatic void same_slice_pages(int streams, int length, output line_addr_t pages [$]);
+    line_addr_t low;
+    logic [1:0] slice;
+    pages.delete();
+    low   = line_addr_t'(placement.next()) & 46'h7_FFC0;
+    slice = 2'(placement.range(0, 3));
+    for (int stream = 0; stream < streams; stream++) begin
+      line_addr_t high;
+      high = line_addr_t'(placement.next()) & ~46'hF_FFFF;
+      high[ADDR_BITS-1] = 1'b0;
+      high ^= line_addr_t'(slice_of(high) ^ slice) << 20;
+      pages.push_back(high | low);
+    end
+    for (int offset = 0; offset < length; offset++) begin
+      foreach (pages[stream]) begin
+        if (slice_of(pages[stream] + line_addr_t'(offset)) != slice_of(pages[0] + line_addr_t'(offset))) begin
+          fail($sformatf("streams: line %0d of page %s is not in the slice of the others", offset, hex_line(pages[stream])));
+        end
+      end
+    end
+  endfunction
+
+  // Line k of every stream in turn, then line k+1, counted in lines a
+  // cycle over a window after the warm-up
+  task automatic stream_rate(input string name, input line_addr_t pages [$], output longint taken);
+    longint first;
+    for (int index = 0; index < STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 200; index++) begin
+      push_full(pages[index % pages.size()] + line_addr_t'(index / pages.size()));
+    end
+    wait_cycles(STREAM_WARM_CYCLES);
+    first = accepted_total;
+    wait_cycles(STREAM_MEASURE_CYCLES);
+    taken = accepted_total - first;
+    if (taken < STREAM_MEASURE_CYCLES) fail($sformatf("%s: %0d lines taken in %0d cycles", name, taken, STREAM_MEASURE_CYCLES));
+    dma_queue.delete();
+    drain(3000);
+  endtask
+
+  // Two placements of each stream count, and the figure of the slower
+  task automatic test_streams();
+    line_addr_t pages [$];
+    longint     taken;
+    longint     fewest;
+    placement = new(64'(seed) ^ 64'h5354_5245_414D);
+    cycle_limit += 7 * (STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 1000);
+    set_answers(1, 64);
+    set_apply(1, 2);
+    cpl_ready_percent = 100;
+    dma_gap_percent   = 0;
+    for (int streams = 4; streams <= 16; streams *= 2) begin
+      fewest = STREAM_MEASURE_CYCLES;
+      for (int round = 0; round < 2; round++) begin
+        pages.delete();
+        repeat (streams) pages.push_back(random_page());
+        stream_rate($sformatf("%0d streams, placement %0d", streams, round), pages, taken);
+        if (taken < fewest) fewest = taken;
+      end
+      $display("FIGURE stream%0d_rate_pct %0.1f", streams, 100.0 * real'(fewest) / real'(STREAM_MEASURE_CYCLES));
+    end
+    same_slice_pages(8, (STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 200) / 8, pages);
+    stream_rate("8 streams in one slice a turn", pages, taken);
+    $display("FIGURE slice_turn_rate_pct %0.1f", 100.0 * real'(taken) / real'(STREAM_MEASURE_CYCLES));
+    set_apply(1, 4);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2112,6 +2213,318 @@ module illite_ioc_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // ring_forward: forwarded packets beside the agent's own answers
+  // ------------------------------------------------------------------------
+  // Idle ring cycles after each request to the agent in the dense stream.
+  // A read's answer is a word longer than its request and the ring has no
+  // back-pressure, so the master leaves one idle cycle more than the two
+  // between packets.
+  localparam int          RING_REQUEST_GAP   = 3;
+  // Forwarding latency in ring cycles: alone, and with one answer inserted
+  // ahead of the word
+  localparam int          RING_LATENCY_PLAIN = 3;
+  localparam int          RING_LATENCY_LIMIT = 7;
+  localparam logic [15:0] REG_NONE           = 16'h40;
+
+  typedef struct {
+    bit          valid;
+    logic [31:0] data;
+    logic        last;
+  } ring_slot_t;
+
+  // Packet with the edge of each word
+  typedef struct {
+    logic [31:0] words [2];
+    longint      at [2];
+    int          count;
+  } ring_timed_t;
+
+  ring_slot_t ring_slots [$];
+  int         ring_serial      = 0;
+  int         ring_request_gap = RING_REQUEST_GAP;
+
+  function automatic void ring_idle(int count);
+    repeat (count) ring_slots.push_back('{valid: 1'b0, data: '0, last: 1'b0});
+  endfunction
+
+  function automatic void ring_packet(logic [31:0] header, logic [31:0] data, int count, int idle);
+    ring_slots.push_back('{valid: 1'b1, data: header, last: count == 1});
+    if (count == 2) ring_slots.push_back('{valid: 1'b1, data: data, last: 1'b1});
+    ring_idle(idle);
+  endfunction
+
+  // A packet of another agent carries its serial number in the address
+  // field, so each can be told apart. A hop of 0 draws one.
+  function automatic void ring_other(bit response, int count, int hop, int idle);
+    logic [1:0]  op;
+    logic [1:0]  status;
+    logic [31:0] header;
+    op     = (count == 2) == response ? RING_READ : RING_WRITE;
+    status = response ? 2'(rng.range(0, 3)) : 2'd0;
+    if (hop == 0) hop = rng.range(1, 15);
+    header = {response, op, 4'(hop), status, 7'(rng.range(0, 127)), 16'(ring_serial)};
+    ring_packet(header, {4'h5, 12'(ring_serial), 16'hFFFF}, count, idle);
+    ring_serial++;
+  endfunction
+
+  function automatic void ring_own(logic [1:0] op, logic [15:0] address, int idle);
+    ring_packet(ring_header(1'b0, op, 4'd0, 2'd0, address), 32'h0, op == RING_WRITE ? 2 : 1, idle);
+  endfunction
+
+  // Drive one slot a ring cycle. A word is noted by the rising edge that
+  // starts its cycle on ring_in, as ring_out words are by the edge that
+  // launches them, so a forwarded word leaves RING_LATENCY_PLAIN edges later.
+  task automatic ring_play(output ring_word_t sent [$]);
+    sent.delete();
+    foreach (ring_slots[index]) begin
+      @(negedge ring_clk);
+      ring_in_valid = ring_slots[index].valid;
+      ring_in_data  = ring_slots[index].data;
+      ring_in_last  = ring_slots[index].last;
+      if (ring_slots[index].valid) sent.push_back('{at: ring_edges, data: ring_slots[index].data, last: ring_slots[index].last});
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    ring_in_last  = 1'b0;
+    ring_slots.delete();
+  endtask
+
+  function automatic void ring_group(string name, ring_word_t words [$], bit whole, output ring_timed_t packets [$]);
+    ring_timed_t building;
+    packets.delete();
+    building.count = 0;
+    foreach (words[index]) begin
+      if (building.count < 2) begin
+        building.words[building.count] = words[index].data;
+        building.at[building.count]    = words[index].at;
+      end
+      if (whole && building.count != 0 && words[index].at != words[index - 1].at + 1) begin
+        fail($sformatf("%s: %0d idle ring cycles between words %0d and %0d of packet 0x%08h on ring_out", name,
+                       words[index].at - words[index - 1].at - 1, building.count - 1, building.count, building.words[0]));
+      end
+      building.count++;
+      if (words[index].last) begin
+        packets.push_back(building);
+        building.count = 0;
+      end
+    end
+    if (building.count != 0) fail($sformatf("%s: packet 0x%08h on ring_out has no last word", name, building.words[0]));
+  endfunction
+
+  function automatic logic [31:0] ring_register_value(logic [15:0] address);
+    return address == REG_ID ? ID_VALUE : home_register;
+  endfunction
+
+  // Every forwarded packet leaves ring_out once, whole, unaltered but for
+  // the hop and in order, and every request to the agent is answered. The
+  // latency is bounded by limit unless it is negative.
+  function automatic void ring_score(string name, ring_word_t sent [$], ring_word_t seen [$], int limit, output int worst);
+    ring_timed_t inputs [$];
+    ring_timed_t outputs [$];
+    ring_timed_t expected [$];
+    ring_timed_t requests [$];
+    ring_timed_t answers [$];
+    int          answer_of [$];
+    int          next;
+    int          words_checked;
+    worst         = 0;
+    words_checked = 0;
+    ring_group(name, sent, 1'b0, inputs);
+    ring_group(name, seen, 1'b1, outputs);
+
+    // Expected forwarded packets and the requests to the agent
+    foreach (inputs[index]) begin
+      ring_timed_t packet;
+      packet = inputs[index];
+      if (!packet.words[0][31] && packet.words[0][28:25] == 4'd0) requests.push_back(packet);
+      else begin
+        if (!packet.words[0][31]) packet.words[0][28:25] = packet.words[0][28:25] - 4'd1;
+        expected.push_back(packet);
+      end
+    end
+
+    // Forwarded packets in order; the agent's answers have resp set and hop 0
+    next = 0;
+    foreach (outputs[index]) begin
+      ring_timed_t packet;
+      int          found;
+      packet = outputs[index];
+      if (packet.words[0][31] && packet.words[0][28:25] == 4'd0) begin
+        answers.push_back(packet);
+        continue;
+      end
+      found = -1;
+      for (int position = next; position < expected.size(); position++) begin
+        if (expected[position].words[0] === packet.words[0]) begin
+          found = position;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: ring_out packet 0x%08h (%0d words) in ring cycle %0d is no forwarded packet, or is out of order or repeated",
+                       name, packet.words[0], packet.count, packet.at[0]));
+        continue;
+      end
+      for (int position = next; position < found; position++) begin
+        fail($sformatf("%s: packet 0x%08h of another agent, on ring_in in ring cycle %0d, never left ring_out in its place", name,
+                       expected[position].words[0], expected[position].at[0]));
+      end
+      next = found + 1;
+      if (packet.count != expected[found].count || (packet.count == 2 && packet.words[1] !== expected[found].words[1])) begin
+        fail($sformatf("%s: packet 0x%08h of another agent left as %0d words (second 0x%08h), sent as %0d (0x%08h)", name,
+                       packet.words[0], packet.count, packet.words[1], expected[found].count, expected[found].words[1]));
+      end
+      for (int word = 0; word < packet.count && word < expected[found].count; word++) begin
+        int latency;
+        latency = int'(packet.at[word] - expected[found].at[word]);
+        words_checked++;
+        if (latency > worst) worst = latency;
+        if (limit >= 0 && latency > limit) begin
+          fail($sformatf("%s: word %0d of packet 0x%08h left ring_out %0d ring cycles after it arrived, more than %0d", name, word,
+                         packet.words[0], latency, limit));
+        end
+      end
+    end
+    for (int position = next; position < expected.size(); position++) begin
+      fail($sformatf("%s: packet 0x%08h of another agent, on ring_in in ring cycle %0d, never left ring_out", name, expected[position].words[0],
+                     expected[position].at[0]));
+    end
+    if (words_checked == 0 && expected.size() != 0) fail($sformatf("%s: no forwarded word was timed", name));
+
+    // Each answer goes to the oldest request of its operation and address
+    // that it can follow, because the order of the answers is free
+    if (answers.size() != requests.size()) fail($sformatf("%s: %0d requests to the agent, %0d answers", name, requests.size(), answers.size()));
+    foreach (requests[index]) answer_of.push_back(-1);
+    foreach (answers[index]) begin
+      int matched;
+      matched = -1;
+      foreach (requests[position]) begin
+        if (answer_of[position] < 0 && requests[position].words[0][30:29] == answers[index].words[0][30:29] &&
+            requests[position].words[0][15:0] == answers[index].words[0][15:0] &&
+            requests[position].at[requests[position].count - 1] < answers[index].at[0]) begin
+          matched = position;
+          break;
+        end
+      end
+      if (matched < 0) fail($sformatf("%s: answer 0x%08h in ring cycle %0d follows no request to the agent", name, answers[index].words[0],
+                                      answers[index].at[0]));
+      else answer_of[matched] = index;
+    end
+
+    foreach (requests[index]) begin
+      ring_timed_t request;
+      ring_timed_t answer;
+      logic [1:0]  status;
+      longint      taken;
+      bit          quiet;
+      request = requests[index];
+      taken   = request.at[request.count - 1] + 1;
+      if (answer_of[index] < 0) begin
+        fail($sformatf("%s: request 0x%08h to the agent, taken in ring cycle %0d, was never answered", name, request.words[0], taken));
+        continue;
+      end
+      answer = answers[answer_of[index]];
+      status = answer.words[0][24:23];
+      if (answer.words[0][30:25] !== request.words[0][30:25]) begin
+        fail($sformatf("%s: answer 0x%08h does not carry the op and hop of request 0x%08h", name, answer.words[0], request.words[0]));
+      end
+      if (answer.count != (request.words[0][30:29] == RING_READ ? 2 : 1)) begin
+        fail($sformatf("%s: answer 0x%08h to request 0x%08h has %0d words", name, answer.words[0], request.words[0], answer.count));
+      end
+      else if (request.words[0][30:29] == RING_READ) begin
+        logic [31:0] value;
+        value = status == STATUS_OK ? ring_register_value(request.words[0][15:0]) : 32'h0;
+        if (answer.words[1] !== value) begin
+          fail($sformatf("%s: read of 0x%02h answered status %0d with data 0x%08h, not 0x%08h", name, request.words[0][15:0], status,
+                         answer.words[1], value));
+        end
+      end
+      if (status != STATUS_BUSY && status != (request.words[0][15:0] == REG_NONE ? STATUS_BAD : STATUS_OK)) begin
+        fail($sformatf("%s: request 0x%08h answered status %0d", name, request.words[0], status));
+      end
+
+      // Busy while another request is answered, not once every earlier
+      // answer has left
+      quiet = 1'b1;
+      foreach (requests[other]) begin
+        ring_timed_t earlier;
+        longint      earlier_taken;
+        if (other == index || answer_of[other] < 0) continue;
+        earlier       = answers[answer_of[other]];
+        earlier_taken = requests[other].at[requests[other].count - 1] + 1;
+        if (earlier_taken >= taken) continue;
+        if (earlier.at[0] + longint'(earlier.count) + 1 >= taken) quiet = 1'b0;
+        if (earlier.words[0][24:23] != STATUS_BUSY && taken + 1 < earlier.at[0] && status != STATUS_BUSY) begin
+          fail($sformatf("%s: request 0x%08h taken in ring cycle %0d, before the answer to request 0x%08h left at %0d, answered status %0d, not busy",
+                         name, request.words[0], taken, requests[other].words[0], earlier.at[0], status));
+        end
+      end
+      if (quiet && status == STATUS_BUSY) begin
+        fail($sformatf("%s: request 0x%08h taken in ring cycle %0d, with no other answer pending, answered busy", name, request.words[0], taken));
+      end
+    end
+    note($sformatf("%s: %0d forwarded packets, %0d requests to the agent, worst forwarding latency %0d ring cycles", name,
+                   expected.size(), requests.size(), worst));
+  endfunction
+
+  // Play the slots, let ring_out settle and judge what left
+  task automatic ring_segment(input string name, input int limit, output int worst);
+    ring_word_t sent [$];
+    ring_out_words.delete();
+    ring_logging = 1'b1;
+    ring_play(sent);
+    repeat (40) @(negedge ring_clk);
+    ring_logging = 1'b0;
+    ring_score(name, sent, ring_out_words, limit, worst);
+    ring_out_words.delete();
+    ring_received.delete();
+  endtask
+
+  task automatic test_ring_forward();
+    int worst_plain;
+    int worst_burst;
+    int worst_dense;
+    void'($value$plusargs("ring_request_gap=%d", ring_request_gap));
+    ring_received.delete();
+
+    // Other agents' packets alone
+    for (int index = 0; index < 16; index++) ring_other(index % 3 == 1, 1 + index % 2, 0, 2 + index % 3);
+    ring_idle(4);
+    ring_segment("ring_forward plain", RING_LATENCY_PLAIN, worst_plain);
+
+    // Four reads to the agent two idle cycles apart, then a packet of
+    // another agent: first one word of hop 1, then longer packets
+    for (int round = 0; round < 6; round++) begin
+      ring_idle(round);
+      ring_own(RING_READ, REG_ID, 2);
+      repeat (3) ring_own(RING_READ, REG_HOME, 2);
+      case (round)
+        0, 1, 2: ring_other(1'b0, 1, 1, 2);
+        3:       ring_other(1'b0, 2, 1, 2);
+        default: ring_other(1'b1, 2, 0, 2);
+      endcase
+      if (round >= 4) repeat (4) ring_other(round == 5, 2, 0, 2);
+      ring_idle(30);
+    end
+    ring_segment("ring_forward burst", -1, worst_burst);
+
+    // Two-word packets of other agents two idle cycles apart, with a read
+    // to the agent in place of every ninth
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 81; index++) begin
+        if (index % 9 == 3 * round + 2) ring_own(RING_READ, index % 27 < 9 ? REG_ID : index % 27 < 18 ? REG_HOME : REG_NONE, ring_request_gap);
+        else ring_other(round == 0 ? 1'b0 : round == 1 ? 1'b1 : rng.chance(50), 2, 0, 2);
+      end
+      ring_idle(30);
+    end
+    ring_segment("ring_forward dense", RING_LATENCY_LIMIT, worst_dense);
+
+    $display("FIGURE ring_latency_cycles %0d", worst_plain > worst_dense ? worst_plain : worst_dense);
+    $display("FIGURE ring_burst_latency_cycles %0d", worst_burst);
+  endtask
+
+  // ------------------------------------------------------------------------
   // random: random line addresses, then mixed random traffic
   // ------------------------------------------------------------------------
   task automatic test_random();
@@ -2568,7 +2981,12 @@ module illite_ioc_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "credits":    test_credits();
-      "registers":  test_registers();
+      "registers":  begin
+        test_registers();
+        test_ring_forward();
+      end
+      "ring_forward": test_ring_forward();
+      "streams":    test_streams();
       "random":     test_random();
       "onehome":    test_onehome();
       default:      fail($sformatf("unknown test %s", test_name));

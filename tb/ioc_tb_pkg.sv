@@ -152,6 +152,14 @@ package ioc_tb_pkg;
     return 2'((line >> shift) & 46'd3);
   endfunction
 
+  // Slice of a line: the XOR of the 2-bit fields of the line address
+  function automatic logic [1:0] slice_of(line_addr_t line);
+    logic [1:0] folded;
+    folded = 2'b00;
+    for (int field = 0; field < ADDR_BITS / 2; field++) folded ^= line[2*field +: 2];
+    return folded;
+  endfunction
+
   function automatic string hex_line(line_addr_t line);
     return $sformatf("0x%012h", line);
   endfunction

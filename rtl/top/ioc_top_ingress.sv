@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// ioc_top_ingress.sv : DMA skid buffer, slice hash and line bus
+// ioc_top_ingress.sv : DMA line pool, slice hash and line bus
 // ---------------------------------------------------------------------------
 module ioc_top_ingress
   import ioc_pkg::*;
@@ -34,48 +34,74 @@ module ioc_top_ingress
   output logic                       line_accepted
 );
 
-  localparam int DEPTH = 2;
+  // A run of eight lines to one slice, as page-aligned streams make, keeps
+  // three slices busy at a third of a line a cycle each, and about nine lines
+  // of those three wait here at one line a cycle.
+  localparam int DEPTH      = 10;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   typedef struct packed {
     logic [ADDR_BITS-1:0]   addr;
     logic [TAG_BITS-1:0]    tag;
+    logic [1:0]             home;
     logic [LINE_BITS/8-1:0] be;
     logic [LINE_BITS-1:0]   data;
   } line_t;
 
-  line_t           entry [DEPTH];
-  logic [1:0]      count;
-  logic            write_pointer;
-  logic            read_pointer;
-  logic [2:0]      credit [SLICES];
+  line_t                   entry [DEPTH];
+  logic [DEPTH-1:0]        free;
+  logic [DEPTH-1:0]        fill;
+  logic [DEPTH-1:0]        free_pushed;
+  logic [DEPTH-1:0]        free_kept;
+  logic [DEPTH-1:0]        free_next;
+  logic [DEPTH-1:0]        fill_next;
+  logic [SLICES-1:0]       credit_held;
 
-  logic            push;
-  logic            pop;
-  logic [1:0]      entry_slice [DEPTH];
-  logic [1:0]      head_slice;
-  line_t           head;
-  logic [SLICES-1:0] head_credit;
-  logic            full_next;
-  logic [1:0]      home_field;
-  logic            bus_clk;
+  logic                    push;
+  logic [1:0]              push_slice;
+  logic [1:0]              push_home;
+  logic [INDEX_BITS-1:0]   fill_index;
+  logic [DEPTH-1:0]        head [SLICES];
+  logic [SLICES-1:0]       eligible;
+  logic [SLICES-1:0]       pick;
+  logic [SLICES-1:0]       after_last;
+  logic [SLICES-1:0]       preferred;
+  logic [SLICES-1:0]       candidates;
+  logic                    pop;
+  logic [DEPTH-1:0]        sent;
+  line_t                   sent_line;
+  logic                    bus_clk;
 
   // ---------------------------------------------------------------------------
-  // Skid buffer
+  // Line pool
   // ---------------------------------------------------------------------------
-  // The port writes straight into an entry, so dma_ready must already allow
-  // for the transfer of its last cycle.
-  assign push = dma_valid && dma_ready;
+  // Every line waits in one entry of a shared pool. The port writes straight
+  // into the entry that fill names, so dma_ready must already allow for the
+  // transfer of its last cycle.
+  assign push       = dma_valid && dma_ready;
+  assign push_slice = slice_hash(dma_addr);
+
+  // HOME may change only while no write is in flight, so the home is taken
+  // at the port and kept with the line, out of the path to the line bus.
+  assign push_home = home_fixed_enable ? home_fixed : 2'(dma_addr >> home_shift);
+
+  always_comb begin
+    fill_index = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (fill[index]) begin
+        fill_index = fill_index | INDEX_BITS'(index);
+      end
+    end
+  end
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic  entry_clk;
-    logic  entry_load;
     line_t stored;
-
-    assign entry_load = push && (write_pointer == 1'(index));
 
     ioc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (entry_load),
+      .enable    (push && fill[index]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -83,65 +109,176 @@ module ioc_top_ingress
     always_ff @(posedge entry_clk) begin
       stored.addr <= dma_addr;
       stored.tag  <= dma_tag;
+      stored.home <= push_home;
       stored.be   <= dma_be;
       stored.data <= dma_data;
     end
 
     assign entry[index] = stored;
-
-    assign entry_slice[index] = slice_hash(stored.addr);
   end
 
-  assign head       = entry[read_pointer];
-  assign head_slice = entry_slice[read_pointer];
+  // Free entries and the next one to fill. Both outcomes of the port's
+  // transfer are prepared, and push only selects between them, because
+  // dma_valid arrives late in the cycle.
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vacant);
+    lowest = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (vacant[index]) begin
+        lowest = DEPTH'(1) << index;
+      end
+    end
+  endfunction
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_head_credit
-    assign head_credit[slice] = (credit[slice] != 3'd0);
-  end
-
-  assign pop = (count != 2'd0) && head_credit[head_slice];
-
-  // Full in the next cycle unless a line leaves
-  assign full_next = !pop && ((count == 2'd2) || ((count == 2'd1) && push));
+  assign free_pushed = (free & ~fill) | sent;
+  assign free_kept   = free | sent;
+  assign free_next   = push ? free_pushed : free_kept;
+  assign fill_next   = push ? lowest(free_pushed) : lowest(free_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count         <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      free          <= '1;
+      fill          <= DEPTH'(1);
       dma_ready     <= 1'b0;
       line_accepted <= 1'b0;
     end else begin
-      count         <= count + {1'b0, push} - {1'b0, pop};
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      dma_ready     <= top_up && !full_next;
+      free          <= free_next;
+      fill          <= fill_next;
+      dma_ready     <= top_up && (push ? (free_pushed != '0) : (free_kept != '0));
       line_accepted <= push;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Order of each slice
+  // ---------------------------------------------------------------------------
+  // Lines of one slice leave in the order taken, so writes to one line stay
+  // in order. Lines of different slices pass each other.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_order
+    logic [INDEX_BITS-1:0] queue [DEPTH];
+    logic [INDEX_BITS-1:0] read_pointer;
+    logic [INDEX_BITS-1:0] next_pointer;
+    logic [INDEX_BITS-1:0] write_pointer;
+    logic [COUNT_BITS-1:0] waiting;
+    logic [COUNT_BITS-1:0] waiting_next;
+    logic [DEPTH-1:0]      oldest;
+    logic                  occupied;
+    logic                  added;
+    logic                  taken;
+
+    assign added        = push && (push_slice == 2'(slice));
+    assign taken        = pick[slice];
+    assign next_pointer = (read_pointer == INDEX_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    assign waiting_next = waiting + COUNT_BITS'(added) - COUNT_BITS'(taken);
+
+    // Every queue writes the index at its tail on each push, so that the
+    // write does not wait for the hash of the address. Only the queue of the
+    // line's slice moves its tail, and a queue is never full while the port
+    // can push, so the slot written is always unused.
+    always_ff @(posedge clk) begin
+      if (push) begin
+        queue[write_pointer] <= fill_index;
+      end
+    end
+
+    // The oldest line is kept decoded, so that the choice of the line to
+    // send does not pass through the queue read.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer  <= '0;
+        write_pointer <= '0;
+        waiting       <= '0;
+        occupied      <= 1'b0;
+        oldest        <= '0;
+      end else begin
+        if (added) begin
+          write_pointer <= (write_pointer == INDEX_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (taken) begin
+          read_pointer <= next_pointer;
+        end
+        waiting  <= waiting_next;
+        occupied <= waiting_next != '0;
+
+        if (taken && waiting > COUNT_BITS'(1)) begin
+          oldest <= DEPTH'(1) << queue[next_pointer];
+        end else if (added && (waiting == '0 || taken)) begin
+          oldest <= fill;
+        end
+      end
+    end
+
+    assign head[slice]     = oldest;
+    assign eligible[slice] = occupied && credit_held[slice];
   end
 
   // ---------------------------------------------------------------------------
   // Slice credits
   // ---------------------------------------------------------------------------
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
-    logic taken;
+    logic [2:0] credit;
+    logic [2:0] credit_next;
 
-    assign taken = pop && (head_slice == 2'(slice));
+    assign credit_next = credit + {2'b00, bus_credit[slice]} - {2'b00, pick[slice]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[slice] <= 3'd0;
+        credit              <= 3'd0;
+        credit_held[slice]  <= 1'b0;
       end else begin
-        credit[slice] <= credit[slice] + {2'b00, bus_credit[slice]} - {2'b00, taken};
+        credit              <= credit_next;
+        credit_held[slice]  <= credit_next != 3'd0;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+  // Round robin over the slices whose oldest line has a credit, starting
+  // after the slice last served
+  assign preferred  = eligible & after_last;
+  assign candidates = (preferred != '0) ? preferred : eligible;
+
+  always_comb begin
+    pick = '0;
+    for (int slice = SLICES - 1; slice >= 0; slice--) begin
+      if (candidates[slice]) begin
+        pick = SLICES'(1) << slice;
+      end
+    end
+  end
+
+  assign pop = eligible != '0;
+
+  always_comb begin
+    sent = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (pick[slice]) begin
+        sent = sent | head[slice];
+      end
+    end
+  end
+
+  always_comb begin
+    sent_line = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (sent[index]) begin
+        sent_line = sent_line | entry[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '0;
+    end else if (pop) begin
+      after_last <= ~((pick << 1) - 1'b1);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Line bus
   // ---------------------------------------------------------------------------
-  assign home_field = 2'(head.addr >> home_shift);
-
   ioc_clock_gate u_bus_gate (
     .clk       (clk),
     .enable    (pop),
@@ -150,20 +287,18 @@ module ioc_top_ingress
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_addr <= head.addr;
-    bus_tag  <= head.tag;
-    bus_be   <= head.be;
-    bus_data <= head.data;
-    bus_home <= home_fixed_enable ? home_fixed : home_field;
+    bus_addr <= sent_line.addr;
+    bus_tag  <= sent_line.tag;
+    bus_home <= sent_line.home;
+    bus_be   <= sent_line.be;
+    bus_data <= sent_line.data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= '0;
     end else begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        bus_valid[slice] <= pop && (head_slice == 2'(slice));
-      end
+      bus_valid <= pick;
     end
   end
 
