@@ -53,8 +53,8 @@ data, is sent only once the completion of the earlier write has returned.
 
 A root port that holds ``cpl_ready`` low holds the agent's entries, and through
 them the incoming snoops of their lines, because an entry is freed only once
-its completions have been handed on. Once the entries run out, ``dma_ready``
-falls.
+its completions have been handed on. Once the entries run out and the lines
+behind them have filled the agent's DMA ingress, ``dma_ready`` falls.
 
 ``HOME`` may be changed only while no DMA write is in flight, that is, when
 every write taken by the agent has returned its completion. A write chained
@@ -89,8 +89,11 @@ reset has dropped.
 
 A socket grants from 4 to 16 initial credits on each of ``snp``, ``wr`` and
 ``isr``. ``wr`` credits count beats, two for each line. The sustained rate of
-one line a cycle assumes 16 on ``snp`` and ``wr``. The agent's own grants are
-listed in the *Illite-IOC Interface*, section 4.2.
+one line a cycle assumes 16 on each of the three, answers within 64 cycles and
+homes that order each ``wr`` beat within 2 cycles of its arrival. It holds for
+1 to 16 interleaved sequential streams taken in turn, each from any line
+address, 4 KB-aligned included (*Illite-IOC Interface*, section 7). The
+agent's own grants are listed in the *Illite-IOC Interface*, section 4.2.
 
 The following are outside the protocol, and their outcome is undefined:
 

@@ -128,9 +128,10 @@ Port           Dir  Width  Clock    Meaning
 
 Each DMA transfer is one line write. Byte n of the line is enabled by
 ``dma_be[n]``. ``dma_valid`` may fall, and the offered line change, in a cycle
-without a transfer. The cycle in which a line is taken when ``dma_ready`` falls
-is given in section 8.8. A completion is transferred in a cycle with
-``cpl_valid`` and ``cpl_ready`` both high.
+without a transfer. A line is taken in each cycle with ``dma_valid`` and
+``dma_ready`` both high, and when ``dma_ready`` falls is given in section 8.8.
+A completion is transferred in a cycle with ``cpl_valid`` and ``cpl_ready``
+both high.
 
 3.1 Slice and home
 ------------------
@@ -474,14 +475,22 @@ dropped in the cycle of a clearing write is counted after the clear.
 7. Sustained rate
 =================
 
-The agent sustains one line a cycle, so the workload's ``line_rate_pct`` (DMA
-lines accepted per 100 cycles over a steady window) is at least 100. The
-workload runs interleaved sequential streams, with homes interleaved over the
-four sockets by the reset value of ``HOME``, no conflicting requests, and
-sockets that answer within 64 cycles and grant 16 initial credits on ``snp``
-and ``wr``. With smaller grants the credit loops rather than the entries can
-bound the rate. With one home socket the rate is at most 50, because each line
-takes two beats of that home's ``wr`` channel.
+With ``ENTRIES`` = 32 the agent sustains one line a cycle, so every rate figure
+of the testbench's workload run (DMA lines accepted per 100 cycles over a
+steady window) is at least 100. The workload runs 1 to 16 interleaved
+sequential streams taken in turn, each from any line address, 4 KB-aligned
+included. Every line is a full-line write and ``dma_valid`` stays high. Homes
+are interleaved over the four sockets by the reset value of ``HOME``, no
+socket has a conflicting request and ``cpl_ready`` stays high. Every socket
+answers each INV after 1 to 64 cycles, spread evenly, grants 16 initial
+credits on ``snp``, ``wr`` and ``isr``, and as a home orders each ``wr`` beat
+within 2 cycles of its arrival.
+
+With ``ENTRIES`` = 24 the same workload measured from 98.8 to 100 lines per 100
+cycles, because the entries of a slice then bound the rate. With smaller
+grants the credit loops rather than the entries can bound the rate. With one
+home socket the rate over a long window is at most 50, because each line takes
+two beats of that home's ``wr`` channel.
 
 8. Requests that meet
 =====================
@@ -513,9 +522,10 @@ mask bits written in the cycle of its read.
 A chained entry sends its INV only after the older entry is freed, so the older
 entry's ``wr`` and REL come first, and its completions have been handed to the
 top. The chain is limited only by the number of entries. When a slice has no
-free entry, the write that needs one waits in the slice's ingress. Once the
-ingress is full the top stops its line bus, and ``dma_ready`` falls. No write
-is lost.
+free entry, the write that needs one waits in the slice's ingress, and once
+that is full the slice's later lines wait in the top's line pool (section
+8.8). Lines of the other slices pass them until the pool has no free entry,
+and ``dma_ready`` then falls. No write is lost.
 
 The completions of writes to one line can return in any order, like those of
 different lines (section 3.2).
@@ -626,7 +636,8 @@ two credits.
 
 While a home holds back ``wr`` credits, its entries stay in COMMIT or DONE,
 incoming snoops of their lines are held and their completions wait. Other lines
-go on until the entries run out, and ``dma_ready`` then falls.
+go on until the lines of a slice without free entries fill the top's line
+pool, and ``dma_ready`` then falls (section 8.8).
 
 Each slice queues its incoming snoop answers for all four ports in one queue.
 A port whose ``isr`` credits are at zero stops every slice that has an answer
@@ -655,22 +666,31 @@ tag. While ``cpl_ready`` is low, completions wait and none is dropped.
 An entry is freed once its completions have been handed to the top (rule 14).
 Completions that the top cannot pass on hold their entries, so a ``cpl_ready``
 held low also holds the incoming snoops of those lines, and ``dma_ready`` falls
-once the entries run out.
+once the entries run out and the top's line pool has filled.
 
 ``cpl_valid``, once high, stays high with ``cpl_tag`` unchanged until the cycle
 in which ``cpl_ready`` is high.
 
-8.8 DMA skid buffer
--------------------
+8.8 DMA ingress
+---------------
 
-``dma_ready`` is driven from a register, and a two-entry skid buffer takes the
-transfer of the cycle in which ``dma_ready`` falls. The head line goes on the
-line bus to the four slices when its slice has an ingress credit, so a slice
-without credit stops lines to all four.
+Every line taken waits in a pool of ten lines in the top, which the four
+slices share, until it is sent on the line bus to its slice. Each slice
+returns a credit for each line that leaves its own ingress of four lines. In
+each cycle the top sends at most one line, the oldest line of a slice that
+holds a credit, and takes those slices round robin, starting after the slice
+served last. Lines of one slice leave in the order in which the port took
+them, so writes to one line keep their order (section 8.1). Lines of
+different slices can pass each other, so a slice without a credit holds back
+only its own lines.
 
-A line is taken only in a cycle with ``dma_valid`` and ``dma_ready`` both high.
-The skid buffer holds the line taken in the last cycle before ``dma_ready``
-falls, which the registered ``dma_ready`` could not stop.
+``dma_ready`` is driven from a register. Once the logic behind the port has
+left reset (section 2.1), it is 1 in a cycle exactly when the pool has a free
+entry in that cycle, so every line offered while ``dma_ready`` is 1 is taken.
+The entry of a line sent on the line bus is free in the next cycle.
+``dma_ready`` therefore falls only after a cycle in which a line takes the
+last free entry and no line is sent, and it rises in the cycle after a line
+is sent.
 
 8.9 Register ring requests
 --------------------------

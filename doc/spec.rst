@@ -433,11 +433,22 @@ returns on ``isr`` of the same port. Every face of the fabric is registered.
 7.1 DMA ingress
 ---------------
 
-``dma_ready`` is registered. A two-entry skid buffer takes the transfer of the
-cycle in which ``dma_ready`` falls. The slice of a line is the XOR of the
-twenty-three 2-bit fields of ``dma_addr[51:6]``. The home socket is chosen by
-the ``HOME`` register. The head line is sent on the shared line bus when its
-slice has an ingress credit, so a slice without credit stops the bus.
+Every line taken waits in one entry of a pool of ten lines, written straight
+from the port. The slice of a line is the XOR of the twenty-three 2-bit fields
+of ``dma_addr[51:6]``. The home socket is chosen by the ``HOME`` register when
+the line is taken and is stored with it (``HOME`` changes only while no write
+is in flight). A queue of entry numbers for each
+slice keeps that slice's lines in the order taken. In each cycle one line is
+sent on the shared line bus, the oldest line of a slice that holds an ingress
+credit, with those slices taken round robin from the one after the slice
+served last. Lines of different slices therefore pass each other, and a slice
+without credit holds back only its own lines. The pool depth is derived in
+section 8.1.
+
+``dma_ready`` is registered and is 1 in a cycle only when the pool has a free
+entry in that cycle, counting the line taken and the line sent in the cycle
+before. It falls when the pool will have no free entry, so no skid buffer is
+needed.
 
 7.2 Completions
 ---------------
@@ -584,8 +595,9 @@ OK.
      - one INV on every port for each line, so 1 / (1 + retry share)
    * - Home ports
      - 0.5 line a cycle for each home socket in use
-   * - Slice ingress
-     - 4 lines for each credit loop of at least 6 cycles, for each slice
+   * - Slice intake
+     - one line every 3 cycles for each slice (measured), with runs of lines
+       to one slice held in the top's pool of ten lines
 
 8.1 Derivation
 --------------
@@ -603,11 +615,13 @@ cycles, measured in the workload run.
 ``ENTRIES`` is the smallest size that meets the sustained rate, which then also
 brings the slice nearest its planned 22,000 cells. At 24 entries (23,141 cells
 at the first synthesis) four slices hold 96 lines for a life of 91 cycles, a
-bound of 1.05 lines a cycle, and the workload measured 99.4 lines per 100
-cycles, under the goal of 100. At 32 entries the workload measured 100.0, with
-21 to 28 entries of a slice in use, so ``ENTRIES`` is 32. The slice is then
-about 28,000 cells, which is reported against the plan's estimate rather than
-cut.
+bound of 1.05 lines a cycle, and the workload of the *Illite-IOC Interface*,
+section 7, measured from 98.8 to 100 lines per 100 cycles, under the goal of
+100. A pool of 16 lines in the top left the rate under 100 as well, so at 24
+the entries bound it, not the pool. At 32 entries every stream count and
+placement of the workload measured 100.0, so ``ENTRIES`` is 32. The slice is
+then about 28,000 cells, which is reported against the plan's estimate rather
+than cut.
 
 At one line a cycle every port carries one INV each cycle. The ``snp`` credit
 loop (fabric port output register, the socket's return of the credit on
@@ -615,10 +629,17 @@ receipt, the fabric port input register and the counter) takes about four
 cycles, well inside the 16 credits, so the broadcast does not stall on credits.
 Each slice receives a quarter of the lines on average. Its bank write port takes
 two beats for each line and two more for each FWDM, so it is loaded to 0.5 plus
-0.5 times the share of lines with dirty data. The four-line ingress of each
-slice, against a credit loop of at least six cycles, accepts up to 0.67 line a
-cycle for each slice, which absorbs the runs of two consecutive lines on one
-slice that a carry in the hash produces.
+0.5 times the share of lines with dirty data. A slice takes at most one line
+every three cycles (a stream whose lines all fall in one slice measured 33.3
+lines per 100 cycles, even with short answer times). The slice of a line in a
+4 KB page is the page's slice XOR the slice of the line's offset, so when eight
+page-aligned streams taken in turn have pages of one slice, the eight lines of
+each turn go to one slice. A run of eight lines to one slice at one line a
+cycle keeps three slices busy at a third of a line a cycle each, and about nine
+lines of those three slices wait in the top in the steady state. The top's
+line pool therefore holds ten lines, shared by the four slices. With nine, the
+workload of eight streams that meet in one slice each turn measured 98.8 lines
+per 100 cycles.
 
 The fabric's ``fwd`` and ``isn`` input buffers hold six packets for each
 port. Their credit loop (port input register, buffer, credit register and the
