@@ -36,8 +36,9 @@ module ioc_top_ingress
 
   // A run of eight lines to one slice, as page-aligned streams make, keeps
   // three slices busy at a third of a line a cycle each, and about nine lines
-  // of those three wait here at one line a cycle.
-  localparam int DEPTH      = 10;
+  // of those three wait here at one line a cycle. One more entry covers the
+  // cycle from the port to the slice queues.
+  localparam int DEPTH      = 11;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -56,22 +57,34 @@ module ioc_top_ingress
   logic [DEPTH-1:0]        free_kept;
   logic [DEPTH-1:0]        free_next;
   logic [DEPTH-1:0]        fill_next;
-  logic [SLICES-1:0]       credit_held;
 
   logic                    push;
-  logic [1:0]              push_slice;
   logic [1:0]              push_home;
   logic [INDEX_BITS-1:0]   fill_index;
-  logic [DEPTH-1:0]        head [SLICES];
-  logic [SLICES-1:0]       eligible;
-  logic [SLICES-1:0]       pick;
+  logic                    enqueue;
+  logic [1:0]              enqueue_slice;
+  logic [INDEX_BITS-1:0]   enqueue_index;
+  logic [DEPTH-1:0]        head_next [SLICES];
+  logic [SLICES-1:0]       eligible_next;
   logic [SLICES-1:0]       after_last;
   logic [SLICES-1:0]       preferred;
   logic [SLICES-1:0]       candidates;
-  logic                    pop;
+  logic [SLICES-1:0]       pick_next;
+  logic [DEPTH-1:0]        sent_next;
+  logic [SLICES-1:0]       pick;
   logic [DEPTH-1:0]        sent;
+  logic                    pop;
   line_t                   sent_line;
   logic                    bus_clk;
+
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vacant);
+    lowest = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (vacant[index]) begin
+        lowest = DEPTH'(1) << index;
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Line pool
@@ -79,8 +92,7 @@ module ioc_top_ingress
   // Every line waits in one entry of a shared pool. The port writes straight
   // into the entry that fill names, so dma_ready must already allow for the
   // transfer of its last cycle.
-  assign push       = dma_valid && dma_ready;
-  assign push_slice = slice_hash(dma_addr);
+  assign push = dma_valid && dma_ready;
 
   // HOME may change only while no write is in flight, so the home is taken
   // at the port and kept with the line, out of the path to the line bus.
@@ -120,15 +132,6 @@ module ioc_top_ingress
   // Free entries and the next one to fill. Both outcomes of the port's
   // transfer are prepared, and push only selects between them, because
   // dma_valid arrives late in the cycle.
-  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vacant);
-    lowest = '0;
-    for (int index = DEPTH - 1; index >= 0; index--) begin
-      if (vacant[index]) begin
-        lowest = DEPTH'(1) << index;
-      end
-    end
-  endfunction
-
   assign free_pushed = (free & ~fill) | sent;
   assign free_kept   = free | sent;
   assign free_next   = push ? free_pushed : free_kept;
@@ -148,6 +151,22 @@ module ioc_top_ingress
     end
   end
 
+  // The slice queues take a line one cycle after the port, from registers,
+  // because the slice hash and the queue updates do not fit behind the port's
+  // input delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enqueue <= 1'b0;
+    end else begin
+      enqueue <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    enqueue_slice <= slice_hash(dma_addr);
+    enqueue_index <= fill_index;
+  end
+
   // ---------------------------------------------------------------------------
   // Order of each slice
   // ---------------------------------------------------------------------------
@@ -161,34 +180,42 @@ module ioc_top_ingress
     logic [COUNT_BITS-1:0] waiting;
     logic [COUNT_BITS-1:0] waiting_next;
     logic [DEPTH-1:0]      oldest;
-    logic                  occupied;
+    logic [DEPTH-1:0]      oldest_next;
+    logic [2:0]            credit;
+    logic [2:0]            credit_next;
     logic                  added;
     logic                  taken;
 
-    assign added        = push && (push_slice == 2'(slice));
+    assign added        = enqueue && (enqueue_slice == 2'(slice));
     assign taken        = pick[slice];
     assign next_pointer = (read_pointer == INDEX_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
     assign waiting_next = waiting + COUNT_BITS'(added) - COUNT_BITS'(taken);
-
-    // Every queue writes the index at its tail on each push, so that the
-    // write does not wait for the hash of the address. Only the queue of the
-    // line's slice moves its tail, and a queue is never full while the port
-    // can push, so the slot written is always unused.
-    always_ff @(posedge clk) begin
-      if (push) begin
-        queue[write_pointer] <= fill_index;
-      end
-    end
+    assign credit_next  = credit + {2'b00, bus_credit[slice]} - {2'b00, taken};
 
     // The oldest line is kept decoded, so that the choice of the line to
     // send does not pass through the queue read.
+    always_comb begin
+      oldest_next = oldest;
+      if (taken && waiting > COUNT_BITS'(1)) begin
+        oldest_next = DEPTH'(1) << queue[next_pointer];
+      end else if (added && (waiting == '0 || taken)) begin
+        oldest_next = DEPTH'(1) << enqueue_index;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (added) begin
+        queue[write_pointer] <= enqueue_index;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer  <= '0;
         write_pointer <= '0;
         waiting       <= '0;
-        occupied      <= 1'b0;
         oldest        <= '0;
+        credit        <= 3'd0;
       end else begin
         if (added) begin
           write_pointer <= (write_pointer == INDEX_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -196,68 +223,59 @@ module ioc_top_ingress
         if (taken) begin
           read_pointer <= next_pointer;
         end
-        waiting  <= waiting_next;
-        occupied <= waiting_next != '0;
-
-        if (taken && waiting > COUNT_BITS'(1)) begin
-          oldest <= DEPTH'(1) << queue[next_pointer];
-        end else if (added && (waiting == '0 || taken)) begin
-          oldest <= fill;
-        end
+        waiting <= waiting_next;
+        oldest  <= oldest_next;
+        credit  <= credit_next;
       end
     end
 
-    assign head[slice]     = oldest;
-    assign eligible[slice] = occupied && credit_held[slice];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Slice credits
-  // ---------------------------------------------------------------------------
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
-    logic [2:0] credit;
-    logic [2:0] credit_next;
-
-    assign credit_next = credit + {2'b00, bus_credit[slice]} - {2'b00, pick[slice]};
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit              <= 3'd0;
-        credit_held[slice]  <= 1'b0;
-      end else begin
-        credit              <= credit_next;
-        credit_held[slice]  <= credit_next != 3'd0;
-      end
-    end
+    assign head_next[slice]     = oldest_next;
+    assign eligible_next[slice] = (waiting_next != '0) && (credit_next != 3'd0);
   end
 
   // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
-  // Round robin over the slices whose oldest line has a credit, starting
-  // after the slice last served
-  assign preferred  = eligible & after_last;
-  assign candidates = (preferred != '0) ? preferred : eligible;
+  // The choice for the next cycle is made from the next state of the queues
+  // and credits and held in pick and sent, so that the select of the wide
+  // line mux starts at a register. Round robin over the slices whose oldest
+  // line has a credit, starting after the slice last served.
+  assign preferred  = eligible_next & after_last;
+  assign candidates = (preferred != '0) ? preferred : eligible_next;
 
   always_comb begin
-    pick = '0;
+    pick_next = '0;
     for (int slice = SLICES - 1; slice >= 0; slice--) begin
       if (candidates[slice]) begin
-        pick = SLICES'(1) << slice;
+        pick_next = SLICES'(1) << slice;
       end
     end
   end
-
-  assign pop = eligible != '0;
 
   always_comb begin
-    sent = '0;
+    sent_next = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (pick[slice]) begin
-        sent = sent | head[slice];
+      if (pick_next[slice]) begin
+        sent_next = sent_next | head_next[slice];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick       <= '0;
+      sent       <= '0;
+      after_last <= '0;
+    end else begin
+      pick <= pick_next;
+      sent <= sent_next;
+      if (pick_next != '0) begin
+        after_last <= ~((pick_next << 1) - 1'b1);
+      end
+    end
+  end
+
+  assign pop = pick != '0;
 
   always_comb begin
     sent_line = '0;
@@ -265,14 +283,6 @@ module ioc_top_ingress
       if (sent[index]) begin
         sent_line = sent_line | entry[index];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after_last <= '0;
-    end else if (pop) begin
-      after_last <= ~((pick << 1) - 1'b1);
     end
   end
 
