@@ -486,7 +486,7 @@ answers each INV after 1 to 64 cycles, spread evenly, grants 16 initial
 credits on ``snp``, ``wr`` and ``isr``, and as a home orders each ``wr`` beat
 within 2 cycles of its arrival.
 
-With ``ENTRIES`` = 24 the same workload measured from 98.8 to 100 lines per 100
+With ``ENTRIES`` = 24 the same workload measured from 98.7 to 100 lines per 100
 cycles, because the entries of a slice then bound the rate. With smaller
 grants the credit loops rather than the entries can bound the rate. With one
 home socket the rate over a long window is at most 50, because each line takes
@@ -674,7 +674,7 @@ in which ``cpl_ready`` is high.
 8.8 DMA ingress
 ---------------
 
-Every line taken waits in a pool of ten lines in the top, which the four
+Every line taken waits in a pool of eleven lines in the top, which the four
 slices share, until it is sent on the line bus to its slice. Each slice
 returns a credit for each line that leaves its own ingress of four lines. In
 each cycle the top sends at most one line, the oldest line of a slice that
@@ -682,7 +682,8 @@ holds a credit, and takes those slices round robin, starting after the slice
 served last. Lines of one slice leave in the order in which the port took
 them, so writes to one line keep their order (section 8.1). Lines of
 different slices can pass each other, so a slice without a credit holds back
-only its own lines.
+only its own lines. A line can be sent on the line bus three cycles after it
+was taken at the earliest.
 
 ``dma_ready`` is driven from a register. Once the logic behind the port has
 left reset (section 2.1), it is 1 in a cycle exactly when the pool has a free

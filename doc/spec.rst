@@ -433,7 +433,7 @@ returns on ``isr`` of the same port. Every face of the fabric is registered.
 7.1 DMA ingress
 ---------------
 
-Every line taken waits in one entry of a pool of ten lines, written straight
+Every line taken waits in one entry of a pool of eleven lines, written straight
 from the port. The slice of a line is the XOR of the twenty-three 2-bit fields
 of ``dma_addr[51:6]``. The home socket is chosen by the ``HOME`` register when
 the line is taken and is stored with it (``HOME`` changes only while no write
@@ -442,8 +442,11 @@ slice keeps that slice's lines in the order taken. In each cycle one line is
 sent on the shared line bus, the oldest line of a slice that holds an ingress
 credit, with those slices taken round robin from the one after the slice
 served last. Lines of different slices therefore pass each other, and a slice
-without credit holds back only its own lines. The pool depth is derived in
-section 8.1.
+without credit holds back only its own lines. The port's control reaches the
+slice queues through a register, and the next cycle's choice of line is
+registered too, so that the DMA ports and the 633-bit select of the pool each
+start from a register. A line is therefore sent three cycles after it is taken
+at the earliest. The pool depth is derived in section 8.1.
 
 ``dma_ready`` is registered and is 1 in a cycle only when the pool has a free
 entry in that cycle, counting the line taken and the line sent in the cycle
@@ -597,7 +600,7 @@ OK.
      - 0.5 line a cycle for each home socket in use
    * - Slice intake
      - one line every 3 cycles for each slice (measured), with runs of lines
-       to one slice held in the top's pool of ten lines
+       to one slice held in the top's pool of eleven lines
 
 8.1 Derivation
 --------------
@@ -616,7 +619,7 @@ cycles, measured in the workload run.
 brings the slice nearest its planned 22,000 cells. At 24 entries (23,141 cells
 at the first synthesis) four slices hold 96 lines for a life of 91 cycles, a
 bound of 1.05 lines a cycle, and the workload of the *Illite-IOC Interface*,
-section 7, measured from 98.8 to 100 lines per 100 cycles, under the goal of
+section 7, measured from 98.7 to 100 lines per 100 cycles, under the goal of
 100. A pool of 16 lines in the top left the rate under 100 as well, so at 24
 the entries bound it, not the pool. At 32 entries every stream count and
 placement of the workload measured 100.0, so ``ENTRIES`` is 32. The slice is
@@ -636,10 +639,11 @@ lines per 100 cycles, even with short answer times). The slice of a line in a
 page-aligned streams taken in turn have pages of one slice, the eight lines of
 each turn go to one slice. A run of eight lines to one slice at one line a
 cycle keeps three slices busy at a third of a line a cycle each, and about nine
-lines of those three slices wait in the top in the steady state. The top's
-line pool therefore holds ten lines, shared by the four slices. With nine, the
-workload of eight streams that meet in one slice each turn measured 98.8 lines
-per 100 cycles.
+lines of those three slices wait in the top in the steady state, and one more
+for the cycle that a line spends between the port and its slice's queue. The
+top's line pool therefore holds eleven lines, shared by the four slices. With
+ten, the workload of eight streams that meet in one slice each turn measured
+99.2 lines per 100 cycles.
 
 The fabric's ``fwd`` and ``isn`` input buffers hold six packets for each
 port. Their credit loop (port input register, buffer, credit register and the
