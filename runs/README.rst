@@ -99,6 +99,10 @@ R68  trial    ioc_fabric  place       n/a       n/a       n/a
 R69  92a02c0  ioc_fabric  grt         -5.7      -38.3     +12.6      94
 R70  92a02c0  ioc_fabric  route       n/a       n/a       n/a        94        64,574
 R72  f358432  ioc_fabric  grt         +1.4      0.0       +12.7      101
+R73  73c18a4  ioc_slice   grt         +10.1     0.0       +13.2      16
+R73  73c18a4  ioc_slice   route       n/a       n/a       n/a        16        0
+R74  73c18a4  ioc_fabric  grt         +3.0      0.0       +6.2       112
+R75  ccc4282  illite_ioc  grt         -30.2     -205.0    +14.8      2,949
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -221,6 +225,14 @@ built again on R52's grid (commit f358432) through global route. The record
 of R70 to R72 is *R70 to R72 The fabric's route on M3 straps, the slice's
 last slew round*.
 
+R73 is the slice rebuilt from synthesis on a new machine whose build folder
+was empty, on the inputs of commit 73c18a4, which the ring and ingress
+repairs leave unchanged; R74 is the fabric likewise through global route.
+R75 is the top with the repaired ring and the first form of the ingress pool
+(commit ccc4282) through global route on R73's and R74's clock-tree views. The
+record of R73 to R76 is *R73 to R76 The ring's and the ingress's repairs, a
+rebuild on a new machine*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -243,6 +255,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R61 to R63: *R61 to R63 The fabric's detailed route and congestion, slew repair by sizing*
 * R64 to R69: *R64 to R69 The fabric's supply grid and M4, local density caps, a rebuild*
 * R70 to R72: *R70 to R72 The fabric's route on M3 straps, the slice's last slew round*
+* R73 to R76: *R73 to R76 The ring's and the ingress's repairs, a rebuild on a new machine*
 
 2. Own checks
 =============

@@ -8,63 +8,37 @@ its home socket and returns a completion once the home has ordered the write.
 It is built in ASAP7 at 850 MHz as three levels: `ioc_slice` (placed four
 times), `ioc_fabric` and the top `illite_ioc`, with 24 register-file macros.
 
-**Status: not signed off. RTL frozen.** The design is on floorplan revision
-2: four slice columns side by side under a full-width top strip, the fabric
-above the strip and a row of port buffers along the north edge, in a die of
-470.88 x 235.44 um (110,864 um2 against the goal of 111,000). The slice was
-routed to no violation and run through sign-off once on the earlier die
-(R34, R35, SIGNOFF OPEN with 23 checks passing). On the new die its route is
-clean (R54) and its repair stage's route too, once each attempt ran in a
-session of its own (R57); sign-off of that database (R58) failed on
--151.4 ps of setup and 61 slew misses behind the repair's new buffers, and
-on 63 M6 width markers, one on each of the grid's 0.864 um M6 straps. The
-repair now keeps to threshold-voltage swaps, upsizing, pin swaps and hold
-buffers (commit 8114546), and the grid has M6 straps of 0.576 um (commit
-10b621b). The slice rebuilt on that grid routed to no violation in 17 passes
-(-34.9 ps at SS from its extraction), and its repair's route was clean in its
-third session (R59). Its sign-off (R60) passed 24 checks, setup (+0.09 ps at
-SS), hold (+14.3 ps), DRC, routing, LVS, IR (VDD 0.67%, VSS 0.97%) and clocks
-among them; electrical stays open on 237 slew misses at SS (258.8 ps), and
-the record check fails until a run records the new setup figure. Those
-slew misses lie on drivers too weak for their routed wires, and the repair
-stage now sizes them (commit 9882401; a trial on R59's route left one net
-over the limit, which it splits). The slice's repair with it routed clean
-and its final stage reads 12 pins over the limit (167.3 ps worst), setup
-+0.3 ps and hold +14.4 ps from the flow's own extraction (R62); it has not
-been signed off yet. The fabric's global route overflows by 96 (R52),
-and its detailed route on the new die fell by only 7 to 17% a pass to 3,532
-violations after seven passes (R61, 39 GB) and was stopped: placement had
-packed its logic into the middle third at up to 65%, but placed again at a
-target density of 0.50 the fabric overflowed more (290, R63) in the same
-places, east of the south centre kept free, and the density is back at
-0.62. Narrow keep-outs over the densest columns did no better (346, R66). The
-supply grid's stacked vias from the rails to the M5 straps put an M4 pad at
-every rail on each strap pair, which closes 32.9% of M4 tracks to every
-horizontal wire across the fabric, while the global router counts them as
-0.5%. On M3 straps joined to the M6 straps only where they cross (commit
-92a02c0) 6.9% of M4 was closed, but the fabric's detailed route did worse:
-64,574 violations after its first pass in 64 minutes, most of them on M2,
-against R61's 55,689 in 25, and 41,498 at 60% of its second pass (R70,
-stopped). The grid is back to R52's (commit f358432). That is the third
-attempt at the fabric's congestion that does not pay (R63, R66, R69 and
-R70), and the fabric's routing rows stay pending with R61's 3,532 violations
-as the best figure. The slice was rebuilt
-from synthesis on a new machine, and its detailed route ended with no
-violation after seventeen passes, as R59's did (R64). Its repair stage now
-ends with a last slew round on its own route, by flavour swaps that need no
-wire (commit c31eccd), against R62's 12 pins on nets that the repair's route
-drew anew; on R64's route (R71) it swapped 17 drivers, but the final stage
-still reads the same 12 pins over the limit (167.3 ps), setup +0.3 ps and
-hold +14.4 ps: the pins are loads of two nets whose drivers are already SLVT
-and need a larger size or a split. That database has not been signed off. The top, on the
-partitions' clock-tree views, now meets setup at global route (+10.1 ps,
-R56): three delay buffers come off each path from the clock to its own
-registers, which stood about 87 ps after the fabric's (R53: -50.2 ps on the
-socket inputs into the fabric). The fabric and the top have no routed
-database of revision 2, and their sign-off figures below are still revision
-1's (R22, R23). The B0 ECO scripts are written and were tried on revision 1's
-databases (R36). The records are `runs/r09_floorplan_revision2.rst` to
-`runs/r17_fabric_m3_route_and_slice_flavours.rst`.
+**Status: not signed off.** The design is on floorplan revision 2: four
+slice columns side by side under a full-width top strip, the fabric above the
+strip and a row of port buffers along the north edge, in a die of 470.88 x
+235.44 um (110,864 um2 against the goal of 111,000).
+
+The top's RTL changed after the freeze in two places, each with a bench test
+that fails before the change and passes after it. The register ring keeps
+forwarded words apart from the agent's own answers, so no word of another
+agent is lost or split, and a forwarded word leaves within seven ring cycles
+(commit 70629ba). The DMA ingress holds lines in a pool of eleven shared by
+the slices, so a slice without credit no longer stops the others, and the
+agent takes one line a cycle from 4, 8 and 16 page-aligned streams and from
+streams that meet in one slice (commits ccc4282, 5374255). The slice and
+fabric RTL is unchanged.
+
+Layout of the current sources stands as follows. The slice was rebuilt from
+synthesis on a new machine and detail-routed to no violation (R73). Its
+repair stage has not run on that route. The fabric reaches global route with
+112 overflows (R74). The top with the first form of the pool missed setup by
+30.2 ps at global route and overflowed by 2,949 around the pool (R75), so the
+pool's select and port control were moved behind registers (commit 5374255).
+No level has a signed-off database of the current sources. The slice's last
+sign-off run (R60, an earlier build of the same slice RTL) passed 24 checks
+and left electrical open, on slew misses that its repair stage now sizes, down
+to 12 pins over the limit (R71, not signed off). The fabric's detailed route
+has not converged in three attempts on this die (best R61, 3,532 violations
+after seven passes). The fabric and the top therefore have no routed
+database, and their sign-off figures below are revision 1's.
+The B0 ECO and its sign-off are part of `make signoff` (commit 26c0749) and
+have not run on revision 2. The records are `runs/r09_floorplan_revision2.rst`
+to `runs/r18_ring_and_ingress_repairs.rst`.
 
 ![Top of revision 2 at global route on the partitions' clock-tree views (R53, commit 71e6bf4), 471 x 235 um: the north row and the fabric, the top strip, and four slice columns; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -87,10 +61,10 @@ again with that spread.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Outline | 2:1, long edge north, at most 111,000 um2 | 470.88 x 235.44 um, 110,864 um2 | floorplan, eeac705 |
-| Global route overflow | none | slice 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 336 in its first route on the clock-tree views (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R59, R49, R52, R47, R42, R56, R53, R51, R50 |
-| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R59; -34.9 ps extracted after its route), fabric +6.8 / +10.5 ps, top +10.1 ps at global route on the clock-tree views (R56; -50.2 ps in R53) | R59, R47, R52, R56, R53 |
+| Global route overflow | none | slice 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,949 in its first route on the clock-tree views with the first ingress pool (R75), 336 (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R73, R74, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
+| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +3.0 ps at global route (R74; +6.8 / +10.5 ps in R47, R52), top (est.) -30.2 ps at global route on the clock-tree views with the first ingress pool (R75), +10.1 ps before it (R56; -50.2 ps in R53) | R73, R59, R74, R47, R52, R75, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R59, R54, R57, R61, R70, R37 |
+| Detailed route | no violation | slice: none after 28 passes, 3 h 49 min at eight threads (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice (est.) +14.3 ps at FF (R60), +14.4 ps (R58); revision 1: fabric none, top -40.7 ps FF | R60, R58; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 237 pins at SS up to 258.8 ps, 15 at TT, 6 at FF, clock slew within the limit (R60); R58: 61 pins up to 971.4 ps behind R57's repair buffers; R34: 214 pins (235.6 ps); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R60, R58, R34; R22, R23 |
@@ -105,9 +79,9 @@ again with that spread.
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
 | Scan shift, every chain | flushes | slice 8 chains pass on R59's final database (988 cycles, R60); revision 1: every level | R60, R57; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
-| Sustained DMA rate | 100 lines per 100 cycles | 100.0 | every bench run of R34 |
-| Rate, random addresses / one home / answers at 64 cycles | recorded | 97.4 / 50.1 / 100.0 | R34 |
-| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,829 on R59's final database (R60; 34,827 at global route); fabric 74,391 at global route; top 18,662 at global route on the clock-tree views | R60, R59, R52, R56 |
+| Sustained DMA rate | 100 lines per 100 cycles | 100.0, and 100.0 with 4, 8 and 16 page-aligned streams and with 8 streams meeting in one slice each turn (before the ingress repair 99.0, 94.5, 98.4 and 60.6 at 73c18a4) | bench at 5374255 |
+| Rate, random addresses / one home / answers at 64 cycles | recorded | 100.0 / 50.7 / 100.0 (R34: 97.4 / 50.1 / 100.0) | bench at 5374255; R34 |
+| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,764 at global route (R73; 34,829 on R59's final database, R60); fabric 74,452 at global route (R74); top 29,782 at global route on the clock-tree views with the first ingress pool (R75; 18,662 before it, R56) | R73, R60, R74, R75, R56 |
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 20 of 20 with the directed case commit_round_robin (29 of 30 in R34 and R35 before it); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | c2db733; R22, R23 |
@@ -130,8 +104,10 @@ which needs more than this machine's 47 GB), the floorplan
 (`scripts/check_floorplan.sh`) and the B0 checks (`eco/checks/`). Each has bad
 cases under `tests/cases/` that it must fail.
 
-RTL freeze holds. The one change since the freeze removed each slice entry's
-retry count, which reached only record bits that no read uses (commit 04d0ab0).
+The RTL was frozen and has since changed three times: each slice entry's
+retry count, which reached only record bits that no read uses, was removed
+(commit 04d0ab0), and the top's register ring and DMA ingress were repaired
+(commits 70629ba, ccc4282 and 5374255).
 
 ## Layout of the repository
 
