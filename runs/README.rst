@@ -103,6 +103,7 @@ R73  73c18a4  ioc_slice   grt         +10.1     0.0       +13.2      16
 R73  73c18a4  ioc_slice   route       n/a       n/a       n/a        16        0
 R74  73c18a4  ioc_fabric  grt         +3.0      0.0       +6.2       112
 R75  ccc4282  illite_ioc  grt         -30.2     -205.0    +14.8      2,949
+R76  5374255  illite_ioc  grt         -4.8      -13.2     +14.6      2,508
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -229,7 +230,9 @@ R73 is the slice rebuilt from synthesis on a new machine whose build folder
 was empty, on the inputs of commit 73c18a4, which the ring and ingress
 repairs leave unchanged; R74 is the fabric likewise through global route.
 R75 is the top with the repaired ring and the first form of the ingress pool
-(commit ccc4282) through global route on R73's and R74's clock-tree views. The
+(commit ccc4282) through global route on R73's and R74's clock-tree views,
+and R76 the same with the registered select and port control (commit
+5374255). The
 record of R73 to R76 is *R73 to R76 The ring's and the ingress's repairs, a
 rebuild on a new machine*.
 

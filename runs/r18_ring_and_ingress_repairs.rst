@@ -14,6 +14,8 @@ R73 to R76 The ring's and the ingress's repairs, a rebuild on a new machine
 * R75: the top with the repaired ring and the ten-line ingress pool (commit
   ccc4282) through global route on those views
   (``make LEVEL=illite_ioc TOP_VIEWS=abstract THREADS=4 ROUTE_THREADS=4 grt``).
+* R76: the same with the pool's select and port control behind registers
+  (commit 5374255).
 * The bench with coverage and mutants on commit ccc4282
   (``signoff run signoff/illite_ioc.toml --only lock,design,bench,coverage,mutants``),
   and the four-state reset simulation of the RTL and of the three
@@ -131,6 +133,39 @@ choice into the line bus registers (``u_ingress.credit_held[2]`` to
 x = 200 to 240 um, where the pool is placed in the middle of the top strip
 (564 of 621 congested places, M2 1,074, M6 1,050 and M4 662). The pool does
 not close at 850 MHz in this form, and the strip is crowded by it.
+
+Commit 5374255 loads next cycle's choice of line and slice into registers
+from the next-state counts, credits and oldest lines, so the select starts at
+a register, and takes the port's control (a valid bit, the slice hash and the
+entry number) into registers before the slice queues. The extra cycle from
+port to line bus needs an eleventh entry: with ten, the streams meeting in
+one slice read 99.17. On the harness every stream workload reads 100.0 at
+``ENTRIES`` = 32 (98.72 to 100 at 24), and the bench passes all its runs.
+Alone, with the SS libraries and no derate, the module's worst path went from
+-241.2 to +138.3 ps. In the top's flow (R76):
+
+=====================================  ===================  ===================
+Top at global route, clock-tree views  R75 (ccc4282)        R76 (5374255)
+=====================================  ===================  ===================
+Setup at SS before repair              -186.5 ps            -107.0 ps
+Setup at SS                            -30.2 ps             -4.8 ps
+                                       (TNS -205.0 ps)      (TNS -13.2 ps)
+Hold at FF                             +14.8 ps             +14.6 ps
+Overflow, first route                  2,949                2,508
+Congested places after repair          621                  872
+Cells                                  29,782               32,574
+Flip-flops                             8,142                8,809
+Utilization of the top's free area     89.7%                90.2%
+=====================================  ===================  ===================
+
+Every endpoint that still misses is an enable of entry 5's clock gate or one
+of its copies, from ``dma_valid`` through 12 levels with 470 ps outside
+(``u_ingress.g_entry[5].u_gate.u_icg_clone26/ENA``, -4.8 ps). The select
+paths now meet. The congestion did not shrink: 615 of the 872 places lie at
+x = 200 to 240 um, over the pool at the middle of the strip, and the strip's
+utilization is 90.2%. The next top run has to spread the pool along the strip
+or give it more room, and the enable path needs fewer levels behind the
+port. Neither was tried in this session.
 
 5. Checks
 =========

@@ -29,6 +29,9 @@ repair stage has not run on that route. The fabric reaches global route with
 112 overflows (R74). The top with the first form of the pool missed setup by
 30.2 ps at global route and overflowed by 2,949 around the pool (R75), so the
 pool's select and port control were moved behind registers (commit 5374255).
+With that pool the top misses by 4.8 ps at global route, on the DMA valid
+input into the copies of one entry's clock gate, and its first route
+overflows by 2,508, mostly over the pool at the strip's middle (R76).
 No level has a signed-off database of the current sources. The slice's last
 sign-off run (R60, an earlier build of the same slice RTL) passed 24 checks
 and left electrical open, on slew misses that its repair stage now sizes, down
@@ -40,7 +43,7 @@ The B0 ECO and its sign-off are part of `make signoff` (commit 26c0749) and
 have not run on revision 2. The records are `runs/r09_floorplan_revision2.rst`
 to `runs/r18_ring_and_ingress_repairs.rst`.
 
-![Top of revision 2 at global route on the partitions' clock-tree views (R53, commit 71e6bf4), 471 x 235 um: the north row and the fabric, the top strip, and four slice columns; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
+![Top of revision 2 at global route on the partitions' clock-tree views with the eleven-line ingress pool (R76, commit 5374255), 471 x 235 um: the fabric above the top strip, whose width the pool's flip-flops fill, and four slice columns below; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
 ## Targets and results
 
@@ -61,8 +64,8 @@ again with that spread.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Outline | 2:1, long edge north, at most 111,000 um2 | 470.88 x 235.44 um, 110,864 um2 | floorplan, eeac705 |
-| Global route overflow | none | slice 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,949 in its first route on the clock-tree views with the first ingress pool (R75), 336 (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R73, R74, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
-| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +3.0 ps at global route (R74; +6.8 / +10.5 ps in R47, R52), top (est.) -30.2 ps at global route on the clock-tree views with the first ingress pool (R75), +10.1 ps before it (R56; -50.2 ps in R53) | R73, R59, R74, R47, R52, R75, R56, R53 |
+| Global route overflow | none | slice 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,508 in its first route on the clock-tree views (R76), 2,949 with the first ingress pool (R75), 336 (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R73, R74, R76, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
+| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +3.0 ps at global route (R74; +6.8 / +10.5 ps in R47, R52), top (est.) -4.8 ps at global route on the clock-tree views (R76), -30.2 ps with the first ingress pool (R75), +10.1 ps before it (R56; -50.2 ps in R53) | R73, R59, R74, R47, R52, R76, R75, R56, R53 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
 | Detailed route | no violation | slice: none after 28 passes, 3 h 49 min at eight threads (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58), -24.0 ps in R34; revision 1: fabric -32.1 ps, top -184.6 ps | R60, R58, R34; R22, R23 |
@@ -73,7 +76,7 @@ again with that spread.
 | Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.670%, VSS 0.965% on the grid of 10b621b (R60), 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric on R52's grid: 0.85% / 0.90% from the flow's own analysis at placement (FF, not sign-off, R67; 0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R60, R58, R34, R67; R22, R23 |
 | Utilization | slice 52%, fabric at most 50% | slice 49.93% on R59's final database (R60); fabric 42.3% at global route | R60, R47 |
 | SLVT share | at most 28% of cells | slice 7.27% (R60); fabric 4.6% at global route | R60, R47 |
-| Hold buffers | under 10% of cell area | slice 2.38% (R60); fabric 4.49% at global route; top 8.07% at global route on the clock-tree views (R56) | R60, R47, R56 |
+| Hold buffers | under 10% of cell area | slice 2.31% at global route (R73), 2.38% (R60); fabric 4.43% at global route (R74); top 4.24% at global route on the clock-tree views (R76), 8.07% (R56) | R73, R60, R74, R76, R56 |
 | Register files clocked ahead of their flops | every macro, SS and FF | slice (est.) -3.8 ps at SS, -1.8 ps at FF at the least (R60; R57: -18.5 / -10.1 ps) | R60, R57 |
 | Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | slice (est.) +22.9 ps setup at SS and +32.0 ps hold at FF at global route, placement parasitics (R73) | R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
@@ -81,7 +84,7 @@ again with that spread.
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0, and 100.0 with 4, 8 and 16 page-aligned streams and with 8 streams meeting in one slice each turn (before the ingress repair 99.0, 94.5, 98.4 and 60.6 at 73c18a4) | bench at 5374255 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 100.0 / 50.7 / 100.0 (R34: 97.4 / 50.1 / 100.0) | bench at 5374255; R34 |
-| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,764 at global route (R73; 34,829 on R59's final database, R60); fabric 74,452 at global route (R74); top 29,782 at global route on the clock-tree views with the first ingress pool (R75; 18,662 before it, R56) | R73, R60, R74, R75, R56 |
+| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,764 at global route (R73; 34,829 on R59's final database, R60); fabric 74,452 at global route (R74); top 32,574 at global route on the clock-tree views (R76; 29,782 with the first ingress pool, R75; 18,662 before the pool, R56) | R73, R60, R74, R76, R75, R56 |
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 20 of 20 with the directed case commit_round_robin (29 of 30 in R34 and R35 before it); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | c2db733; R22, R23 |
