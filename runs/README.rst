@@ -488,3 +488,17 @@ The following are known and not yet closed.
 * Three slice outputs (``snp_entry[5]``, ``wr_entry[5]``, ``isr_kind[0]``) are
   constant at 32 entries, and the top's SDC sets case analysis on them. This
   must change if ``ENTRIES`` goes above 32.
+* The ring's answer queue of five entries is sized by a hand argument for a
+  ring of two agents under the ring master's rule, checked by 3,504 random
+  runs of a harness, not by a proof. Beyond the rule an agent can leave a
+  request unanswered (a loss of a whole answer, never of a forwarded word).
+* The DMA ingress pool of eleven lines fills the top strip: the top's
+  standard cells stand at 90.2% of its free area and its first global route
+  overflows by 2,508, most over the pool at x = 200 to 240 um (R76). The
+  enables of the pool's entry clock gates miss by up to 4.8 ps from
+  ``dma_valid`` at global route.
+* The bench's workload run now plays the stream workloads as well and takes
+  43,941 cycles (4,651 before), which lengthens the gate-level runs of
+  sign-off and every mutant's run.
+* The slice intake of one line every three cycles and the rates at
+  ``ENTRIES`` = 24 are measured, not derived.
