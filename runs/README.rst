@@ -502,3 +502,9 @@ The following are known and not yet closed.
   sign-off and every mutant's run.
 * The slice intake of one line every three cycles and the rates at
   ``ENTRIES`` = 24 are measured, not derived.
+* One mutant of the CI draw on commit 707f6c6 survives the bench: bit 0 of
+  ``dma_addr[24]`` held at 0 in the ingress's slice hash, which sends some
+  lines to another slice's queue. The bench does not yet check that a line
+  reaches the slice that its address hashes to, for example by a snoop of
+  the line while its entry is active, which the fabric sends by the hash. A
+  test for it is still to be written.
