@@ -111,9 +111,12 @@ module ioc_top_ingress
     logic  entry_clk;
     line_t stored;
 
+    // The entry that fill names is free, so it may load whatever the port
+    // holds. Leaving dma_valid out of the enable keeps the port's late input
+    // off the clock-gate copies along the strip.
     ioc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && fill[index]),
+      .enable    (dma_ready && fill[index]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
