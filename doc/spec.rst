@@ -448,6 +448,11 @@ registered too, so that the DMA ports and the 633-bit select of the pool each
 start from a register. A line is therefore sent three cycles after it is taken
 at the earliest. The pool depth is derived in section 8.1.
 
+The clock gate of the entry that is next to fill opens in every cycle in
+which ``dma_ready`` is 1, whether or not a line is taken. That entry is free,
+so the load is harmless, and ``dma_valid`` reaches only the pool's control
+registers and never the copies of the gates along the strip.
+
 ``dma_ready`` is registered and is 1 in a cycle only when the pool has a free
 entry in that cycle, counting the line taken and the line sent in the cycle
 before. It falls when the pool will have no free entry, so no skid buffer is
