@@ -1544,6 +1544,8 @@ module illite_ioc_tb;
     end
     drain(3000);
 
+    hash_rounds();
+
     if (sockets.cnflt_count < 20 || sockets.held_count < 8 || sockets.paired_count < 20 || sockets.excused_count < 4 || sockets.retry_count < 4) begin
       fail($sformatf("isnrace: %0d CNFLT answers, %0d held snoops, %0d paired writes, %0d CNFLT both ways, %0d retries",
                      sockets.cnflt_count, sockets.held_count, sockets.paired_count, sockets.excused_count, sockets.retry_count));
@@ -1552,6 +1554,63 @@ module illite_ioc_tb;
                    sockets.request_count, sockets.cnflt_count, sockets.held_count, sockets.paired_count, sockets.excused_count,
                    sockets.retry_count, sockets.slowest_answer));
     check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Slice hash of DMA lines against incoming snoops
+  // ------------------------------------------------------------------------
+  // Each line address bit is set in one line and clear in another, the other
+  // bits random. The INV answers of these lines are held, so every entry
+  // stays in SNOOP and a snoop of its line must be answered CNFLT. The snoop
+  // reaches only the slice that its address selects, so a DMA line that a
+  // wrong hash input sent to another slice is answered I.
+  task automatic hash_rounds();
+    longint first_count;
+    first_count = sockets.cnflt_count;
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t lines [$];
+      longint     waited;
+      int         settled;
+      for (int position = round * ADDR_BITS / 2; position < (round + 1) * ADDR_BITS / 2; position++) begin
+        line_addr_t line;
+        do begin
+          line = line_addr_t'(rng.next());
+          line[position] = 1'b1;
+        end while (sockets.states.exists(line) || sockets.states.exists(~line));
+        lines.push_back(line);
+        lines.push_back(~line);
+      end
+      hold_lines(lines, 1'b1);
+      foreach (lines[index]) push_write(lines[index], random_mask(), rng.line());
+      wait_taken(1000, "hash");
+      wait_snooped(lines, 1000, "hash");
+
+      // One snoop for each line, from the sockets in turn
+      foreach (lines[index]) begin
+        sockets.isr_kind_of.delete(lines[index]);
+        void'(sockets.request((index + round) % SOCKETS, lines[index], cycle));
+      end
+      waited = cycle;
+      do begin
+        @(posedge clk);
+        settled = 0;
+        foreach (lines[index]) settled += sockets.isr_kind_of.exists(lines[index]);
+      end while (settled < lines.size() && cycle - waited < 1000);
+      foreach (lines[index]) begin
+        if (!sockets.isr_kind_of.exists(lines[index])) begin
+          fail($sformatf("hash: socket %0d's snoop of line %s was not answered within %0d cycles", (index + round) % SOCKETS,
+                         hex_line(lines[index]), cycle - waited));
+        end
+        else if (sockets.isr_kind_of[lines[index]] == KIND_I) begin
+          fail($sformatf("hash: socket %0d's snoop of line %s, which selects slice %0d, was answered I, not CNFLT, while INV id 0x%02h of the line was unanswered",
+                         (index + round) % SOCKETS, hex_line(lines[index]), slice_of(lines[index]), sockets.active_id(lines[index])));
+        end
+      end
+      hold_lines(lines, 1'b0);
+      drain(3000);
+    end
+    note($sformatf("hash: %0d snoops of lines in SNOOP, each address bit set in one and clear in another, %0d answered CNFLT",
+                   2 * ADDR_BITS, sockets.cnflt_count - first_count));
   endtask
 
   // ------------------------------------------------------------------------

@@ -207,6 +207,7 @@ package ioc_socket_pkg;
     logic [3:0]  sharers [line_addr_t];
     line_data_t  shared_data [line_addr_t];
     packet_t     packets [line_addr_t][$];
+    logic [1:0]  isr_kind_of [line_addr_t];
 
     // Lines whose INV answers wait until the bench lets them go
     bit          held_lines [line_addr_t];
@@ -694,6 +695,10 @@ package ioc_socket_pkg;
       if (model.pending_writes(line) == 0) begin
         fail($sformatf("INV id 0x%02h for line %s, which has no DMA write outstanding", id, hex_line(line)));
       end
+      if (2'(id >> 6) != slice_of(line)) begin
+        fail($sformatf("INV id 0x%02h for line %s comes from slice %0d, but the line's address selects slice %0d", id,
+                       hex_line(line), id >> 6, slice_of(line)));
+      end
       if (!state.ordered && state.id != id) begin
         fail($sformatf("INV id 0x%02h for line %s while entry 0x%02h of the line is active", id, hex_line(line), state.id));
       end
@@ -907,6 +912,7 @@ package ioc_socket_pkg;
                            requests[socket][index].issued, slice_hash(item.line), older.id, older.snooped, older.written, older.ordered, older.ordered_at));
           end
         end
+        isr_kind_of[item.line] = kind;
         if (cycle - item.issued > slowest_answer) slowest_answer = cycle - item.issued;
         if (item.timed && cycle - item.issued > 10) begin
           fail($sformatf("port %0d: isr for line %s left %0d cycles after the snoop arrived, more than 9", socket,
