@@ -801,7 +801,8 @@ straps of 0.544 um at a pitch of 12.864 um over the whole die. That pitch
 divides the step of 115.776 um from one slice column to the next, so all four
 slice instances have the same supply pins, which lie where the M7 straps cross
 the partition's M6 straps (stacks at most 12.9 um apart). Every row of the top
-reaches M7 by stacked vias at each strap. Each register file's M4 supply
+reaches M7 through M3 straps every 6.432 um and M6 straps every 9.65 um, so
+that the line bus keeps M4 and M6 free of via pads along the strip. Each register file's M4 supply
 stripes get M5 straps of their own halfway between the core's, so each stripe
 is fed every 2.7 um. The static IR drop of 3% for each rail is shared as 1% in
 a partition and 2% at the top. The macros draw 1.2 mW for each 64x64 and

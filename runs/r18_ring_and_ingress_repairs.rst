@@ -155,17 +155,17 @@ Overflow, first route                  2,949                2,508
 Congested places after repair          621                  872
 Cells                                  29,782               32,574
 Flip-flops                             8,142                8,809
-Utilization of the top's free area     89.7%                90.2%
+Die utilization, partitions included   89.7%                90.2%
 =====================================  ===================  ===================
 
 Every endpoint that still misses is an enable of entry 5's clock gate or one
 of its copies, from ``dma_valid`` through 12 levels with 470 ps outside
 (``u_ingress.g_entry[5].u_gate.u_icg_clone26/ENA``, -4.8 ps). The select
 paths now meet. The congestion did not shrink: 615 of the 872 places lie at
-x = 200 to 240 um, over the pool at the middle of the strip, and the strip's
-utilization is 90.2%. The next top run has to spread the pool along the strip
-or give it more room, and the enable path needs fewer levels behind the
-port. Neither was tried in this session.
+x = 200 to 240 um, over the pool at the middle of the strip. The top's own
+rows hold 6,276 um2 of cells in 13,095 um2 (48%), so the stage summary's
+90.2% counts the partitions. The enable path needs fewer levels behind the
+port, and the cause of the congestion was not found in this session.
 
 5. Checks
 =========

@@ -43,16 +43,23 @@ set guard_layer   M8
 # Power grid
 # ---------------------------------------------------------------------------
 # Offsets are from the die origin. M7 lands on the partitions' M6 straps at
-# the landing pitch, and the rails of the top's rows reach M7 by stacked vias
-# at every strap.
+# the landing pitch. The rails of the top's rows reach M7 through M3 straps
+# and M6 straps, three pairs across the top strip and one in the north row,
+# which pdngen keeps to the rows. Stacked vias from the rails to every M7
+# strap put a pad at every rail on M4 and M6 and closed 42% of the strip's M4
+# tracks and 56% of its M6 tracks to the line bus (R77); these straps close 8%
+# and 9%.
 set grid_rails {M1 0.018 M2 0.018}
 set landing_spacing [expr {$landing_pitch / 2 - $landing_width}]
+set rail_strap_pitch [expr {$landing_pitch / 2}]
 
-#                     layer  width           spacing           pitch           offset
-set grid_straps [list M7     $landing_width  $landing_spacing  $landing_pitch  $landing_offset \
-                      M8     1.600           7.040             17.28           4.32 \
-                      M9     1.600           7.040             34.56           6.48]
-set grid_connects  {M1 M2  M2 M7  M7 M8  M8 M9}
+#                     layer  width           spacing           pitch              offset
+set grid_straps [list M3     0.090           0.072             $rail_strap_pitch  [expr {$landing_offset + 1.728}] \
+                      M6     0.288           0.096             9.650              136.800 \
+                      M7     $landing_width  $landing_spacing  $landing_pitch     $landing_offset \
+                      M8     1.600           7.040             17.28              4.32 \
+                      M9     1.600           7.040             34.56              6.48]
+set grid_connects  {M1 M2  M2 M3  M3 M6  M6 M7  M7 M8  M8 M9}
 set macro_connects {M6 M7}
 
 # Cut pitches that keep the V6 and V8 arrays legal on the wide straps: pdngen's
