@@ -104,6 +104,10 @@ R73  73c18a4  ioc_slice   route       n/a       n/a       n/a        16        0
 R74  73c18a4  ioc_fabric  grt         +3.0      0.0       +6.2       112
 R75  ccc4282  illite_ioc  grt         -30.2     -205.0    +14.8      2,949
 R76  5374255  illite_ioc  grt         -4.8      -13.2     +14.6      2,508
+R77  8479141  illite_ioc  grt         +13.0     0.0       +14.9      2,685
+R78  d39add7  illite_ioc  grt         +17.0     0.0       +13.6      2,807
+R79  73c18a4  ioc_slice   final       +8.5      0.0       +14.3      16        0        6,047
+R79  73c18a4  ioc_slice   sign-off    +10.4     0.0       +10.0      16        0        6,047
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -236,6 +240,14 @@ and R76 the same with the registered select and port control (commit
 record of R73 to R76 is *R73 to R76 The ring's and the ingress's repairs, a
 rebuild on a new machine*.
 
+R77 is the top with each pool entry's clock gate opened without
+``dma_valid`` (commit 8479141) and a trial target density of 0.55, through
+global route on the clock-tree views; R78 the same on the strip's new supply
+grid (commit d39add7). R79 is the slice's repair stage on R73's route, its
+final stage and hand-off views, and its sign-off run, SIGNOFF OPEN with
+electrical open on one net; its DRC column is sign-off's. The record is
+*R77 to R79 The top strip's supply grid, the slice's repair and sign-off*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -259,9 +271,19 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R64 to R69: *R64 to R69 The fabric's supply grid and M4, local density caps, a rebuild*
 * R70 to R72: *R70 to R72 The fabric's route on M3 straps, the slice's last slew round*
 * R73 to R76: *R73 to R76 The ring's and the ingress's repairs, a rebuild on a new machine*
+* R77 to R79: *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*
 
 2. Own checks
 =============
+
+On R79's final database of the slice the targets script fails two targets:
+utilization 49.89%, SLVT 7.49% and hold buffers 2.31% of cell area pass,
+but ``u_mask.u_macro`` is clocked after the mean of its launching flops by
+2.5 ps at SS and 4.4 ps at FF, and with the register files derated by the
+kit's corner spread the worst path into them misses setup by 13.2 ps at SS
+(hold +31.3 ps at FF). The registers' clock arrives at 285.7 ps mean at SS
+(skew 75.4 ps) and 175.9 ps at FF (53.7 ps). Scan shift flushed all eight
+chains in 988 cycles (63 s).
 
 On the slice on M6 straps of 0.576 um, R59's final database (signed off in
 R60), the targets script passed every target: utilization 49.93%, SLVT
@@ -492,19 +514,29 @@ The following are known and not yet closed.
   ring of two agents under the ring master's rule, checked by 3,504 random
   runs of a harness, not by a proof. Beyond the rule an agent can leave a
   request unanswered (a loss of a whole answer, never of a forwarded word).
-* The DMA ingress pool of eleven lines fills the top strip: the top's
-  standard cells stand at 90.2% of its free area and its first global route
-  overflows by 2,508, most over the pool at x = 200 to 240 um (R76). The
-  enables of the pool's entry clock gates miss by up to 4.8 ps from
-  ``dma_valid`` at global route.
+* The top strip's first global route overflows by 2,807 (R78), most at
+  x = 200 to 240 um, where 985 net segments cross the strip (513 of the line
+  bus). The strip's new supply grid gives back the M4 and M6 tracks that its
+  via pads closed (42% and 56% before, 8% and 9% now), which the global
+  router never counted, so only a detailed route shows whether the strip
+  routes. Its static drop is the flow's own estimate until a routed top is
+  signed off (R78).
 * The bench's workload run now plays the stream workloads as well and takes
   43,941 cycles (4,651 before), which lengthens the gate-level runs of
   sign-off and every mutant's run.
 * The slice intake of one line every three cycles and the rates at
   ``ENTRIES`` = 24 are measured, not derived.
-* One mutant of the CI draw on commit 707f6c6 survives the bench: bit 0 of
-  ``dma_addr[24]`` held at 0 in the ingress's slice hash, which sends some
-  lines to another slice's queue. The bench does not yet check that a line
-  reaches the slice that its address hashes to, for example by a snoop of
-  the line while its entry is active, which the fabric sends by the hash. A
-  test for it is still to be written.
+* The mutant of the CI draw on commit 707f6c6 that held the ingress hash's
+  input bit 24 (byte-address bit 30) at 0 survived the bench. The bench now
+  checks that every INV comes from the slice that its line's address selects,
+  and the isnrace run holds 92 lines in SNOOP, each hash input bit set in one
+  and clear in another, whose incoming snoops must be answered CNFLT (commit
+  ba031e6). With bits 24, 45 or 3 held at 0 the run fails, and the same draw
+  now catches all 50 (two more proved equivalent).
+* The slice's repair route, when it stops on a pin without access point,
+  draws every net within 5 um of it anew after the slew sizing has read them,
+  and R79 left one such net (``net10234``, 19 loads behind a BUFx24 in SLVT)
+  at up to 178.9 ps of slew, which keeps the slice's sign-off OPEN. R79 also
+  misses two of the project's own targets: ``u_mask.u_macro`` is clocked
+  2.5 ps (SS) and 4.4 ps (FF) after its launching flops, and a register-file
+  path with the kit's corner spread misses by 13.2 ps at SS.

@@ -18,22 +18,28 @@ ioc_fabric,setup_slack_ns,-0.032057
 ioc_fabric,synth_cells,43057
 ioc_fabric,timed_endpoints,82642
 ioc_fabric,wire_length_um,605723
-ioc_slice,bench_aligned_rate_pct,93.5
+ioc_slice,bench_aligned_rate_pct,100
 ioc_slice,bench_answer64_rate_pct,100
-ioc_slice,bench_cycles,4651
+ioc_slice,bench_cycles,43948
 ioc_slice,bench_line_rate_pct,100
-ioc_slice,bench_onehome_rate_pct,50.1
-ioc_slice,bench_random_rate_pct,97.4
-ioc_slice,bench_record_rate_pct,90.5
-ioc_slice,cell_area_um2,6054.02
+ioc_slice,bench_onehome_rate_pct,50.7
+ioc_slice,bench_random_rate_pct,100
+ioc_slice,bench_record_rate_pct,100
+ioc_slice,bench_ring_burst_latency_cycles,6
+ioc_slice,bench_ring_latency_cycles,7
+ioc_slice,bench_slice_turn_rate_pct,100
+ioc_slice,bench_stream16_rate_pct,100
+ioc_slice,bench_stream4_rate_pct,100
+ioc_slice,bench_stream8_rate_pct,100
+ioc_slice,cell_area_um2,6046.82
 ioc_slice,core_area_um2,14777.1
 ioc_slice,die_area_um2,15041.9
 ioc_slice,excepted_endpoints,0
 ioc_slice,exceptions,4
-ioc_slice,hold_slack_ns,0.011757
+ioc_slice,hold_slack_ns,0.009997
 ioc_slice,period_ns,1.176
-ioc_slice,power_mw,45.084
-ioc_slice,setup_slack_ns,-0.024012
+ioc_slice,power_mw,46.8441
+ioc_slice,setup_slack_ns,0.010378
 ioc_slice,synth_cells,26117
 ioc_slice,timed_endpoints,32536
-ioc_slice,wire_length_um,367667
+ioc_slice,wire_length_um,361733
