@@ -12,6 +12,7 @@ set out $build_dir/cts
 # the tree is built
 set ::clock_tree_built 1
 read_flow_sdc
+apply_regfile_spread
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

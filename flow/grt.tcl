@@ -11,6 +11,7 @@ file mkdir $out
 
 set ::clock_tree_built 1
 read_flow_sdc
+apply_regfile_spread
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

@@ -8,21 +8,52 @@
 #      is repair_routed.odb
 #   4. extraction of that route (repair_routed.spef), and a last slew round
 #      by flavour swaps alone on it, which needs no wire (repair.odb)
+#   5. if that round leaves a net over the 150 ps limit (slew_over_limit.txt),
+#      steps 2 to 4 once more on its result (REPAIR_ROUND=2), whose slew
+#      sizing may split nets. Should the second round's route fail, the first
+#      round's result stands, with its nets over the limit.
 set -e
+out=$BUILD_DIR/repair
 "$@" flow/repair.tcl
-REPAIR_SPEF_DONE=1 "$@" flow/repair.tcl
-attempt=1
+round=1
 while :; do
-  status=0
-  REPAIR_SPEF_DONE=1 REPAIR_ROUTE=$attempt "$@" flow/repair.tcl || status=$?
-  if [ $status -eq 0 ]; then
-    REPAIR_SPEF_DONE=1 REPAIR_FLAVOUR=extract "$@" flow/repair.tcl
-    REPAIR_SPEF_DONE=1 REPAIR_FLAVOUR=swap "$@" flow/repair.tcl
+  if ! REPAIR_SPEF_DONE=1 REPAIR_ROUND=$round "$@" flow/repair.tcl; then
+    [ $round -eq 1 ] && exit 1
+    echo "repair.sh: round $round repair failed, round $((round - 1)) stands"
+    cp "$out/repair_round$((round - 1)).odb" "$out/repair.odb"
     exit 0
   fi
-  if [ $status -ne 3 ] || [ $attempt -ge 3 ]; then
-    echo "repair.sh: route attempt $attempt ended with status $status"
-    exit 1
+  attempt=1
+  routed=0
+  while :; do
+    status=0
+    REPAIR_SPEF_DONE=1 REPAIR_ROUTE=$attempt "$@" flow/repair.tcl || status=$?
+    if [ $status -eq 0 ]; then
+      routed=1
+      break
+    fi
+    if [ $status -ne 3 ] || [ $attempt -ge 3 ]; then
+      echo "repair.sh: round $round, route attempt $attempt ended with status $status"
+      break
+    fi
+    attempt=$((attempt + 1))
+  done
+  if [ $routed -eq 0 ]; then
+    [ $round -eq 1 ] && exit 1
+    echo "repair.sh: round $round not routed, round $((round - 1)) stands"
+    cp "$out/repair_round$((round - 1)).odb" "$out/repair.odb"
+    exit 0
   fi
-  attempt=$((attempt + 1))
+  REPAIR_SPEF_DONE=1 REPAIR_FLAVOUR=extract "$@" flow/repair.tcl
+  REPAIR_SPEF_DONE=1 REPAIR_FLAVOUR=swap "$@" flow/repair.tcl
+  left=$(cat "$out/slew_over_limit.txt")
+  echo "repair.sh: round $round leaves $left nets over 150 ps"
+  if [ "$left" -eq 0 ] || [ $round -ge 2 ]; then
+    exit 0
+  fi
+  cp "$out/repair.odb" "$out/repair_round$round.odb"
+  cp "$out/repair_routed.spef" "$out/repair_round$round.spef"
+  mkdir -p "$out/round$round"
+  cp "$out"/*.rpt "$out/round$round/" 2>/dev/null || true
+  round=$((round + 1))
 done

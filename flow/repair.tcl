@@ -42,6 +42,7 @@ if {[info exists ::env(REPAIR_FLAVOUR)]} {
   prepare_design
   set ::clock_tree_built 1
   read_flow_sdc
+  apply_regfile_spread
   set_propagated_clock [all_clocks]
   foreach corner $corners {
     read_spef -corner $corner $out/repair_routed.spef
@@ -51,11 +52,27 @@ if {[info exists ::env(REPAIR_FLAVOUR)]} {
   set ::slew_sizing_hold_floor $hold_margin
   source flow/slew_sizing.tcl
   lassign [slew_sizing 135.0 150.0 3] flavour_resized flavour_split flavour_left
-  puts "repair: flavour round on the routed database: $flavour_resized drivers swapped, $flavour_left nets left over 135 ps"
+  set over_limit [dict size [slew_sizing_nets 150.0]]
+  puts "repair: flavour round on the routed database: $flavour_resized drivers swapped, $flavour_left nets left over 135 ps, $over_limit over 150 ps"
+  set handle [open $out/slew_over_limit.txt w]
+  puts $handle $over_limit
+  close $handle
   write_stage_summary $out/flavour.rpt repair
   write_db $out/repair.odb
   exit
 }
+# A second round (REPAIR_ROUND=2, flow/repair.sh) starts from the first
+# round's result and its extraction, when the flavour round left a net over
+# the 150 ps limit: its slew sizing may then split nets, which needs a route.
+set repair_round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
+if {$repair_round == 1} {
+  set repair_input $build_dir/route/route.odb
+  set repair_spef  $out/route.spef
+} else {
+  set repair_input $out/repair_round[expr {$repair_round - 1}].odb
+  set repair_spef  $out/repair_round[expr {$repair_round - 1}].spef
+}
+puts "repair: round $repair_round on $repair_input"
 if {![info exists ::env(REPAIR_SPEF_DONE)]} {
   read_db $build_dir/route/route.odb
   define_process_corner -ext_model_index 0 X
@@ -64,16 +81,17 @@ if {![info exists ::env(REPAIR_SPEF_DONE)]} {
   exit
 }
 
-read_db $build_dir/route/route.odb
+read_db $repair_input
 prepare_design
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_flow_sdc
+apply_regfile_spread
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $repair_spef
 }
 write_stage_summary $out/before.rpt route
 
@@ -141,7 +159,7 @@ lassign [slew_sizing 135.0 150.0 3] slew_resized slew_split slew_left
 # nets it holds, so the resizer estimates only the nets it touches.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $repair_spef
 }
 
 # The repair keeps to moves that leave the routes in place: threshold-voltage

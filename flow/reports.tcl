@@ -126,3 +126,24 @@ proc read_flow_sdc {} {
     error "constraints: constraints/$level.func.sdc names objects that are not in the design"
   }
 }
+
+# The register files have a typical view only, which the SDC derates by 10%.
+# Sign-off's targets scale their delays and checks by the spread of the kit's
+# own flops between corners (DFFHQNx1_ASAP7_75t_R clock-to-output at the first
+# table entry: TT 46.9 ps, SS 68.9 ps, FF 33.8 ps) times the SDC's 5% OCV.
+# The repairs read the same scaling, so that they mend the register-file
+# paths that those targets judge. The final stage's reports read the SDC
+# alone.
+proc apply_regfile_spread {} {
+  set cells [get_lib_cells -quiet */fakeregfile_*]
+  if {[llength $cells] == 0} {
+    return
+  }
+  set late  [expr {68.9 / 46.9 * 1.05}]
+  set early [expr {33.8 / 46.9 * 0.95}]
+  set_timing_derate -late  -cell_delay $late  $cells
+  set_timing_derate -late  -cell_check $late  $cells
+  set_timing_derate -early -cell_delay $early $cells
+  set_timing_derate -early -cell_check $early $cells
+  puts [format "register files derated by %.3f late and %.3f early for the kit's corner spread" $late $early]
+}

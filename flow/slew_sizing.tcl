@@ -246,13 +246,33 @@ proc slew_sizing {target limit rounds} {
     }
     set loads {}
     set far {}
+    set driver_pin ""
     foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver_pin $pin
+      }
       if {[get_property $pin direction] eq "input"} {
         lappend loads $pin
         if {[get_property $pin slew_max] > $target} {
           lappend far $pin
         }
       }
+    }
+    # Every load over the target: the wire is too long for the driver as a
+    # whole (R79: net10234, a BUFx24 in SLVT to 19 loads, 9 of them up to
+    # 178.9 ps at sign-off), and the half of the loads farthest from the
+    # driver take the buffer
+    if {[llength $far] == [llength $loads] && [llength $loads] >= 4 && $driver_pin ne ""} {
+      set origin [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getBBox]
+      set ox [expr {([$origin xMin] + [$origin xMax]) / 2}]
+      set oy [expr {([$origin yMin] + [$origin yMax]) / 2}]
+      set ranked {}
+      foreach pin $loads {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend ranked [list $pin [expr {abs(([$box xMin] + [$box xMax]) / 2 - $ox) + abs(([$box yMin] + [$box yMax]) / 2 - $oy)}]]
+      }
+      set ranked [lsort -integer -decreasing -index 1 $ranked]
+      set far [lmap item [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $item 0}]
     }
     if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
       puts "slew sizing: $name left as it is, [llength $far] of [llength $loads] loads over $target ps"
