@@ -267,6 +267,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets with a marker left by the route stage, which ends after its last pass
+# whatever it leaves (R80: one M3 spacing marker between _09593_ and VDD after
+# 40 passes); the repair's route must end clean, so they are routed anew
+if {$repair_round == 1 && [file exists $build_dir/route/route_drc.rpt]} {
+  set handle [open $build_dir/route/route_drc.rpt]
+  set marked 0
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> net_name]} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr marked
+      }
+    }
+  }
+  close $handle
+  puts "repair: $marked nets with a marker of the route stage"
+}
 # Nets whose driver or loads were removed
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
