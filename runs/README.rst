@@ -108,6 +108,10 @@ R77  8479141  illite_ioc  grt         +13.0     0.0       +14.9      2,685
 R78  d39add7  illite_ioc  grt         +17.0     0.0       +13.6      2,807
 R79  73c18a4  ioc_slice   final       +8.5      0.0       +14.3      16        0        6,047
 R79  73c18a4  ioc_slice   sign-off    +10.4     0.0       +10.0      16        0        6,047
+R80  527782e  ioc_slice   grt         +11.4     0.0       +14.3      12                 6,048
+R80  527782e  ioc_slice   route       -29.2     -263.8    +14.5      12        1        6,048
+R81  8022daf  ioc_fabric  grt         +7.0      0.0       +5.8       67                 13,852
+R81  8022daf  ioc_fabric  route       n/a       n/a       n/a        67        22,307
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -248,6 +252,19 @@ final stage and hand-off views, and its sign-off run, SIGNOFF OPEN with
 electrical open on one net; its DRC column is sign-off's. The record is
 *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*.
 
+R80 is the slice rebuilt from synthesis on a new machine whose build folder
+was empty, with the flow mends of commit 527782e: its global route is read
+with the register files scaled by the kit's corner spread, its route row is
+the route's extraction as the repair stage reads it, with the same scaling,
+and its DRC column the router's count after its 40 passes. Its repair stage
+(commit b3b0de1) was still routing at the stop. R81 is the fabric on the
+supply grid with the crossing band of M3 straps (commit 8022daf), rebuilt
+from synthesis, through global route and into detailed route; its first
+form, M3 straps over the whole fabric, was stopped in global route for its
+static drop. Its DRC column is the router's count after its last finished
+pass. The record is *R80 and R81 A rebuild with the slice's closure mends,
+the fabric's band*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -272,6 +289,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R70 to R72: *R70 to R72 The fabric's route on M3 straps, the slice's last slew round*
 * R73 to R76: *R73 to R76 The ring's and the ingress's repairs, a rebuild on a new machine*
 * R77 to R79: *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*
+* R80, R81: *R80 and R81 A rebuild with the slice's closure mends, the fabric's band*
 
 2. Own checks
 =============
@@ -374,10 +392,10 @@ level within its target passes.
 ===========
 
 The layout pictures are drawn by the project's picture script from the
-slice's final database of revision 2 (R34, ``layout_ioc_slice.png``), the
-fabric's global route (R47, ``layout_ioc_fabric.png``), the top's global route
-on the partitions' clock-tree views (R53, ``layout_illite_ioc.png``) and the
-top's floorplan of the 470.88 um die (R44,
+slice's final database of R79 (``layout_ioc_slice.png``), the fabric's
+global route on the grid with the crossing band (R81,
+``layout_ioc_fabric.png``), the top's global route on the partitions'
+clock-tree views (R78, ``layout_illite_ioc.png``) and the top's floorplan of the 470.88 um die (R44,
 ``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey, flip-flops orange, logic blue, buffers green,
 clock gates red, filler light grey.
 
@@ -411,7 +429,11 @@ The following are known and not yet closed.
   R66, R69 and R70). A trial global route with M4 derated for the pads
   (0.50 in place of 0.25) overflows by 3,419, 2,043 of its 2,400 congested
   places at x = 240 to 280 um: the crossing does not fit on R52's grid
-  once the pads are counted.
+  once the pads are counted. The fourth attempt keeps R52's grid outside
+  the crossing and joins the rails through M3 straps across x = 212 to
+  308 um (commit 8022daf), which closes 13.1% of M4 there; its detailed
+  route stood at 22,307 violations after two passes, against R61's 16,798,
+  when it was stopped for time (R81): whether it converges is not known.
 * The top's north row overflows at its centre, 757 at global route on the
   clock-tree views (R44), where the socket header pins stand two M5 tracks
   apart, each with a port buffer and most with a hold buffer.
@@ -539,4 +561,17 @@ The following are known and not yet closed.
   at up to 178.9 ps of slew, which keeps the slice's sign-off OPEN. R79 also
   misses two of the project's own targets: ``u_mask.u_macro`` is clocked
   2.5 ps (SS) and 4.4 ps (FF) after its launching flops, and a register-file
-  path with the kit's corner spread misses by 13.2 ps at SS.
+  path with the kit's corner spread misses by 13.2 ps at SS. The flow now
+  leads the register files by 12 ps after the tree, reads the spread in its
+  repairs, splits such a net and runs a second repair round when one is
+  left (commit 527782e); R80's repair split ``net10234``, but its first route
+  attempt stopped on another pin without access point and freed 939 nets,
+  so whether a net is left over the limit is known only after its
+  extraction, and the second round has not run yet. The lead of 12 ps rests
+  on one register file's drift between the tree and sign-off (R79, R80).
+* R80's route stage ended its 40 passes with one marker left; the stage
+  takes whatever its last pass leaves, and only the repair stage's route
+  must end clean (commit b3b0de1 routes the marker's nets there).
+* The fabric's crossing band (commit 8022daf) rests on the flow's own static
+  drop on one placement, not on sign-off's, and its global route lists more
+  congested places after its repairs (705) than R72's (375).

@@ -25,28 +25,28 @@ clock gate opens on `dma_ready` and the entry named to fill, not on
 `dma_valid` (commit 8479141). The slice and
 fabric RTL is unchanged.
 
-Layout of the current sources stands as follows. The slice was rebuilt from
-synthesis on a new machine (R73), repaired after its route and taken to GDS
-and its hand-off views (R79). Its sign-off run is SIGNOFF OPEN: 26 checks
-pass, with setup at +10.4 ps and hold at +10.0 ps (est.), and electrical stays
-open on one net whose slew reaches 178.9 ps after the repair's own route drew
-it anew. On that database the project's targets script misses two targets:
-one register file is clocked 2.5 ps after its flops, and a register-file path
-with the kit's corner spread misses setup by 13.2 ps. The slice's B0 ECO was
-started on R79 and has not finished. The fabric reaches global route with 112
-overflows (R74), and its detailed route has not converged in three attempts
-on this die (best R61, 3,532 violations after seven passes). The top meets
-timing at global route on the partitions' clock-tree views once the pool's
-clock gates no longer open on `dma_valid` (R77, +13.0 ps). Its strip was
-short of horizontal tracks at its middle, where 985 nets cross it and the
-supply grid's via pads closed 42% of M4 and 56% of M6. The strip's new grid
-closes 8% and 9% (R78, +17.0 ps). The global router never counted those pads
-and still reports 2,807 overflows, so R78's detailed route decides whether
-the strip now routes. No routed top exists on the hand-off views, so the top
-and fabric figures at sign-off below are revision 1's. The B0 ECO and its
+Layout of the current sources stands as follows. The machine was new again
+and its build folder empty, so both partitions were rebuilt from synthesis.
+The slice was rebuilt with three flow mends for the misses of R79's sign-off
+and targets: its register files' clocks lead their flops by at least 12 ps
+after the tree, the repairs read the register files with the kit's corner
+spread, and a net whose loads all miss the slew target is split (R80). Its
+detailed route left one spacing marker after its 40 passes, and its repair
+stage, which now splits R79's slow net, was still routing when this stop was
+made; its earlier sign-off (R79: SIGNOFF OPEN, 26 checks passing, electrical
+open on that net) is the slice's last. The fabric's supply grid now joins the
+rails through M3 straps across its crossing, closing 13.1% of the M4 tracks
+there in place of 33.3%, with the flow's own static drop within 2 mV of the
+old grid's (commit 8022daf). It meets timing at global route (R81, +7.0 ps),
+and its detailed route, the fourth attempt at its congestion, stood at
+22,307 violations after its second pass when this stop was made (R61 on the
+old grid: 16,798, and 3,532 after seven), so whether the band pays is not
+yet known. The top was not rebuilt: it meets timing at global route on the
+partitions' clock-tree views (R78, +17.0 ps), and no routed top exists, so
+the top and fabric figures at sign-off below are revision 1's. The B0 ECO and its
 sign-off are part of `make signoff` (commit 26c0749) and have not finished
 on revision 2. The records are `runs/r09_floorplan_revision2.rst` to
-`runs/r19_strip_grid_and_slice_signoff.rst`.
+`runs/r20_slice_mends_and_fabric_band.rst`.
 
 ![Top of revision 2 at global route on the partitions' clock-tree views with the eleven-line ingress pool and the strip's new supply grid (R78, commit d39add7), 471 x 235 um: the fabric above the top strip and four slice columns below; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -69,27 +69,27 @@ again with that spread.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Outline | 2:1, long edge north, at most 111,000 um2 | 470.88 x 235.44 um, 110,864 um2 | floorplan, eeac705 |
-| Global route overflow | none | slice 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,807 in its first route on the clock-tree views with the strip's new supply grid, whose via pads the global router does not count (R78), 2,685 (R77), 2,508 (R76), 2,949 with the first ingress pool (R75), 336 before the pool (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R73, R74, R78, R77, R76, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
-| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +3.0 ps at global route (R74; +6.8 / +10.5 ps in R47, R52), top (est.) +17.0 ps at global route on the clock-tree views (R78), +13.0 ps with the pool's clock-gate enables off `dma_valid` (R77), -4.8 ps before (R76), -30.2 ps with the first ingress pool (R75), +10.1 ps before the pool (R56) | R73, R59, R74, R47, R52, R78, R77, R76, R75, R56 |
+| Global route overflow | none | slice 12 (R80), 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 67 with the crossing band of M3 straps, whose global route lists 705 congested places after its repairs (R81), 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,807 in its first route on the clock-tree views with the strip's new supply grid, whose via pads the global router does not count (R78), 2,685 (R77), 2,508 (R76), 2,949 with the first ingress pool (R75), 336 before the pool (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R80, R81, R73, R74, R78, R77, R76, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
+| Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +11.4 ps at global route with the register files scaled by the kit's corner spread, -29.2 ps on its route's extraction and +12.2 ps after the repair's sizing on it (R80), +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +7.0 ps at global route (R81), +3.0 ps (R74; +6.8 / +10.5 ps in R47, R52), top (est.) +17.0 ps at global route on the clock-tree views (R78), +13.0 ps with the pool's clock-gate enables off `dma_valid` (R77), -4.8 ps before (R76), -30.2 ps with the first ingress pool (R75), +10.1 ps before the pool (R56) | R80, R81, R73, R59, R74, R47, R52, R78, R77, R76, R75, R56 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: none after 28 passes, 3 h 49 min at eight threads (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R73, R59, R54, R57, R61, R70, R37 |
+| Detailed route | no violation | slice: one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R80, R81, R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +10.4 ps (R79), +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58); revision 1: fabric -32.1 ps, top -184.6 ps | R79, R60, R58; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice (est.) +10.0 ps (R79), +14.3 ps at FF (R60); revision 1: fabric none, top -40.7 ps FF | R79, R60; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 9 pins at SS and FF, 8 at TT, up to 178.9 ps at FF, all loads of one net that the repair's route drew anew (R79), clock slew 42.8 ps at TT; 237 pins up to 258.8 ps (R60); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R79, R60; R22, R23 |
 | Routing, LVS, DRC at sign-off | none | slice routing, LVS and DRC pass (R79, R60); R58: DRC 63 markers of M6.W.2 on the 0.864 um straps; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R79, R60, R58; R22, R23 |
 | Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
-| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.677%, VSS 0.966% (R79), 0.670% / 0.965% on the grid of 10b621b (R60); top strip (est.) up to 21.2 mV VDD and 24.7 mV VSS at the pool from the flow's own analysis on R78's placement with modelled bumps, against 21.5 / 22.7 mV for the grid it replaced (not sign-off); slice 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric on R52's grid: 0.85% / 0.90% from the flow's own analysis at placement (FF, not sign-off, R67; 0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R79, R78, R60, R58, R34, R67; R22, R23 |
-| Utilization | slice 52%, fabric at most 50% | slice 49.89% on R79's final database (49.93% in R60); fabric 42.3% at global route | R79, R60, R47 |
-| SLVT share | at most 28% of cells | slice 7.49% (R79), 7.27% (R60); fabric 4.6% at global route | R79, R60, R47 |
-| Hold buffers | under 10% of cell area | slice 2.31% on R79's final database, 2.38% (R60); fabric 4.43% at global route (R74); top 5.21% at global route on the clock-tree views (R78), 4.24% (R76), 8.07% (R56) | R79, R60, R74, R78, R76, R56 |
-| Register files clocked ahead of their flops | every macro, SS and FF | missed: slice (est.) `u_mask.u_macro` 2.5 ps after its launching flops at SS and 4.4 ps at FF (R79); every macro ahead in R60 (-3.8 / -1.8 ps at the least) | R79, R60 |
-| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | missed: slice (est.) -13.2 ps setup at SS (`u_tracker.wr_started[18]` to `u_bank0.u_macro/raddr_in[3]`), +31.3 ps hold at FF, extracted (R79); +22.9 / +32.0 ps at global route on placement parasitics (R73) | R79, R73 |
+| Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.677%, VSS 0.966% (R79), 0.670% / 0.965% on the grid of 10b621b (R60); top strip (est.) up to 21.2 mV VDD and 24.7 mV VSS at the pool from the flow's own analysis on R78's placement with modelled bumps, against 21.5 / 22.7 mV for the grid it replaced (not sign-off); slice 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric with the crossing band of M3 straps: worst 29.5 mV VDD and 28.2 mV VSS from the flow's own analysis on one placement (FF, 250 mW, not sign-off), against 29.2 / 26.4 mV with R52's grid and 70.8 / 69.0 mV with M3 straps throughout (R81); on R52's grid 0.85% / 0.90% in R67's analysis at placement (0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R79, R78, R81, R60, R58, R34, R67; R22, R23 |
+| Utilization | slice 52%, fabric at most 50% | slice 49.89% on R79's final database (49.93% in R60); fabric 42.3% at global route (R81, R47) | R79, R60, R81, R47 |
+| SLVT share | at most 28% of cells | slice 7.49% (R79), 7.27% (R60); fabric 4.5% at global route (R81; 4.6%, R47) | R79, R60, R81, R47 |
+| Hold buffers | under 10% of cell area | slice 2.31% on R79's final database, 2.38% (R60); fabric 4.58% at global route (R81), 4.43% (R74); top 5.21% at global route on the clock-tree views (R78), 4.24% (R76), 8.07% (R56) | R79, R60, R81, R74, R78, R76, R56 |
+| Register files clocked ahead of their flops | every macro, SS and FF | missed: slice (est.) `u_mask.u_macro` 2.5 ps after its launching flops at SS and 4.4 ps at FF (R79); after R80's tree, on placement estimates, every file at least 13.5 ps ahead, `u_mask` moved two levels up to -23.3 ps, not yet measured after routing; every macro ahead in R60 (-3.8 / -1.8 ps at the least) | R79, R80, R60 |
+| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | missed: slice (est.) -13.2 ps setup at SS (`u_tracker.wr_started[18]` to `u_bank0.u_macro/raddr_in[3]`), +31.3 ps hold at FF, extracted (R79); R80's repairs read the same scaling, and its route's worst setup paths with it are no register-file path, not yet measured by the targets script; +22.9 / +32.0 ps at global route on placement parasitics (R73) | R79, R80, R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
 | Scan shift, every chain | flushes | slice 8 chains pass on R79's final database (988 cycles), and on R59's (R60); revision 1: every level | R79, R60; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0, and 100.0 with 4, 8 and 16 page-aligned streams and with 8 streams meeting in one slice each turn (before the ingress repair 99.0, 94.5, 98.4 and 60.6 at 73c18a4) | bench at 5374255 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 100.0 / 50.7 / 100.0 (R34: 97.4 / 50.1 / 100.0) | bench at 5374255; R34 |
-| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,768 on R79's final database (34,764 at global route, R73); fabric 74,452 at global route (R74); top 33,376 at global route on the clock-tree views (R78; 32,574 in R76, 18,662 before the pool, R56) | R79, R73, R74, R78, R76, R56 |
+| Cells | slice about 22,000, fabric 20,000, top 10,000, all 118,000 | slice 34,768 on R79's final database (34,791 at global route, R80; 34,764, R73); fabric 74,505 at global route (R81; 74,452, R74); top 33,376 at global route on the clock-tree views (R78; 32,574 in R76, 18,662 before the pool, R56) | R79, R80, R73, R81, R74, R78, R76, R56 |
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
 | Mutants | 26 of 30, 14 of 20 | top's bench with every level: 50 of 50 with the CI draw, two more proved equivalent (bench of ba031e6; the draw on 707f6c6 left one survivor); slice 30 of 30 and 20 of 20 (c2db733); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | ba031e6, c2db733; R22, R23 |
