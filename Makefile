@@ -126,7 +126,7 @@ route: grt
 	$(call run_stage,route,$(ROUTE_IN),$(OPENROAD_ROUTE) flow/route.tcl,$(BUILD_DIR)/route/route.odb)
 
 repair: route
-	$(call run_stage,repair,$(REPAIR_IN),flow/repair.sh $(OPENROAD_ROUTE),$(BUILD_DIR)/repair/repair.odb)
+	$(call run_stage,repair,$(REPAIR_IN),REPAIR_INPUTS='$(REPAIR_IN)' flow/repair.sh $(OPENROAD_ROUTE),$(BUILD_DIR)/repair/repair.odb)
 
 fill: repair
 	$(call run_stage,fill,$(FILL_IN),$(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/fill/fill.odb)

@@ -12,10 +12,26 @@
 #      steps 2 to 4 once more on its result (REPAIR_ROUND=2), whose slew
 #      sizing may split nets. Should the second round's route fail, the first
 #      round's result stands, with its nets over the limit.
+#   A first round already made on the same inputs is taken up: its digest
+#   of every input of the stage but this script (REPAIR_INPUTS, from the make
+#   file) is kept in round1.sha beside repair_round1.odb. A working session
+#   can end in the second round, and the slice's first round takes about
+#   three hours (R82).
 set -e
 out=$BUILD_DIR/repair
-"$@" flow/repair.tcl
+digest=""
+if [ -n "${REPAIR_INPUTS:-}" ]; then
+  digest=$(sha256sum $(printf '%s\n' $REPAIR_INPUTS | grep -vx 'flow/repair.sh') | sha256sum | cut -d' ' -f1)
+fi
 round=1
+if [ -n "$digest" ] && [ -f "$out/round1.sha" ] && [ "$(cat "$out/round1.sha")" = "$digest" ] \
+   && [ -f "$out/repair_round1.odb" ] && [ -f "$out/repair_round1.spef" ]; then
+  echo "repair.sh: round 1 of these inputs is taken up (round1.sha), round 2 follows"
+  round=2
+else
+  rm -f "$out/round1.sha"
+  "$@" flow/repair.tcl
+fi
 while :; do
   if ! REPAIR_SPEF_DONE=1 REPAIR_ROUND=$round "$@" flow/repair.tcl; then
     [ $round -eq 1 ] && exit 1
@@ -55,5 +71,8 @@ while :; do
   cp "$out/repair_routed.spef" "$out/repair_round$round.spef"
   mkdir -p "$out/round$round"
   cp "$out"/*.rpt "$out/round$round/" 2>/dev/null || true
+  if [ $round -eq 1 ] && [ -n "$digest" ]; then
+    echo "$digest" > "$out/round1.sha"
+  fi
   round=$((round + 1))
 done
