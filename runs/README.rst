@@ -112,6 +112,8 @@ R80  527782e  ioc_slice   grt         +11.4     0.0       +14.3      12         
 R80  527782e  ioc_slice   route       -29.2     -263.8    +14.5      12        1        6,048
 R81  8022daf  ioc_fabric  grt         +7.0      0.0       +5.8       67                 13,852
 R81  8022daf  ioc_fabric  route       n/a       n/a       n/a        67        22,307
+R82  1656ec8  ioc_slice   repair      +1.5      0.0       +14.6                0
+R83  1656ec8  ioc_fabric  route       n/a       n/a       n/a        67        60,416
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -265,6 +267,15 @@ static drop. Its DRC column is the router's count after its last finished
 pass. The record is *R80 and R81 A rebuild with the slice's closure mends,
 the fabric's band*.
 
+R82 is the slice's repair stage on R80's route, run again from its start:
+its row is the first round's routed database on its own extraction, with
+the register files scaled by the kit's spread, and its DRC column that
+round's route. Its second round was routing at the stop. R83 is the
+fabric's detailed route on R81's global route, stopped after its first pass
+to try taking the route up from the router's snapshot, which does not
+serve. The record is *R82 and R83 The slice's two repair rounds, a fabric
+route taken up*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -290,9 +301,18 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R73 to R76: *R73 to R76 The ring's and the ingress's repairs, a rebuild on a new machine*
 * R77 to R79: *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*
 * R80, R81: *R80 and R81 A rebuild with the slice's closure mends, the fabric's band*
+* R82, R83: *R82 and R83 The slice's two repair rounds, a fabric route taken up*
 
 2. Own checks
 =============
+
+On R82's first repair round (``repair_round1.odb`` and its extraction, not a
+final database, so the script fails for want of a final SDC beside it) the
+targets script's register-file targets pass: every register file is clocked
+ahead of its launching flops, by 11.2 ps at SS and 5.5 ps at FF at the least
+(``u_mask.u_macro`` by 26.0 and 14.7 ps), and with the register files scaled
+by the kit's spread the worst path into them has 2.9 ps at SS and hold 29.4 ps
+at FF. Utilization 49.91%, SLVT 7.53% and hold buffers 2.37% pass.
 
 On R79's final database of the slice the targets script fails two targets:
 utilization 49.89%, SLVT 7.49% and hold buffers 2.31% of cell area pass,
@@ -453,7 +473,17 @@ The following are known and not yet closed.
 * An incremental detailed route on a routed database can stop with DRT-1231
   on pins that the repair did not touch, mostly scan-enable pins (R54, R57,
   R59). The repair stage frees the nets within 5 um of each such pin and
-  routes again in a new session, three attempts at most.
+  routes again in a new session, three attempts at most. The pins where it
+  stops differ from run to run on the same inputs and threads: R80's
+  second attempt ran on, R82's stopped at
+  ``u_tracker.cnflt_answered[0][22]/SE``, and its third ended clean, so a
+  run can fail its last attempt where another passed.
+* The fabric's detailed route cannot be taken up in a later session. The
+  router's snapshot after a pass can be routed on, but its first three
+  passes are then incremental: the first ran three to four times slower
+  than a first pass from global route and stopped on pins without access
+  point (DRT-1231), and the router's single-step mode cannot start at a
+  later pass (R83). The fabric's route must run in one session.
 * The top's tree trim takes a fixed count of three delay buffers, read from
   R53's figures on the partitions' clock-tree views (R56); it is to be judged
   again on their final views.

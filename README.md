@@ -25,28 +25,35 @@ clock gate opens on `dma_ready` and the entry named to fill, not on
 `dma_valid` (commit 8479141). The slice and
 fabric RTL is unchanged.
 
-Layout of the current sources stands as follows. The machine was new again
-and its build folder empty, so both partitions were rebuilt from synthesis.
-The slice was rebuilt with three flow mends for the misses of R79's sign-off
-and targets: its register files' clocks lead their flops by at least 12 ps
-after the tree, the repairs read the register files with the kit's corner
-spread, and a net whose loads all miss the slew target is split (R80). Its
-detailed route left one spacing marker after its 40 passes, and its repair
-stage, which now splits R79's slow net, was still routing when this stop was
-made; its earlier sign-off (R79: SIGNOFF OPEN, 26 checks passing, electrical
-open on that net) is the slice's last. The fabric's supply grid now joins the
-rails through M3 straps across its crossing, closing 13.1% of the M4 tracks
-there in place of 33.3%, with the flow's own static drop within 2 mV of the
-old grid's (commit 8022daf). It meets timing at global route (R81, +7.0 ps),
-and its detailed route, the fourth attempt at its congestion, stood at
-22,307 violations after its second pass when this stop was made (R61 on the
-old grid: 16,798, and 3,532 after seven), so whether the band pays is not
-yet known. The top was not rebuilt: it meets timing at global route on the
-partitions' clock-tree views (R78, +17.0 ps), and no routed top exists, so
-the top and fabric figures at sign-off below are revision 1's. The B0 ECO and its
-sign-off are part of `make signoff` (commit 26c0749) and have not finished
+Layout of the current sources stands as follows. The slice was rebuilt with
+three flow mends for the misses of R79's sign-off and targets: its register
+files' clocks lead their flops by at least 12 ps after the tree, the repairs
+read the register files with the kit's corner spread, and a net whose loads
+all miss the slew target is split (R80). Its repair stage then ran in full
+on R80's route (R82): the first round's route ended clean in its third
+attempt, the first two having stopped on pins without access point, at
++1.5 ps setup at SS and +14.6 ps hold at FF on its extraction, with one net
+still over the slew limit (`_15156_`, 170.1 ps), so a second round repaired
+that and was still routing when this stop was made. On the first round's
+database a trial of the targets script reads every register file clocked
+ahead of its flops (by 11.2 ps at SS and 5.5 ps at FF at the least) and the
+register-file setup path at +2.9 ps with the kit's spread, where R79 read
+`u_mask` 2.5 ps late and that path 13.2 ps short. The repair stage now takes up a first round made on the
+same inputs, so the next run starts at the second round. The slice's last
+sign-off stays R79's (SIGNOFF OPEN, 26 checks passing, electrical open on
+one net). The fabric's supply grid joins the rails through M3 straps across
+its crossing, closing 13.1% of the M4 tracks there in place of 33.3%, with
+the flow's own static drop within 2 mV of the old grid's (commit 8022daf).
+It meets timing at global route (R81, +7.0 ps); its detailed route stood at
+22,307 violations after its second pass (R61 on the old grid: 16,798, and
+3,532 after seven), so whether the band pays is not known, and a route
+taken up from the router's snapshot in a later session does not serve
+(R83): the fabric's route must run through in one session. The top was
+not rebuilt: it meets timing at global route on the partitions' clock-tree
+views (R78, +17.0 ps), and no routed top exists, so the top and fabric
+figures at sign-off below are revision 1's. The B0 ECO and its sign-off are part of `make signoff` (commit 26c0749) and have not finished
 on revision 2. The records are `runs/r09_floorplan_revision2.rst` to
-`runs/r20_slice_mends_and_fabric_band.rst`.
+`runs/r21_slice_repair_rounds_and_route_resume.rst`.
 
 ![Top of revision 2 at global route on the partitions' clock-tree views with the eleven-line ingress pool and the strip's new supply grid (R78, commit d39add7), 471 x 235 um: the fabric above the top strip and four slice columns below; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
@@ -72,7 +79,7 @@ again with that spread.
 | Global route overflow | none | slice 12 (R80), 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 67 with the crossing band of M3 straps, whose global route lists 705 congested places after its repairs (R81), 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,807 in its first route on the clock-tree views with the strip's new supply grid, whose via pads the global router does not count (R78), 2,685 (R77), 2,508 (R76), 2,949 with the first ingress pool (R75), 336 before the pool (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R80, R81, R73, R74, R78, R77, R76, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +11.4 ps at global route with the register files scaled by the kit's corner spread, -29.2 ps on its route's extraction and +12.2 ps after the repair's sizing on it (R80), +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +7.0 ps at global route (R81), +3.0 ps (R74; +6.8 / +10.5 ps in R47, R52), top (est.) +17.0 ps at global route on the clock-tree views (R78), +13.0 ps with the pool's clock-gate enables off `dma_valid` (R77), -4.8 ps before (R76), -30.2 ps with the first ingress pool (R75), +10.1 ps before the pool (R56) | R80, R81, R73, R59, R74, R47, R52, R78, R77, R76, R75, R56 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R80, R81, R73, R59, R54, R57, R61, R70, R37 |
+| Detailed route | no violation | slice: the repair's first round routed clean in its third attempt, its second round at 87 after seven passes when stopped (R82); one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81), 60,416 again after one pass, and no route taken up from that pass's snapshot (R83); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R82, R83, R80, R81, R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +10.4 ps (R79), +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58); revision 1: fabric -32.1 ps, top -184.6 ps | R79, R60, R58; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice (est.) +10.0 ps (R79), +14.3 ps at FF (R60); revision 1: fabric none, top -40.7 ps FF | R79, R60; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 9 pins at SS and FF, 8 at TT, up to 178.9 ps at FF, all loads of one net that the repair's route drew anew (R79), clock slew 42.8 ps at TT; 237 pins up to 258.8 ps (R60); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R79, R60; R22, R23 |
@@ -82,8 +89,8 @@ again with that spread.
 | Utilization | slice 52%, fabric at most 50% | slice 49.89% on R79's final database (49.93% in R60); fabric 42.3% at global route (R81, R47) | R79, R60, R81, R47 |
 | SLVT share | at most 28% of cells | slice 7.49% (R79), 7.27% (R60); fabric 4.5% at global route (R81; 4.6%, R47) | R79, R60, R81, R47 |
 | Hold buffers | under 10% of cell area | slice 2.31% on R79's final database, 2.38% (R60); fabric 4.58% at global route (R81), 4.43% (R74); top 5.21% at global route on the clock-tree views (R78), 4.24% (R76), 8.07% (R56) | R79, R60, R81, R74, R78, R76, R56 |
-| Register files clocked ahead of their flops | every macro, SS and FF | missed: slice (est.) `u_mask.u_macro` 2.5 ps after its launching flops at SS and 4.4 ps at FF (R79); after R80's tree, on placement estimates, every file at least 13.5 ps ahead, `u_mask` moved two levels up to -23.3 ps, not yet measured after routing; every macro ahead in R60 (-3.8 / -1.8 ps at the least) | R79, R80, R60 |
-| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | missed: slice (est.) -13.2 ps setup at SS (`u_tracker.wr_started[18]` to `u_bank0.u_macro/raddr_in[3]`), +31.3 ps hold at FF, extracted (R79); R80's repairs read the same scaling, and its route's worst setup paths with it are no register-file path, not yet measured by the targets script; +22.9 / +32.0 ps at global route on placement parasitics (R73) | R79, R80, R73 |
+| Register files clocked ahead of their flops | every macro, SS and FF | missed on the last final database: slice (est.) `u_mask.u_macro` 2.5 ps after its launching flops at SS and 4.4 ps at FF (R79); on R82's first repair round, routed and extracted but not final, every file ahead, by 11.2 ps at SS and 5.5 ps at FF at the least (`u_mask` 26.0 / 14.7 ps); after R80's tree, on placement estimates, every file at least 13.5 ps ahead; every macro ahead in R60 (-3.8 / -1.8 ps at the least) | R79, R82, R80, R60 |
+| Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | missed on the last final database: slice (est.) -13.2 ps setup at SS (`u_tracker.wr_started[18]` to `u_bank0.u_macro/raddr_in[3]`), +31.3 ps hold at FF, extracted (R79); on R82's first repair round, routed and extracted but not final, +2.9 ps setup at SS (`u_tracker.state[0][38]` to `u_bank0.u_macro/raddr_in[3]`) and +29.4 ps hold at FF; +22.9 / +32.0 ps at global route on placement parasitics (R73) | R79, R82, R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
 | Scan shift, every chain | flushes | slice 8 chains pass on R79's final database (988 cycles), and on R59's (R60); revision 1: every level | R79, R60; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
