@@ -79,7 +79,7 @@ again with that spread.
 | Global route overflow | none | slice 12 (R80), 16 (R73), 14 on the grid of 10b621b (R59; 7 in R49, revision 1: 33,049), fabric 67 with the crossing band of M3 straps, whose global route lists 705 congested places after its repairs (R81), 112 (R74), 96 (R52; 98 in R47, 1,147 in R42, revision 1: 9), top 2,807 in its first route on the clock-tree views with the strip's new supply grid, whose via pads the global router does not count (R78), 2,685 (R77), 2,508 (R76), 2,949 with the first ingress pool (R75), 336 before the pool (R56; 306 in R53, 274 in R51, 966 in R50; revision 1: 135,044) | R80, R81, R73, R74, R78, R77, R76, R75, R59, R49, R52, R47, R42, R56, R53, R51, R50 |
 | Placed / global-route WNS at SS | within about 5% of the period | slice (est.) +11.4 ps at global route with the register files scaled by the kit's corner spread, -29.2 ps on its route's extraction and +12.2 ps after the repair's sizing on it (R80), +10.1 ps at global route (R73, R59; -34.9 ps extracted after its route), fabric +7.0 ps at global route (R81), +3.0 ps (R74; +6.8 / +10.5 ps in R47, R52), top (est.) +17.0 ps at global route on the clock-tree views (R78), +13.0 ps with the pool's clock-gate enables off `dma_valid` (R77), -4.8 ps before (R76), -30.2 ps with the first ingress pool (R75), +10.1 ps before the pool (R56) | R80, R81, R73, R59, R74, R47, R52, R78, R77, R76, R75, R56 |
 | Horizontal use at the crossbar cut and the top strip | about 60% | fabric middle 56.8% (M4 66.5%), top strip 47.7% east of slice 0 and 53.8% at its middle | R29, R30 |
-| Detailed route | no violation | slice: the repair's first round routed clean in its third attempt, its second round at 87 after seven passes when stopped (R82); one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81), 60,416 again after one pass, and no route taken up from that pass's snapshot (R83); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R82, R83, R80, R81, R73, R59, R54, R57, R61, R70, R37 |
+| Detailed route | no violation | slice: the repair's first round routed clean in its third attempt, its second round at 3 after thirteen passes when stopped (R82); one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81), 60,416 again after one pass, and no route taken up from that pass's snapshot (R83); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R82, R83, R80, R81, R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +10.4 ps (R79), +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58); revision 1: fabric -32.1 ps, top -184.6 ps | R79, R60, R58; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice (est.) +10.0 ps (R79), +14.3 ps at FF (R60); revision 1: fabric none, top -40.7 ps FF | R79, R60; R22, R23 |
 | Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 9 pins at SS and FF, 8 at TT, up to 178.9 ps at FF, all loads of one net that the repair's route drew anew (R79), clock slew 42.8 ps at TT; 237 pins up to 258.8 ps (R60); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R79, R60; R22, R23 |
