@@ -54,8 +54,8 @@ Round 2, since one net was over the limit, repaired its own result: setup
 split (six sinks of ``clknet_1_0__leaf_u_commit.data_clk_clone6``), 11
 drivers sized for slew, three hold buffers, 15 cells changed and 110 nets
 rerouted. Its route read 4,539, 1,815, 1,569, 468, 239, 149, 87, 87, 12,
-12, 10, 3 and 3 violations after its first thirteen passes (the eighth and
-ninth took about 25 minutes each, the last ones under a minute), and was
+12, 10, 3 and 3 violations after its first thirteen passes (the ninth took
+about half an hour, the last ones under a minute each), and was
 stopped for the session's time in its fourteenth. The repair stage did
 not end, so R82 has no final database, sign-off, scan shift or B0 ECO.
 
