@@ -10,8 +10,10 @@
 #      by flavour swaps alone on it, which needs no wire (repair.odb)
 #   5. if that round leaves a net over the 150 ps limit (slew_over_limit.txt),
 #      steps 2 to 4 once more on its result (REPAIR_ROUND=2), whose slew
-#      sizing may split nets. Should the second round's route fail, the first
-#      round's result stands, with its nets over the limit.
+#      sizing may split nets. The second round stands only if it leaves fewer
+#      nets over the limit than the first, at a setup slack at SS no worse or
+#      met; otherwise, or should its route fail, the first round's result
+#      stands, with its nets over the limit.
 #   A first round already made on the same inputs is taken up: its digest
 #   of every input of the stage but this script (REPAIR_INPUTS, from the make
 #   file) is kept in round1.sha beside repair_round1.odb. A working session
@@ -64,13 +66,34 @@ while :; do
   REPAIR_SPEF_DONE=1 REPAIR_FLAVOUR=swap "$@" flow/repair.tcl
   left=$(cat "$out/slew_over_limit.txt")
   echo "repair.sh: round $round leaves $left nets over 150 ps"
-  if [ "$left" -eq 0 ] || [ $round -ge 2 ]; then
+  if [ $round -ge 2 ]; then
+    # The second round's route can lengthen nets that it never meant to
+    # touch (R84: 110 nets rerouted, setup at SS from +1.5 to -105.0 ps and
+    # six nets over the limit), so it stands only if it is the better one
+    previous=$out/round$((round - 1))
+    wns=$(awk '$1 == "wns_setup_ss" {print $2}' "$out/routed.rpt")
+    wns_previous=$(awk '$1 == "wns_setup_ss" {print $2}' "$previous/routed.rpt")
+    left_previous=$(cat "$previous/slew_over_limit.txt")
+    if [ -z "$wns" ] || [ -z "$wns_previous" ] || [ -z "$left_previous" ]; then
+      echo "repair.sh: round $round cannot be compared with round $((round - 1))"
+      exit 1
+    fi
+    if [ "$left" -lt "$left_previous" ] && \
+       awk -v now="$wns" -v before="$wns_previous" 'BEGIN {exit !(now >= before || now >= 0)}'; then
+      echo "repair.sh: round $round stands ($left nets over the limit against $left_previous, setup $wns ps against $wns_previous ps)"
+    else
+      echo "repair.sh: round $((round - 1)) stands ($left_previous nets over the limit against $left, setup $wns_previous ps against $wns ps)"
+      cp "$out/repair_round$((round - 1)).odb" "$out/repair.odb"
+    fi
+    exit 0
+  fi
+  if [ "$left" -eq 0 ]; then
     exit 0
   fi
   cp "$out/repair.odb" "$out/repair_round$round.odb"
   cp "$out/repair_routed.spef" "$out/repair_round$round.spef"
   mkdir -p "$out/round$round"
-  cp "$out"/*.rpt "$out/round$round/" 2>/dev/null || true
+  cp "$out"/*.rpt "$out/slew_over_limit.txt" "$out/round$round/"
   if [ $round -eq 1 ] && [ -n "$digest" ]; then
     echo "$digest" > "$out/round1.sha"
   fi
