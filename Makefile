@@ -22,7 +22,7 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 
-.PHONY: all synth floorplan scan pdn place cts grt route repair fill final abstract handoff blocks signoff ci-place ci \
+.PHONY: all synth floorplan scan pdn place cts grt route repair eco fill final abstract handoff blocks signoff ci-place ci \
         bench model check-floorplan check-floorplan-bad clean
 
 all: final
@@ -64,7 +64,9 @@ GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).f
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
 REPAIR_IN    := $(SETTINGS) flow/repair.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
-FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/repair/repair.odb $(BLOCK_VIEWS)
+ECO_IN       := $(SETTINGS) flow/eco_slew.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+                /opt/signoff/sdc.tcl $(BUILD_DIR)/repair/repair.odb $(BLOCK_VIEWS)
+FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/eco/eco.odb $(BLOCK_VIEWS)
 FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/fill/fill.odb $(BLOCK_VIEWS) \
                 $(foreach block,$(if $(BLOCK_VIEWS),$(BLOCKS)),build/$(block)/final/final.gds)
@@ -128,7 +130,12 @@ route: grt
 repair: route
 	$(call run_stage,repair,$(REPAIR_IN),REPAIR_INPUTS='$(REPAIR_IN)' flow/repair.sh $(OPENROAD_ROUTE),$(BUILD_DIR)/repair/repair.odb)
 
-fill: repair
+# Buffers on the clock sinks and loads that the repair's route left over its
+# slew targets, on that route's own extraction
+eco: repair
+	$(call run_stage,eco,$(ECO_IN),ECO_STEP=extract $(OPENROAD) flow/eco_slew.tcl && ECO_STEP=edit $(OPENROAD_ROUTE) flow/eco_slew.tcl,$(BUILD_DIR)/eco/eco.odb)
+
+fill: eco
 	$(call run_stage,fill,$(FILL_IN),$(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/fill/fill.odb)
 
 final: fill

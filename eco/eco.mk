@@ -33,7 +33,7 @@ endif
 # ---------------------------------------------------------------------------
 B0_ECO_IN     := $(SETTINGS) eco/eco.tcl eco/report.tcl eco/$(LEVEL).tcl eco/route.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl constraints/$(LEVEL).b0.func.sdc \
                  constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl $(A0_DB) $(A0_DIR)/final.spef $(B0_VIEWS)
-B0_FILL_IN    := $(SETTINGS) flow/fill.tcl $(B0_DIR)/repair/repair.odb $(B0_VIEWS)
+B0_FILL_IN    := $(SETTINGS) flow/fill.tcl $(B0_DIR)/eco/eco.odb $(B0_VIEWS)
 B0_FINAL_IN   := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
                  /opt/signoff/sdc.tcl $(B0_DIR)/fill/fill.odb $(B0_VIEWS) $(B0_GDS)
 B0_HANDOFF_IN := $(SETTINGS) flow/abstract.tcl flow/handoff_sdc.tcl constraints/$(LEVEL).func.sdc \
@@ -54,12 +54,12 @@ b0-root:
 	@for link in flow eco constraints; do ln -sfn $(CURDIR)/$$link $(B0_ROOT)/$$link; done
 	@ln -sfn $(abspath build/b0) $(B0_ROOT)/build
 
-# The ECO reads a copy of the A0 database and its SPEF, and writes
-# repair/repair.odb, where flow/fill.tcl reads it
+# The ECO reads a copy of the A0 database and its SPEF, and its routed
+# result goes to eco/eco.odb, where flow/fill.tcl reads it
 B0_START := mkdir -p $(B0_DIR)/start && cp $(A0_DB) $(A0_DIR)/final.spef $(B0_DIR)/start/
 
 b0-eco: b0-root $(B0_NEEDS)
-	$(call run_stage,eco,$(B0_ECO_IN),$(B0_START) && $(B0_RUN) ECO_START=build/$(LEVEL)/start/final.odb $(OPENROAD) eco/$(LEVEL).tcl && $(B0_RUN) eco/route.sh $(OPENROAD),$(B0_DIR)/repair/repair.odb)
+	$(call run_stage,eco,$(B0_ECO_IN),$(B0_START) && $(B0_RUN) ECO_START=build/$(LEVEL)/start/final.odb $(OPENROAD) eco/$(LEVEL).tcl && $(B0_RUN) eco/route.sh $(OPENROAD) && cp $(B0_DIR)/repair/repair.odb $(B0_DIR)/eco/eco.odb,$(B0_DIR)/eco/eco.odb)
 
 b0-fill: b0-eco
 	$(call run_stage,fill,$(B0_FILL_IN),$(B0_RUN) $(OPENROAD) flow/fill.tcl,$(B0_DIR)/fill/fill.odb)

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # A stage of its own, so that a change here does not cost the detailed route
 source flow/common.tcl
-read_db $build_dir/repair/repair.odb
+read_db $build_dir/eco/eco.odb
 prepare_design
 
 set out $build_dir/fill
