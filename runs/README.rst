@@ -114,6 +114,12 @@ R81  8022daf  ioc_fabric  grt         +7.0      0.0       +5.8       67         
 R81  8022daf  ioc_fabric  route       n/a       n/a       n/a        67        22,307
 R82  1656ec8  ioc_slice   repair      +1.5      0.0       +14.6                0
 R83  1656ec8  ioc_fabric  route       n/a       n/a       n/a        67        60,416
+R84  59e8393  ioc_slice   repair      -105.0    -215.0    +7.3                 0
+R84  59e8393  ioc_slice   final       -91.4     -175.0    +7.3                 0
+R85  59e8393  illite_ioc  grt         +7.1      0.0       -3.3       3,111
+R86  trial    illite_ioc  place       n/a       n/a       n/a
+R87  b9583f0  ioc_slice   final       +1.5      0.0       +13.6                0        6,050
+R87  b9583f0  ioc_slice   sign-off    +1.5      0.0       +12.8                0        6,050
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -276,6 +282,16 @@ to try taking the route up from the router's snapshot, which does not
 serve. The record is *R82 and R83 The slice's two repair rounds, a fabric
 route taken up*.
 
+R84 is the slice's second repair round on R82's first, then its final
+stage; its route lengthened nets it had not meant to change. R85 is the top
+at global route on the clock-tree views of R80 and R81, and R86 the same
+with a placement fence for the ingress order logic, which the placement
+stage's check could not read. R87 is the first round's database taken to a
+final database and signed off in a copy of the tree, by the flow's scripts
+run by hand. R88 is the ECO stage that buffers what the repair leaves over
+its slew targets. The record is *R84 to R88 The slice's second repair
+round, its ECO stage, the top strip*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -302,9 +318,18 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R77 to R79: *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*
 * R80, R81: *R80 and R81 A rebuild with the slice's closure mends, the fabric's band*
 * R82, R83: *R82 and R83 The slice's two repair rounds, a fabric route taken up*
+* R84 to R88: *R84 to R88 The slice's second repair round, its ECO stage, the top strip*
 
 2. Own checks
 =============
+
+On R87's final database of the slice (the first repair round's, built in a
+copy of the tree) the targets script passes every target: utilization
+49.91%, SLVT 7.53%, hold buffers 2.37% of cell area, every register file
+clocked ahead of its launching flops by 11.2 ps at SS and 5.5 ps at FF at the
+least, and with the register files scaled by the kit's spread the worst
+path into them has 2.9 ps at SS and hold 29.4 ps at FF. Scan shift did not
+run on it.
 
 On R82's first repair round (``repair_round1.odb`` and its extraction, not a
 final database, so the script fails for want of a final SDC beside it) the
@@ -566,13 +591,18 @@ The following are known and not yet closed.
   ring of two agents under the ring master's rule, checked by 3,504 random
   runs of a harness, not by a proof. Beyond the rule an agent can leave a
   request unanswered (a loss of a whole answer, never of a forwarded word).
-* The top strip's first global route overflows by 2,807 (R78), most at
-  x = 200 to 240 um, where 985 net segments cross the strip (513 of the line
-  bus). The strip's new supply grid gives back the M4 and M6 tracks that its
-  via pads closed (42% and 56% before, 8% and 9% now), which the global
-  router never counted, so only a detailed route shows whether the strip
-  routes. Its static drop is the flow's own estimate until a routed top is
-  signed off (R78).
+* The top strip's first global route overflows by 3,111 on the clock-tree
+  views of R80 and R81 (R85; 2,807 in R78), 857 of its 1,080 congested
+  places at x = 200 to 240 um. There 963 nets cross the strip on 1,049
+  horizontal tracks after the flow's reduction, M4 and M6 full: the line
+  bus (626) is the floor at every cut, and the ingress order logic (99),
+  the completion merge and the DMA control ports add to it at the middle
+  only. A fence that moves the order logic over slice 0 stopped the
+  placement stage's check on a tool fault with regions in banded rows
+  (R86), and a copy of the line select per slice column is an RTL change;
+  neither is in. The strip's static drop is the flow's own estimate until a
+  routed top is signed off (R78).
+
 * The bench's workload run now plays the stream workloads as well and takes
   43,941 cycles (4,651 before), which lengthens the gate-level runs of
   sign-off and every mutant's run.
@@ -585,20 +615,20 @@ The following are known and not yet closed.
   and clear in another, whose incoming snoops must be answered CNFLT (commit
   ba031e6). With bits 24, 45 or 3 held at 0 the run fails, and the same draw
   now catches all 50 (two more proved equivalent).
-* The slice's repair route, when it stops on a pin without access point,
-  draws every net within 5 um of it anew after the slew sizing has read them,
-  and R79 left one such net (``net10234``, 19 loads behind a BUFx24 in SLVT)
-  at up to 178.9 ps of slew, which keeps the slice's sign-off OPEN. R79 also
-  misses two of the project's own targets: ``u_mask.u_macro`` is clocked
-  2.5 ps (SS) and 4.4 ps (FF) after its launching flops, and a register-file
-  path with the kit's corner spread misses by 13.2 ps at SS. The flow now
-  leads the register files by 12 ps after the tree, reads the spread in its
-  repairs, splits such a net and runs a second repair round when one is
-  left (commit 527782e); R80's repair split ``net10234``, but its first route
-  attempt stopped on another pin without access point and freed 939 nets,
-  so whether a net is left over the limit is known only after its
-  extraction, and the second round has not run yet. The lead of 12 ps rests
-  on one register file's drift between the tree and sign-off (R79, R80).
+* The slice's repair stage mends slew by sizing and leaves what it cannot
+  mend that way to the ECO stage, which buffers the clock sinks over 55 ps
+  and the loads over 140 ps and routes the changed nets (commit 5e4f3b5).
+  Every route on a routed database can lengthen nets that it did not mean
+  to change: R84's second repair round rerouted 110 nets and left setup at
+  -105.0 ps and six nets over 150 ps (``net7367`` at 681.5 ps, its wire
+  four times longer), where its first round had left +1.5 ps and one net.
+  The first round's final database fails sign-off only on six clock sinks
+  at 67.1 ps at TT and one load at 170.1 ps (R87). The ECO stage changes
+  twelve nets, and whether its route keeps to them is R88's to show.
+  ``flow/repair.tcl`` keeps the second round's code path, unused.
+* The register files' lead of 12 ps after the tree rests on one register
+  file's drift between the tree and sign-off (R79, R80).
+
 * R80's route stage ended its 40 passes with one marker left; the stage
   takes whatever its last pass leaves, and only the repair stage's route
   must end clean (commit b3b0de1 routes the marker's nets there).
