@@ -54,7 +54,7 @@ sign-off below are revision 1's. The B0 ECO and its sign-off are part of `make s
 on revision 2. The records are `runs/r09_floorplan_revision2.rst` to
 `runs/r22_slice_eco_stage_and_top_strip.rst`.
 
-![Top of revision 2 at global route on the partitions' clock-tree views with the eleven-line ingress pool and the strip's new supply grid (R78, commit d39add7), 471 x 235 um: the fabric above the top strip and four slice columns below; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
+![Top of revision 2 at global route on the clock-tree views of R80's slice and R81's fabric (R85, commit 59e8393), 471 x 235 um: the fabric above the top strip and four slice columns below; partitions grey, flip-flops orange, logic blue, buffers green](runs/layout_illite_ioc.png)
 
 ## Targets and results
 
