@@ -120,6 +120,9 @@ R85  59e8393  illite_ioc  grt         +7.1      0.0       -3.3       3,111
 R86  trial    illite_ioc  place       n/a       n/a       n/a
 R87  b9583f0  ioc_slice   final       +1.5      0.0       +13.6                0        6,050
 R87  b9583f0  ioc_slice   sign-off    +1.5      0.0       +12.8                0        6,050
+R88  5e4f3b5  ioc_slice   final       +1.4      0.0       +13.5                0        6,051
+R88  5e4f3b5  ioc_slice   sign-off    +1.4      0.0       +13.4                0        6,051
+R89  trial    ioc_slice   final       +1.4      0.0       +13.6                1,086
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -289,7 +292,8 @@ with a placement fence for the ingress order logic, which the placement
 stage's check could not read. R87 is the first round's database taken to a
 final database and signed off in a copy of the tree, by the flow's scripts
 run by hand. R88 is the ECO stage that buffers what the repair leaves over
-its slew targets. The record is *R84 to R88 The slice's second repair
+its slew targets, R89 a trial of that stage with its route cut short. The
+record is *R84 to R89 The slice's second repair
 round, its ECO stage, the top strip*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
@@ -318,10 +322,17 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R77 to R79: *R77 to R79 The top strip's supply grid, the slice's repair and sign-off*
 * R80, R81: *R80 and R81 A rebuild with the slice's closure mends, the fabric's band*
 * R82, R83: *R82 and R83 The slice's two repair rounds, a fabric route taken up*
-* R84 to R88: *R84 to R88 The slice's second repair round, its ECO stage, the top strip*
+* R84 to R89: *R84 to R89 The slice's second repair round, its ECO stage, the top strip*
 
 2. Own checks
 =============
+
+On R88's final database of the slice the targets script passes every
+target: utilization 49.92%, SLVT 7.53%, hold buffers 2.37% of cell area,
+every register file clocked ahead of its launching flops by 11.3 ps at SS
+and 5.6 ps at FF at the least, and with the register files scaled by the
+kit's spread the worst path into them has 2.4 ps at SS and hold 29.3 ps at
+FF. Scan shift flushed all eight chains (67 s).
 
 On R87's final database of the slice (the first repair round's, built in a
 copy of the tree) the targets script passes every target: utilization
@@ -624,7 +635,9 @@ The following are known and not yet closed.
   four times longer), where its first round had left +1.5 ps and one net.
   The first round's final database fails sign-off only on six clock sinks
   at 67.1 ps at TT and one load at 170.1 ps (R87). The ECO stage changes
-  twelve nets, and whether its route keeps to them is R88's to show.
+  twelve nets, and its route too drew other wires anew: R88's sign-off
+  reads 12 pins over the limit at SS, up to 195.5 ps on ``_26283_``, which
+  it had not touched.
   ``flow/repair.tcl`` keeps the second round's code path, unused.
 * The register files' lead of 12 ps after the tree rests on one register
   file's drift between the tree and sign-off (R79, R80).

@@ -1,5 +1,5 @@
 ========================================================================
-R84 to R88 The slice's second repair round, its ECO stage, the top strip
+R84 to R89 The slice's second repair round, its ECO stage, the top strip
 ========================================================================
 
 1. Runs
@@ -22,7 +22,9 @@ repair round among them.
   The scripts are the flow's own, run by hand in the make file's order.
 * R88: ``make LEVEL=ioc_slice THREADS=4 ROUTE_THREADS=8 handoff`` at commit
   5e4f3b5: the repair stage keeps its first round, and the new ECO stage
-  buffers what it leaves over the slew targets.
+  buffers what it leaves over the slew targets. Sign-off, the targets
+  script and scan shift ran on its final database.
+* R89: a trial of R88's ECO with its route cut short, in a copy of the tree.
 
 2. The second repair round (R84)
 ================================
@@ -171,7 +173,37 @@ nets at every cut), which is an RTL change.
 6. R88
 ======
 
-R88's ECO stage was routing when this record was written.
+The ECO stage took 6,797 s at eight threads. Its route read 1,481, 1,086,
+1,074, 101, 50, 41, 37 and 34 violations after its first eight passes, 1
+after the next six, and none after its fifteenth. The final stage then read
+setup +1.4 ps at SS and hold +13.5 ps at FF, with 34,801 cells, hold buffers
+2.37% of cell area and SLVT 7.5%. Sign-off gives SIGNOFF FAIL, 26 checks
+passing, clocks among them, and electrical failing:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst _26283_/A1 0.1955 ns (at most 0.15),
+              eco_slew_412830/A 0.1719 ns (at most 0.15)
+         fail slew/func/FF: 8 pins over; worst eco_slew_412830/A 0.1739 ns (at most 0.15),
+              u_tracker.g_addr[19].line_addr[11]/D 0.1739 ns (at most 0.15)
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+
+The clock split mended the six sinks, and ``_15156_``'s load is off the
+list, but the buffer put halfway on ``net10167`` still reads 171.9 ps at its
+input, and ``_26283_``, which the ECO did not touch, reads 195.5 ps: like
+R84's second round, the ECO's route drew other wires anew while clearing
+its markers. On the same database the targets script passes every target
+(utilization 49.92%, SLVT 7.53%, hold buffers 2.37%, register files ahead
+by 11.3 ps at SS and 5.6 ps at FF at the least, register-file setup +2.4 ps,
+hold +29.3 ps), and scan shift flushes all eight chains (67 s).
+
+R89 was a trial of the same ECO with the route stopped after its first two
+passes, in a copy of the tree, to see whether the router's markers on a
+routed database are its own and not sign-off's: sign-off found four shorts
+(LVS) on that database and failed six of its thirteen electrical items, so they are real, and the
+ECO's route must run until it is clean.
 
 7. Not run or unchecked
 =======================
@@ -183,5 +215,8 @@ R88's ECO stage was routing when this record was written.
   repair stage no longer runs; it is to go when that stage's inputs next
   change, since any change to the script reruns the slice's three-hour
   repair.
-* R87 ran in a copy of the tree, by hand, not through the make file; R88 is
-  the make file's run of the same scripts.
+* R87 and R89 ran in a copy of the tree, by hand, not through the make
+  file; R88 is the make file's run.
+* A B0 trial on R87's database (``make b0-report`` in the copy) reached
+  12,255 violations at 60% of its route's first pass and was stopped for
+  R89; the slice's B0 ECO has not been routed.

@@ -31,15 +31,15 @@ ioc_slice,bench_slice_turn_rate_pct,100
 ioc_slice,bench_stream16_rate_pct,100
 ioc_slice,bench_stream4_rate_pct,100
 ioc_slice,bench_stream8_rate_pct,100
-ioc_slice,cell_area_um2,6046.82
+ioc_slice,cell_area_um2,6050.67
 ioc_slice,core_area_um2,14777.1
 ioc_slice,die_area_um2,15041.9
 ioc_slice,excepted_endpoints,0
 ioc_slice,exceptions,4
-ioc_slice,hold_slack_ns,0.009997
+ioc_slice,hold_slack_ns,0.013423
 ioc_slice,period_ns,1.176
-ioc_slice,power_mw,46.8441
-ioc_slice,setup_slack_ns,0.010378
+ioc_slice,power_mw,46.8665
+ioc_slice,setup_slack_ns,0.001404
 ioc_slice,synth_cells,26117
 ioc_slice,timed_endpoints,32536
-ioc_slice,wire_length_um,361733
+ioc_slice,wire_length_um,364084

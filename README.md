@@ -37,7 +37,11 @@ and LVS among them, but fails its clock check on six sinks of one leaf at
 repair round mended those and broke more, since its route lengthened nets
 it had not meant to change (R84: -105.0 ps, six nets up to 681.5 ps), so the
 repair stage now keeps its first round and an ECO stage buffers the last
-slew misses (commit 5e4f3b5, R88). The fabric's supply grid joins the rails through M3 straps across
+slew misses (commit 5e4f3b5). On its result (R88) the clocks pass, every own
+target passes and scan shift flushes every chain, but sign-off fails on 12
+pins over the slew limit at SS, up to 195.5 ps, some on nets that the
+ECO's route drew anew without meaning to: SIGNOFF FAIL, 26 checks passing.
+The fabric's supply grid joins the rails through M3 straps across
 its crossing, closing 13.1% of the M4 tracks there in place of 33.3%, with
 the flow's own static drop within 2 mV of the old grid's (commit 8022daf).
 It meets timing at global route (R81, +7.0 ps); its detailed route stood at
@@ -81,7 +85,7 @@ again with that spread.
 | Detailed route | no violation | slice: the repair's second round routed clean after eighteen passes (R84), its first round clean in its third attempt (R82); one M3 spacing marker left after 40 passes, 3 h 12 min at eight threads, which the repair stage routes anew (R80), none after 28 passes, 3 h 49 min (R73); none after 17 passes on the grid of 10b621b, and its repair's route none in its third session (R59); none after 23 on the earlier grid (R54); fabric with the crossing band of M3 straps 60,416 after its first pass and 22,307 after its second, stopped for time (R81), 60,416 again after one pass, and no route taken up from that pass's snapshot (R83); 3,532 after seven passes on the new die, stopped for want of convergence (R61); the fabric on the M3 grid of 92a02c0 64,574 after its first pass and 41,498 at 60% of its second, stopped, and that grid dropped (R70), 10,969 after four on the die of 466.56 um (R37); top not routed | R84, R82, R83, R80, R81, R73, R59, R54, R57, R61, R70, R37 |
 | Setup at sign-off, SS | no violation | slice (est.) +1.5 ps on the first repair round's final database (R87), +10.4 ps (R79), +0.09 ps on the grid of 10b621b (R60); -151.4 ps behind R57's repair buffers (R58); revision 1: fabric -32.1 ps, top -184.6 ps | R87, R79, R60, R58; R22, R23 |
 | Hold at sign-off, every corner | no violation | slice (est.) +12.8 ps (R87), +10.0 ps (R79), +14.3 ps at FF (R60); revision 1: fabric none, top -40.7 ps FF | R87, R79, R60; R22, R23 |
-| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) one pin at 170.1 ps at SS (`_15156_`'s load) and six clock sinks of one leaf at 67.1 ps at TT (R87); 9 pins at SS and FF, 8 at TT, up to 178.9 ps at FF, all loads of one net that the repair's route drew anew (R79), clock slew 42.8 ps at TT; 237 pins up to 258.8 ps (R60); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R87, R79, R60; R22, R23 |
+| Signal / clock slew | 150 ps / sign-off's clock limit (60 ps at TT) | slice (est.) 12 pins at SS, 8 at TT and FF, up to 195.5 ps, clock slew within the limit (R88); one pin at 170.1 ps at SS (`_15156_`'s load) and six clock sinks of one leaf at 67.1 ps at TT (R87); 9 pins at SS and FF, 8 at TT, up to 178.9 ps at FF, all loads of one net that the repair's route drew anew (R79), clock slew 42.8 ps at TT; 237 pins up to 258.8 ps (R60); revision 1: fabric 124 pins, clock 86.1 ps; top 3,495 pins, port skew 69.5 ps against 58.8 ps | R88, R87, R79, R60; R22, R23 |
 | Routing, LVS, DRC at sign-off | none | slice routing, LVS and DRC pass (R87, R79, R60); R58: DRC 63 markers of M6.W.2 on the 0.864 um straps; revision 1: fabric 5,113 shorts, 2,262 LVS shorts, 930 DRC; top 4,132 shorts, 65,148 DRC, LVS not measured by the command | R87, R79, R60, R58; R22, R23 |
 | Top LVS stand-in (own, `scripts/top_lvs`) | no open, no short | revision 1: 0 opens, 568 shorted layout nets joining 3,867 nets; six bad cases fail as they must | R23's top |
 | Static IR drop | slice and fabric 1%, top 2%, chip 3% per rail | slice VDD 0.677%, VSS 0.966% (R79), 0.670% / 0.965% on the grid of 10b621b (R60); top strip (est.) up to 21.2 mV VDD and 24.7 mV VSS at the pool from the flow's own analysis on R78's placement with modelled bumps, against 21.5 / 22.7 mV for the grid it replaced (not sign-off); slice 0.67% / 0.97% on R40's grid (R58); R34: VSS 5.87%, VDD 3.28% at register files; fabric with the crossing band of M3 straps: worst 29.5 mV VDD and 28.2 mV VSS from the flow's own analysis on one placement (FF, 250 mW, not sign-off), against 29.2 / 26.4 mV with R52's grid and 70.8 / 69.0 mV with M3 straps throughout (R81); on R52's grid 0.85% / 0.90% in R67's analysis at placement (0.81% / 0.87% on the M3 grid of 92a02c0, since dropped); revision 1: fabric 0.53%, top 317% on an unjoined rail | R79, R78, R81, R60, R58, R34, R67; R22, R23 |
@@ -91,7 +95,7 @@ again with that spread.
 | Register files clocked ahead of their flops | every macro, SS and FF | slice (est.) every file ahead on R87's final database, by 11.2 ps at SS and 5.5 ps at FF at the least (`u_mask` 26.0 / 14.7 ps); missed on R79's: slice (est.) `u_mask.u_macro` 2.5 ps after its launching flops at SS and 4.4 ps at FF (R79); after R80's tree, on placement estimates, every file at least 13.5 ps ahead; every macro ahead in R60 (-3.8 / -1.8 ps at the least) | R87, R79, R80, R60 |
 | Register-file paths, register files derated by the kit's corner spread (1.54 late at SS, 0.68 early at FF) | no setup or hold miss | slice (est.) +2.9 ps setup at SS (`u_tracker.state[0][38]` to `u_bank0.u_macro/raddr_in[3]`) and +29.4 ps hold at FF on R87's final database; missed on R79's: slice (est.) -13.2 ps setup at SS (`u_tracker.wr_started[18]` to `u_bank0.u_macro/raddr_in[3]`), +31.3 ps hold at FF, extracted (R79); +22.9 / +32.0 ps at global route on placement parasitics (R73) | R87, R79, R73 |
 | Channels | at most 12 um | 3.456 um between columns, 5.184 um at the west end and 6.048 um at the east end | floorplan, eeac705 |
-| Scan shift, every chain | flushes | slice 8 chains pass on R79's final database (988 cycles), and on R59's (R60); revision 1: every level | R79, R60; R24 |
+| Scan shift, every chain | flushes | slice 8 chains pass on R88's final database (67 s) and on R79's (988 cycles), and on R59's (R60); revision 1: every level | R88, R79, R60; R24 |
 | Four-state reset | no control output unknown | pass on the RTL of 04d0ab0; revision 1: each level's synthesized netlist (R24). No final netlist has been simulated (`scripts/xreset/run.sh final` joins the three and has not run yet) | R34; R24 |
 | Sustained DMA rate | 100 lines per 100 cycles | 100.0, and 100.0 with 4, 8 and 16 page-aligned streams and with 8 streams meeting in one slice each turn (before the ingress repair 99.0, 94.5, 98.4 and 60.6 at 73c18a4) | bench at 5374255 |
 | Rate, random addresses / one home / answers at 64 cycles | recorded | 100.0 / 50.7 / 100.0 (R34: 97.4 / 50.1 / 100.0) | bench at 5374255; R34 |
@@ -99,7 +103,7 @@ again with that spread.
 | Macros | 24 | 24 (six in each slice) | floorplan |
 | Coverage | 90% lines and branches | slice pass; revision 1: slice 100% / 99.58%, fabric 100% / 98.86%, top 99.83% / 98.68% | R34; R21, R22, R23 |
 | Mutants | 26 of 30, 14 of 20 | top's bench with every level: 50 of 50 with the CI draw, two more proved equivalent (bench of ba031e6; the draw on 707f6c6 left one survivor); slice 30 of 30 and 20 of 20 (c2db733); revision 1: fabric 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | ba031e6, c2db733; R22, R23 |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF FAIL on R87's final database, built from the first repair round in a copy of the tree: 25 checks pass, slack, routing, drc, LVS, IR, bench, gatesim, coverage and mutants among them, clocks fail on six sinks at 67.1 ps at TT and electrical is open on one load at 170.1 ps (R87); SIGNOFF OPEN on R79's database: 26 checks pass, slack, drc, routing, LVS, IR, clocks, bench, gatesim, coverage and mutants among them; electrical open on one net's slew (R79); SIGNOFF FAIL on R59's database (R60); fabric and top not run on revision 2 | R87, R79, R60 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | slice SIGNOFF FAIL on R88's final database: 26 checks pass, clocks, slack, routing, drc, LVS and IR among them, electrical fails on 12 pins at SS up to 195.5 ps (R88); SIGNOFF FAIL on R87's final database, built from the first repair round in a copy of the tree: 25 checks pass, slack, routing, drc, LVS, IR, bench, gatesim, coverage and mutants among them, clocks fail on six sinks at 67.1 ps at TT and electrical is open on one load at 170.1 ps (R87); SIGNOFF OPEN on R79's database: 26 checks pass, slack, drc, routing, LVS, IR, clocks, bench, gatesim, coverage and mutants among them; electrical open on one net's slew (R79); SIGNOFF FAIL on R59's database (R60); fabric and top not run on revision 2 | R88, R87, R79, R60 |
 | B0 ECO | 10 ps hold, 120 ps slew, at most 3% of cells moved | scripts and configurations written; on revision 1's databases the ECO moved 2.34% / 0.32% / 0.54% of cells and held hold at +10.0 ps before routing, and no level reached a routed B0 database | R36 |
 
 The cell counts are well over the plan's estimates. The fabric holds its
