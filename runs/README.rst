@@ -448,7 +448,7 @@ level within its target passes.
 ===========
 
 The layout pictures are drawn by the project's picture script from the
-slice's final database of R79 (``layout_ioc_slice.png``), the fabric's
+slice's final database of R88 (``layout_ioc_slice.png``), the fabric's
 global route on the grid with the crossing band (R81,
 ``layout_ioc_fabric.png``), the top's global route on the partitions'
 clock-tree views (R85, ``layout_illite_ioc.png``) and the top's floorplan of the 470.88 um die (R44,
