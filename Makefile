@@ -64,7 +64,7 @@ GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).f
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
 REPAIR_IN    := $(SETTINGS) flow/repair.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
-ECO_IN       := $(SETTINGS) flow/eco_slew.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+ECO_IN       := $(SETTINGS) flow/eco_slew.tcl flow/slew_sizing.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/repair/repair.odb $(BLOCK_VIEWS)
 FILL_IN      := $(SETTINGS) flow/fill.tcl $(BUILD_DIR)/eco/eco.odb $(BLOCK_VIEWS)
 FINAL_IN     := $(SETTINGS) flow/final.tcl flow/reports.tcl flow/gds.sh constraints/$(LEVEL).func.sdc \
@@ -131,9 +131,10 @@ repair: route
 	$(call run_stage,repair,$(REPAIR_IN),REPAIR_INPUTS='$(REPAIR_IN)' flow/repair.sh $(OPENROAD_ROUTE),$(BUILD_DIR)/repair/repair.odb)
 
 # Buffers on the clock sinks and loads that the repair's route left over its
-# slew targets, on that route's own extraction
+# slew targets, on that route's own extraction, then a flavour round on the
+# ECO's own route
 eco: repair
-	$(call run_stage,eco,$(ECO_IN),ECO_STEP=extract $(OPENROAD) flow/eco_slew.tcl && ECO_STEP=edit $(OPENROAD_ROUTE) flow/eco_slew.tcl,$(BUILD_DIR)/eco/eco.odb)
+	$(call run_stage,eco,$(ECO_IN),ECO_STEP=extract $(OPENROAD) flow/eco_slew.tcl && ECO_STEP=edit $(OPENROAD_ROUTE) flow/eco_slew.tcl && ECO_STEP=extract_route $(OPENROAD) flow/eco_slew.tcl && ECO_STEP=flavour $(OPENROAD) flow/eco_slew.tcl,$(BUILD_DIR)/eco/eco.odb)
 
 fill: eco
 	$(call run_stage,fill,$(FILL_IN),$(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/fill/fill.odb)

@@ -7,12 +7,50 @@ source flow/reports.tcl
 set out $build_dir/eco
 file mkdir $out
 
-# Extraction in a session of its own, as in the repair stage
+# Extractions in a session of their own, as in the repair stage: the
+# repair's database before the edit, the ECO's route after it
 if {$::env(ECO_STEP) eq "extract"} {
   read_db $build_dir/repair/repair.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/repair.spef
+  exit
+}
+if {$::env(ECO_STEP) eq "extract_route"} {
+  read_db $out/eco_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_route.spef
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Flavour round on the ECO's own route
+# ---------------------------------------------------------------------------
+# The ECO's route also draws anew nets near the new buffers, and sign-off of
+# R88 found 12 pins over the 150 ps limit at SS on such nets (worst 195.5 ps,
+# a load that the edit never touched). As in the repair's last round, the
+# drivers of nets over 135 ps on this route's extraction take only a faster
+# flavour of their own size, which shares its layout, so no wire changes.
+if {$::env(ECO_STEP) eq "flavour"} {
+  read_db $out/eco_route.odb
+  prepare_design
+  set ::clock_tree_built 1
+  read_flow_sdc
+  apply_regfile_spread
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner $out/eco_route.spef
+  }
+  write_stage_summary $out/routed.rpt eco
+  set ::slew_sizing_flavour_only 1
+  set ::slew_sizing_hold_floor $hold_margin
+  source flow/slew_sizing.tcl
+  lassign [slew_sizing 135.0 150.0 3] resized split left
+  set over_limit [dict size [slew_sizing_nets 150.0]]
+  puts "eco: flavour round: $resized drivers swapped, $left nets left over 135 ps, $over_limit over 150 ps"
+  write_stage_summary $out/flavour.rpt eco
+  write_db $out/eco.odb
   exit
 }
 
@@ -147,4 +185,4 @@ if {[lindex $counts end] > 0} {
 }
 check_antennas -report_file $out/antennas.rpt
 global_connect
-write_db $out/eco.odb
+write_db $out/eco_route.odb
