@@ -739,7 +739,8 @@ begins, is answered ``CORE_RESET``.
 
 A ring request that reaches ``ring_in`` at the fourth ``ring_clk`` edge after
 ``rst_n`` rises, or later, is handled as usual. An earlier one can be answered
-``CORE_RESET``.
+``CORE_RESET``, but one that reaches ``ring_in`` in the last ring cycle before
+``rst_n`` rises can also be handled as usual.
 
 A ring reset alone sets ``ring_out_valid`` to 0. A core access in flight when
 the ring reset begins is finished by the core and its answer is discarded. Ring
