@@ -245,7 +245,8 @@ module ioc_slice
   logic [INDEX_BITS-1:0]         complete_pick_entry;
   logic                          complete_read;
   logic [INDEX_BITS-1:0]         complete_read_entry;
-  logic [ENTRIES-1:0]            release_busy;
+  logic                          released;
+  logic [INDEX_BITS-1:0]         released_entry;
   logic [ENTRIES-1:0]            single_tag;
   logic                          free_valid;
   logic [INDEX_BITS-1:0]         free_entry;
@@ -396,7 +397,8 @@ module ioc_slice
     .report_entry         (report_entry),
     .complete_pick        (complete_pick),
     .complete_pick_entry  (complete_pick_entry),
-    .release_busy         (release_busy),
+    .released             (released),
+    .released_entry       (released_entry),
     .single_tag           (single_tag),
     .free_valid           (free_valid),
     .free_entry           (free_entry)
@@ -406,22 +408,24 @@ module ioc_slice
   assign read_entry = second_valid ? second_entry : issue_entry;
 
   ioc_slice_issue u_issue (
-    .clk           (clk),
-    .rst_n         (local_rst_n),
-    .scan_en       (scan_en),
-    .request       (issue_request),
-    .snp_credit_in (snp_credit_q),
-    .hold          (first_valid),
-    .send_valid    (issue_valid),
-    .send_entry    (issue_entry),
-    .send_kind     (issue_kind),
-    .send_mask     (issue_mask),
-    .send_addr     (read_addr),
-    .snp_valid     (snp_valid),
-    .snp_kind      (snp_kind),
-    .snp_mask      (snp_mask),
-    .snp_addr      (snp_addr),
-    .snp_entry     (snp_entry)
+    .clk            (clk),
+    .rst_n          (local_rst_n),
+    .scan_en        (scan_en),
+    .request        (issue_request),
+    .snp_credit_in  (snp_credit_q),
+    .hold           (first_valid),
+    .send_valid     (issue_valid),
+    .send_entry     (issue_entry),
+    .send_kind      (issue_kind),
+    .send_mask      (issue_mask),
+    .send_addr      (read_addr),
+    .snp_valid      (snp_valid),
+    .snp_kind       (snp_kind),
+    .snp_mask       (snp_mask),
+    .snp_addr       (snp_addr),
+    .snp_entry      (snp_entry),
+    .released       (released),
+    .released_entry (released_entry)
   );
 
   ioc_slice_commit u_commit (
@@ -466,7 +470,6 @@ module ioc_slice
     .read_grant     (!first_valid),
     .record_tags    (record_read_data[RECORD_TAGS +: TAG_BITS*TAGS_PER_LINE]),
     .record_count   (record_read_data[RECORD_COUNT +: 2]),
-    .release_busy   (release_busy),
     .single_tag     (single_tag),
     .free_valid     (free_valid),
     .free_entry     (free_entry),

@@ -24,8 +24,7 @@ module ioc_slice_complete
   input  logic [TAG_BITS*TAGS_PER_LINE-1:0] record_tags,
   input  logic [1:0]              record_count,
 
-  // Release waits for the entry's REL to leave
-  input  logic [ENTRIES-1:0]      release_busy,
+  // Release
   input  logic [ENTRIES-1:0]      single_tag,
   output logic                    free_valid,
   output logic [INDEX_BITS-1:0]   free_entry,
@@ -151,8 +150,8 @@ module ioc_slice_complete
   // the record, so that the finish and the next read stay off the record's
   // read data.
   assign send   = active && !active_sent && cpl_count != '0;
-  assign finish = holding ? (hold_sent || (send && hold_next == hold_last)) && !release_busy[hold_entry]
-                          : loading && send && load_single && !release_busy[load_entry];
+  assign finish = holding ? hold_sent || (send && hold_next == hold_last)
+                          : loading && send && load_single;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -27,18 +27,27 @@ module ioc_slice_issue
   output logic [1:0]              snp_kind,
   output logic [SOCKETS-1:0]      snp_mask,
   output logic [ADDR_BITS-1:0]    snp_addr,
-  output logic [ENTRY_BITS-1:0]   snp_entry
+  output logic [ENTRY_BITS-1:0]   snp_entry,
+
+  // REL that has left on its ports
+  output logic                    released,
+  output logic [INDEX_BITS-1:0]   released_entry
 );
 
-  localparam int COUNT_BITS = $clog2(SLICE_SNP_DEPTH + 1);
+  localparam int COUNT_BITS   = $clog2(SLICE_SNP_DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(SLICE_SNP_DEPTH);
 
-  logic [ENTRIES-1:0]     grant;
-  logic [ENTRIES-1:0]     waiting;
-  logic                   any;
-  logic                   pick;
-  logic [INDEX_BITS-1:0]  grant_entry;
-  logic [COUNT_BITS-1:0]  snp_count;
-  logic                   addr_clk;
+  logic [ENTRIES-1:0]         grant;
+  logic [ENTRIES-1:0]         waiting;
+  logic                       any;
+  logic                       pick;
+  logic [INDEX_BITS-1:0]      grant_entry;
+  logic [COUNT_BITS-1:0]      snp_count;
+  logic                       addr_clk;
+  logic [SLICE_SNP_DEPTH-1:0] sent_rel;
+  logic [INDEX_BITS-1:0]      sent_entry [SLICE_SNP_DEPTH];
+  logic [POINTER_BITS-1:0]    sent_write;
+  logic [POINTER_BITS-1:0]    sent_read;
 
   // ------------------------------------------------------------------------
   // Pick, skipping the entry already in the send stage
@@ -119,5 +128,43 @@ module ioc_slice_issue
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Snoops in the fabric, in credit order
+  // ------------------------------------------------------------------------
+  // The fabric grants snoops in order. Past its initial grant each credit
+  // stands for the oldest granted snoop not yet counted, and reaches this
+  // input no earlier than that snoop reaches its ports, two cycles after its
+  // grant. The queue starts with a plain slot for each initial credit, so
+  // every credit pops one slot, and a REL popped by its credit has left on
+  // every port it goes to.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_rel   <= '0;
+      sent_write <= '0;
+      sent_read  <= '0;
+    end else begin
+      if (snp_valid) begin
+        sent_rel[sent_write] <= snp_kind == SNP_REL;
+        sent_write           <= advance(sent_write);
+      end
+      if (snp_credit_in) begin
+        sent_read <= advance(sent_read);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_valid) begin
+      sent_entry[sent_write] <= snp_entry[INDEX_BITS-1:0];
+    end
+  end
+
+  assign released       = snp_credit_in && sent_rel[sent_read];
+  assign released_entry = sent_entry[sent_read];
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(SLICE_SNP_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
 endmodule

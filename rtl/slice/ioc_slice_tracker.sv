@@ -85,7 +85,8 @@ module ioc_slice_tracker
   output logic [INDEX_BITS-1:0]         report_entry,
   input  logic                          complete_pick,
   input  logic [INDEX_BITS-1:0]         complete_pick_entry,
-  output logic [ENTRIES-1:0]            release_busy,
+  input  logic                          released,
+  input  logic [INDEX_BITS-1:0]         released_entry,
   output logic [ENTRIES-1:0]            single_tag,
   input  logic                          free_valid,
   input  logic [INDEX_BITS-1:0]         free_entry
@@ -127,6 +128,7 @@ module ioc_slice_tracker
   logic [ENTRIES-1:0]      reported;
   logic [ENTRIES-1:0]      cpl_request;
   logic [ENTRIES-1:0]      reportable;
+  logic [ENTRIES-1:0]      merged;
 
   // ------------------------------------------------------------------------
   // Event decodes
@@ -171,6 +173,7 @@ module ioc_slice_tracker
   logic [ENTRIES-1:0] commit_end_hot;
   logic [ENTRIES-1:0] done_hot;
   logic [ENTRIES-1:0] complete_hot;
+  logic [ENTRIES-1:0] released_hot;
   logic [ENTRIES-1:0] unblock;
 
   assign fill_hot         = decode(fill_done, ENTRY_BITS'(fill_entry));
@@ -183,6 +186,7 @@ module ioc_slice_tracker
   assign commit_end_hot   = decode(commit_end, ENTRY_BITS'(commit_end_entry));
   assign done_hot         = decode(done_valid, done_entry);
   assign complete_hot     = decode(complete_pick, ENTRY_BITS'(complete_pick_entry));
+  assign released_hot     = decode(released, ENTRY_BITS'(released_entry));
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -411,17 +415,18 @@ module ioc_slice_tracker
 
   assign issue_request    = inv_request | ret_request | rel_request;
   assign complete_request = cpl_request;
-  assign release_busy     = rel_request;
 
   // A report accepted in this cycle, offered to the completion stage before
-  // it sets its request
-  assign report_valid = (done_hot & reportable) != '0;
+  // it sets its request. An entry with a REL to send is not offered, because
+  // its completions wait until the REL has left on its ports.
+  assign report_valid = (done_hot & reportable & ~merged) != '0;
   assign report_entry = INDEX_BITS'(done_entry);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       commit_request[entry] = state[entry] == COMMIT && !wr_started[entry];
       reportable[entry]     = state[entry] == DONE && !reported[entry];
+      merged[entry]         = fwdm[entry] != '0;
       single_tag[entry]     = tag_count[entry] == 2'd0;
     end
   end
@@ -602,11 +607,16 @@ module ioc_slice_tracker
           state[entry] <= DONE;
         end
 
-        // Write ordered at the home
+        // Write ordered at the home. An entry with a REL requests its
+        // completions only once the REL has left on its ports, so that a
+        // core reset cannot take back a write that has completed.
         if (done_hot[entry] && reportable[entry]) begin
           reported[entry]    <= 1'b1;
+          cpl_request[entry] <= !merged[entry];
+          rel_request[entry] <= merged[entry];
+        end
+        if (released_hot[entry]) begin
           cpl_request[entry] <= 1'b1;
-          rel_request[entry] <= fwdm[entry] != '0;
         end
         if (complete_hot[entry]) begin
           cpl_request[entry] <= 1'b0;
