@@ -82,7 +82,9 @@ On a link reset each socket takes back every line that it has staged for the
 agent, as a RET would, and owns it again, modified. The agent's copy of the
 forwarded data is lost in the reset. Each home drops every pairing of a request
 with a CNFLT answer of the agent, so no request waits for a write that the
-reset has dropped.
+reset has dropped. The agent returns the completion of a write only after the
+REL of its line has reached the socket, so a write whose completion has
+returned is never taken back (*Illite-IOC Interface*, section 4.4).
 
 4.2 Credits
 -----------
@@ -107,10 +109,10 @@ The following are outside the protocol, and their outcome is undefined:
 
 A home must return the credit of a ``wr`` beat only once that beat is ordered
 ahead of every later read of the line at the home, and must return ``wr``
-credits in beat order. The agent frees the entry, sends REL and returns the
-completions on the credit of the second beat. A credit returned earlier lets
-another socket read the old line, and lets the root port's next write (a flag,
-for example) be seen before the data.
+credits in beat order. On the credit of the second beat the agent sends REL,
+returns the completions once the REL has left and frees the entry. A credit
+returned earlier lets another socket read the old line, and lets the root
+port's next write (a flag, for example) be seen before the data.
 
 A home must also pair ``wr_cnflt`` with the CNFLT answers of the agent. The
 agent answers CNFLT to a request of socket s only before the line's next

@@ -295,8 +295,10 @@ WAIT    nothing                        the older entry of the line is freed
 SNOOP   INV sent, answers and          the tally closes, to COMMIT, or to SNOOP again after
         forwarded beats taken          a retry
 COMMIT  ``wr`` beats sent              the second ``wr`` beat has left the slice
-DONE    waiting for the home's credit  the credit arrives, REL is sent, the completions
-        of the second beat             are handed to the top and the entry is freed
+DONE    waiting for the home's credit  its completions are handed to the top and it is
+        of the second beat, then REL   freed, at once after the credit, or once the REL
+        to each socket that answered   has left on every port that it goes to for an
+        FWDM                           entry with an FWDM answer (section 4.4)
 ======  =============================  ====================================================
 
 4.4 A line write at the ports
@@ -321,9 +323,23 @@ line's entry carries the entry's ``snp_id``.
    DMA writes that the entry holds. A close with retry is described in section
    8.4.
 4. When the home returns the credit of beat 1, the agent sends REL to each
-   socket that answered FWDM and hands a completion for each tag of the entry
-   to the top, which returns them on ``cpl_``. The entry is freed once its
-   completions have been handed over (rule 14).
+   socket that answered FWDM. The entry then hands a completion for each of
+   its tags to the top, which returns them on ``cpl_``. An entry without an
+   FWDM answer hands them over at once. An entry with one hands them over only
+   after its REL has left on ``snp`` of every port that it goes to, so the
+   entry's first completion is on ``cpl_`` at least six cycles after the
+   REL's cycle on ``snp``. The entry is freed once its completions have been
+   handed over (rule 14).
+
+A core reset must not take back a write whose completion the root port has
+seen. The socket is reset by ``rst_n`` itself, while ``cpl_`` goes on working
+until the third rising ``clk`` edge after ``rst_n`` falls (section 2.1). A
+completion on ``cpl_`` in cycle k can therefore be transferred when ``rst_n``
+has fallen in cycle k-2, after its edge, and the REL of its line must be on
+``snp`` in cycle k-3 or earlier to reach the socket before that reset. The
+agent keeps the REL at least six cycles ahead, three cycles more than the
+reset needs. A port whose ``snp`` count is at zero delays the REL, and the
+completions of its entry wait with it (section 8.6).
 
 The line written holds the DMA bytes wherever a DMA write enabled them and the
 forwarded bytes elsewhere, because an FWDM beat is written only under the
@@ -635,9 +651,11 @@ leave in consecutive cycles, so a packet starts only when its home port holds
 two credits.
 
 While a home holds back ``wr`` credits, its entries stay in COMMIT or DONE,
-incoming snoops of their lines are held and their completions wait. Other lines
-go on until the lines of a slice without free entries fill the top's line
-pool, and ``dma_ready`` then falls (section 8.8).
+incoming snoops of their lines are held and their completions wait. A REL
+waiting for a ``snp`` credit holds its entry in DONE in the same way, because
+the entry's completions follow its REL (section 4.4). Other lines go on until
+the lines of a slice without free entries fill the top's line pool, and
+``dma_ready`` then falls (section 8.8).
 
 Each slice queues its incoming snoop answers for all four ports in one queue.
 A port whose ``isr`` credits are at zero stops every slice that has an answer
@@ -654,14 +672,16 @@ Each slice returns at most one completion a cycle, and the top merges the four
 slices round robin into ``cpl_``. Completions from different slices can
 therefore leave in any order.
 
-When the homes return the credits of the second ``wr`` beats of several
-entries of one slice in the same cycle, and no completion of that slice is
-waiting for the top's merge, the slice returns their completions in round-robin
-order of their home ports. The order starts with the port after the home of
-the slice's entry that completed last, and with port 0 after a core reset. No
-home can therefore hold back the completions of another. While completions of
-the slice wait for the merge, their order is free. A combined entry returns one completion for each
-tag. While ``cpl_ready`` is low, completions wait and none is dropped.
+When the homes return the credits of the second ``wr`` beats of several entries
+of one slice in the same cycle, none of them with an FWDM answer, and no other
+completion of that slice is waiting, either for the REL of its entry (section
+4.4) or for the top's merge, the slice returns their completions in round-robin
+order of their home ports. The order starts with the port after the home of the
+slice's entry that completed last, and with port 0 after a core reset. No home
+can therefore hold back the completions of another. While completions of the
+slice wait for a REL or for the merge, their order is free. A combined entry returns one
+completion for each tag. While ``cpl_ready`` is low, completions wait and none
+is dropped.
 
 An entry is freed once its completions have been handed to the top (rule 14).
 Completions that the top cannot pass on hold their entries, so a ``cpl_ready``

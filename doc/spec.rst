@@ -132,7 +132,7 @@ end leaves reset first.
      - 4 lines
    * - slice ``snp`` to fabric
      - fabric
-     - 2
+     - 4
    * - slice ``wr`` to fabric (beats)
      - fabric
      - 4
@@ -253,9 +253,11 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
      - two-beat bank read, ``wr`` to the home with ``be`` and ``cnflt``
      - the second ``wr`` beat has left the slice
    * - DONE
-     - waits for the fabric's report that the home ordered the write
-     - the report arrives: REL to each socket that answered FWDM, completions
-       handed to the top, entry freed
+     - waits for the fabric's report that the home ordered the write, then
+       sends REL to each socket that answered FWDM
+     - its completions have been handed to the top, at once after the report,
+       or once its REL has left on its ports for an entry with an FWDM answer.
+       The entry is then freed.
 
 4.2 Rules
 ---------
@@ -278,7 +280,9 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
    been written, and no combine for the entry is pending.
 5. On a close without retry the entry commits. ``be`` is all ones if an FWDM
    was merged, else the byte-valid mask. After the home orders the write, a REL
-   is sent to each socket that answered FWDM, and then the entry is freed.
+   is sent to each socket that answered FWDM. The entry's completions follow
+   once the REL has left on every port that it goes to, and then the entry is
+   freed. A core reset therefore never takes back a completed write.
 6. On a close with retry, a RET is sent to each socket that answered FWDM, the
    merged bytes are discarded (the byte-valid mask still holds only DMA
    bytes), and the INV is sent again. There is no retry limit, because a socket
@@ -345,7 +349,8 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
    * - Snoop issue
      - one INV, REL or RET to the fabric for each request, round robin between
        entries; an entry's RET goes before its next INV, and an entry's REL
-       before the INV of the entry chained behind it
+       before the INV of the entry chained behind it. A queue of the snoops in
+       the fabric, popped by their credits, tells when a REL has left.
    * - Tally
      - answered, CNFLT-sent, CNFLT-received and FWDM bits for each entry and
        socket, and a count of written FWDM beats, in flip-flops, four lanes a
@@ -355,8 +360,9 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
        ahead
    * - Commit
      - two-beat bank read, mask and record read, ``wr`` to the fabric,
-       completions when the fabric reports the write done; entries whose
-       tally has closed start their commit round robin
+       completions when the fabric reports the write done, or once the REL has
+       left for an entry with an FWDM answer; entries whose tally has closed
+       start their commit round robin
 
 .. list-table:: Slice macros
    :header-rows: 1
@@ -404,6 +410,18 @@ The rules of section 4.2 take effect at these cycles.
 * A commit starts only with two ``wr`` credits. A done report that finds no
   completion waiting reads the record in its own cycle, the first tag leaves
   with that read, and entries with one tag complete at one a cycle.
+* An entry with an FWDM answer sets its REL request on the done report, and
+  its completion request only when the REL leaves the slice's queue of snoops
+  in the fabric. That queue holds ``SLICE_SNP_DEPTH`` (4) snoops, each a REL
+  flag and an entry number. It starts with one plain slot for each of the
+  fabric's initial ``snp`` credits, takes each snoop from the slice's output
+  register and pops one slot with each ``snp`` credit from the slice's input
+  register. By the fabric's order and timing (section 6), a popped REL is on
+  ``snp`` of its ports in the cycle of the pop or earlier. The entry's first
+  tag reaches ``cpl_`` six cycles after the pop at the earliest, through the
+  completion request, pick, record read, slice output, top queue and top
+  output registers. That is three cycles more than a core reset needs
+  (*Illite-IOC Interface*, section 4.4).
 * A tally close is not picked for a cycle in which a line whose beat 0 was
   written without its record needs the record port for beat 1.
 * An entry freed in a cycle can be allocated in that cycle.
@@ -413,7 +431,11 @@ The rules of section 4.2 take effect at these cycles.
 6. Fabric
 =========
 
-The fabric takes one slice's snoop request a cycle, round robin. An INV goes to
+The fabric takes one slice's snoop request a cycle, round robin. Each slice's
+requests are granted in their order of arrival. A granted request is on all of
+its ports two cycles after its grant, and once the initial credits have gone
+out its credit returns to the slice in the cycle after the grant at the
+earliest. The slice's completions rely on both (section 5.2). An INV goes to
 all four ports in the same cycle, when each has a ``snp`` credit. A REL or RET
 goes to the ports in its mask when each of those has a credit. Answers go to
 the slice that ``id`` names, on the lane of their socket. ``wr`` packets of two
@@ -618,7 +640,10 @@ slowest of four answers: with answers spread over 1 to 64 cycles that averages
 about 52 cycles, and at one line a cycle every socket's ``rsp`` channel carries
 one answer each cycle, which queues about 7 more. With about 21 cycles of the
 agent's own stages and the home's ``wr`` credits, an entry lives about 91
-cycles, measured in the workload run.
+cycles, measured in the workload run. An entry with an FWDM answer lives at
+least six cycles longer, because its completions wait until its REL has left
+(section 5.2). The workload's sockets hold no modified lines, so none of its
+entries waits for a REL.
 
 ``ENTRIES`` is the smallest size that meets the sustained rate, which then also
 brings the slice nearest its planned 22,000 cells. At 24 entries (23,141 cells
