@@ -289,6 +289,13 @@ module illite_ioc_tb;
   int        tag_label [256]   = '{default: -1};
   longint    label_done [int];
 
+  // Last completion taken, and the cycle in which each watched line's last
+  // outstanding write completed
+  line_addr_t completed_line    = '0;
+  longint     completed_at      = -1;
+  bit         watched [line_addr_t];
+  longint     watched_done [line_addr_t];
+
   // Timed stimulus, fired when the ports show an event of a line
   typedef enum int {ON_INV, ON_WRITE, ON_ACCEPT} trigger_event_t;
   typedef enum int {DO_WRITE, DO_REQUEST, DO_READ, DO_STALE_BEAT, DO_SECOND_ANSWER, DO_RELEASE_ISN, DO_RETURN_WR,
@@ -386,7 +393,14 @@ module illite_ioc_tb;
     cpl_ready = rng.chance(cpl_ready_percent);
     if (cpl_valid === 1'b1 && cpl_ready) begin
       if (!model.complete(int'(cpl_tag), why)) fail(why);
-      else if (tag_label[int'(cpl_tag)] >= 0) label_done[tag_label[int'(cpl_tag)]] = cycle;
+      else begin
+        if (tag_label[int'(cpl_tag)] >= 0) label_done[tag_label[int'(cpl_tag)]] = cycle;
+        completed_line = model.tags[int'(cpl_tag)].line;
+        completed_at   = cycle;
+        if (watched.exists(completed_line)) begin
+          if (model.line_done(completed_line)) watched_done[completed_line] = cycle;
+        end
+      end
       last_progress = cycle;
     end
   endfunction
@@ -1892,6 +1906,8 @@ module illite_ioc_tb;
     wait_core_visible();
     expect_register(REG_ERROR, 32'h0, "ERROR after a reset between forwarded beats");
     check_counters();
+
+    completed_across_reset(base + 46'h10000);
   endtask
 
   function automatic bit one_beat_sent(line_addr_t line);
@@ -1964,6 +1980,186 @@ module illite_ioc_tb;
       sockets.config_of[socket].gap_max = -1;
     end
     set_beats(1, 10);
+    set_answers(1, 64);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Completed writes across a core reset
+  // ------------------------------------------------------------------------
+  // A reset takes every staged line back to its socket, so a line whose
+  // write has completed must have had its REL by then. The socket model
+  // fails the run at the reset otherwise.
+
+  // rst_n falls after the rising edge that is offset edges after this one
+  task automatic reset_after_edge(input int offset, input int low_cycles);
+    wait_cycles(offset);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    dma_queue.delete();
+    wait_cycles(low_cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Stops at the rising edge that takes the last outstanding completion of a
+  // watched line
+  task automatic wait_watched_done(input int limit, output line_addr_t line, output bit found);
+    found = 1'b0;
+    line  = '0;
+    for (int waited = 0; waited < limit && !found; waited++) begin
+      @(posedge clk);
+      if (completed_at == cycle && watched_done.exists(completed_line)) begin
+        if (watched_done[completed_line] == cycle) begin
+          found = 1'b1;
+          line  = completed_line;
+        end
+      end
+    end
+  endtask
+
+  function automatic void watch_none();
+    watched.delete();
+    watched_done.delete();
+  endfunction
+
+  // Fresh lines, most held modified by a socket and some written twice
+  function automatic void owned_burst(line_addr_t base, int count);
+    watch_none();
+    for (int index = 0; index < count; index++) begin
+      line_addr_t line;
+      line = base + line_addr_t'(index);
+      if (rng.chance(70)) begin
+        sockets.give_line(rng.range(0, 3), line, rng.line());
+        watched[line] = 1'b1;
+      end
+      push_write(line, random_mask(), rng.line());
+      if (rng.chance(25)) push_write(line, random_mask(), rng.line());
+    end
+  endfunction
+
+  // Cycles from each forwarded line's last completion to its REL, without
+  // a reset. A gap above zero is a window in which a reset loses the line.
+  task automatic rel_timing(input line_addr_t base, output int widest);
+    int narrowest;
+    int measured;
+    owned_burst(base, 96);
+    drain(3000);
+    narrowest = 1 << 30;
+    widest    = -(1 << 30);
+    measured  = 0;
+    foreach (watched[line]) begin
+      int gap;
+      if (!watched_done.exists(line) || !sockets.released_at.exists(line)) begin
+        fail($sformatf("core_reset: forwarded line %s has no completion or no REL", hex_line(line)));
+        continue;
+      end
+      gap = int'(sockets.released_at[line] - watched_done[line]);
+      if (gap < narrowest) narrowest = gap;
+      if (gap > widest) widest = gap;
+      measured++;
+    end
+    note($sformatf("core_reset: REL of %0d forwarded lines %0d to %0d cycles after their last completion", measured, narrowest, widest));
+  endtask
+
+  task automatic reset_after_completion(input int offset, input string what);
+    line_addr_t line;
+    bit         found;
+    wait_watched_done(1500, line, found);
+    if (!found) fail($sformatf("core_reset: no forwarded line completed (%s)", what));
+    else reset_after_edge(offset, 6);
+    wait_linked(400);
+  endtask
+
+  // The reported case: two writes combined into one entry on a line of home
+  // 0 that socket 3 holds, and rst_n falling after the last completion
+  task automatic rel_cycle_exact(input line_addr_t line);
+    longint     invs;
+    longint     answers;
+    line_addr_t done;
+    bit         found;
+    watch_none();
+    invs    = sockets.inv_count;
+    answers = sockets.fwdm_count;
+    sockets.give_line(3, line, rng.line());
+    watched[line] = 1'b1;
+    push_write(line, random_mask(), rng.line());
+    push_write(line, random_mask(), rng.line());
+    wait_watched_done(1000, done, found);
+    if (!found) fail($sformatf("core_reset: line %s never completed", hex_line(line)));
+    else if (sockets.inv_count != invs + 1 || sockets.fwdm_count != answers + 1) begin
+      fail($sformatf("core_reset: the two writes of line %s took %0d INVs and %0d FWDM answers, not one each", hex_line(line),
+                     sockets.inv_count - invs, sockets.fwdm_count - answers));
+    end
+    else reset_after_edge(0, 6);
+    wait_linked(400);
+  endtask
+
+  // Socket 3 withholds its snp credits until port 3 holds none, so the REL
+  // of its forwarded line waits in the agent. Answers come after 40 cycles
+  // or more, by which time the burst's INVs have used up the port's credits.
+  task automatic rel_starved(input line_addr_t base, input int offset);
+    longint starved_at;
+    longint released;
+    watch_none();
+    set_answers(40, 48);
+    sockets.config_of[3].hold_snp_credits = 1'b1;
+    sockets.give_line(3, base, rng.line());
+    watched[base] = 1'b1;
+    push_write(base, random_mask(), rng.line());
+    for (int index = 1; index < 24; index++) push_full(base + line_addr_t'(index));
+    starved_at = -1;
+    released   = -1;
+    fork
+      begin
+        // A reset ends the hold, so the socket grants its initial credits
+        for (int waited = 0; waited < 400 && rst_n === 1'b1; waited++) begin
+          @(posedge clk);
+          if (starved_at < 0 && rst_n === 1'b1 && sockets.link_seen[3] && sockets.snp_count[3] == 0) starved_at = cycle;
+        end
+        sockets.config_of[3].hold_snp_credits = 1'b0;
+        released = cycle;
+      end
+      reset_after_completion(offset, $sformatf("port 3 without snp credits, offset %0d", offset));
+    join
+    set_answers(1, 24);
+
+    // The run is void unless the port ran dry before the line completed
+    if (!watched_done.exists(base)) return;
+    if (starved_at < 0 || starved_at > watched_done[base]) begin
+      fail($sformatf("core_reset: port 3 still held snp credits when line %s completed", hex_line(base)));
+    end
+    if (sockets.released_at.exists(base)) begin
+      if (sockets.released_at[base] < released) fail($sformatf("core_reset: the REL of line %s did not wait for a snp credit", hex_line(base)));
+    end
+  endtask
+
+  task automatic completed_across_reset(input line_addr_t base);
+    int widest;
+    int last_offset;
+    int starved_offsets [7] = '{0, 1, 2, 5, 10, 50, 200};
+    set_answers(1, 24);
+    note("core_reset: reset after the last completion of two combined writes");
+    rel_cycle_exact(base);
+    drain(3000);
+
+    rel_timing(base + 46'h100, widest);
+    last_offset = widest > 9 ? widest : 9;
+    if (last_offset > 64) last_offset = 64;
+    note($sformatf("core_reset: resets 0 to %0d cycles after a forwarded line's last completion", last_offset));
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      for (int round = 0; round < 4; round++) begin
+        owned_burst(base + 46'h1000 + line_addr_t'(64 * (4 * offset + round)), 16);
+        reset_after_completion(offset, $sformatf("offset %0d", offset));
+      end
+    end
+    drain(3000);
+
+    note("core_reset: resets after a completion while port 3 has no snp credit");
+    foreach (starved_offsets[index]) begin
+      rel_starved(base + 46'h8000 + line_addr_t'(64 * index), starved_offsets[index]);
+    end
+    watch_none();
+    drain(3000);
     set_answers(1, 64);
   endtask
 

@@ -44,6 +44,7 @@ package ioc_ref_model_pkg;
     int         reached [line_addr_t];
     bit         unknown [line_addr_t];
     int         last_tags [line_addr_t];
+    int         completed [line_addr_t];
 
     tag_state_t tags [256];
     int         outstanding;
@@ -184,6 +185,9 @@ package ioc_ref_model_pkg;
       tags[tag].busy = 1'b0;
       outstanding--;
       completions++;
+      if (!completed.exists(tags[tag].line) || completed[tags[tag].line] < tags[tag].number) begin
+        completed[tags[tag].line] = tags[tag].number;
+      end
       return check_order(tags[tag].line, int'(tags[tag].home), why);
     endfunction
 
@@ -283,6 +287,24 @@ package ioc_ref_model_pkg;
       return 1'b1;
     endfunction
 
+    // Some write of the line after its first count writes has completed
+    function bit completed_after(line_addr_t line, int count);
+      if (!completed.exists(line)) return 1'b0;
+      return completed[line] > count;
+    endfunction
+
+    function int committed_writes(line_addr_t line);
+      if (!committed.exists(line)) return 0;
+      return committed[line];
+    endfunction
+
+    function bit line_done(line_addr_t line);
+      foreach (tags[tag]) begin
+        if (tags[tag].busy && tags[tag].line == line) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function bit was_accepted(line_addr_t line);
       return last_tags.exists(line);
     endfunction
@@ -321,6 +343,11 @@ package ioc_ref_model_pkg;
 
     function void forget(line_addr_t line);
       unknown[line] = 1'b1;
+    endfunction
+
+    // A socket took back the line that it had staged, with its own data
+    function void taken_back(line_addr_t line, line_data_t data);
+      image[line] = data;
     endfunction
 
   endclass

@@ -67,7 +67,9 @@ package ioc_socket_pkg;
     line_addr_t line;
   } wr_credit_t;
 
-  // A socket that holds a line modified, and whether it is staged for the agent
+  // A socket that holds a line modified, and whether it is staged for the
+  // agent. earlier counts the line's DMA writes ordered before the write
+  // that merged the staged data.
   typedef struct {
     int         socket;
     bit         staged;
@@ -75,6 +77,7 @@ package ioc_socket_pkg;
     int         id;
     line_data_t data;
     bit         other;
+    int         earlier;
   } holder_t;
 
   typedef struct {
@@ -115,6 +118,7 @@ package ioc_socket_pkg;
     int request_max;
     bit hold_writes;
     bit hold_credits;
+    bit hold_snp_credits;
     bit beats_reversed;
     bit hold_answers;
     bit isn_stall;
@@ -136,6 +140,7 @@ package ioc_socket_pkg;
       request_max      = 8;
       hold_writes      = 1'b0;
       hold_credits     = 1'b0;
+      hold_snp_credits = 1'b0;
       beats_reversed   = 1'b0;
       hold_answers     = 1'b0;
       isn_stall        = 1'b0;
@@ -211,6 +216,9 @@ package ioc_socket_pkg;
 
     // Lines whose INV answers wait until the bench lets them go
     bit          held_lines [line_addr_t];
+
+    // Cycle of the last REL of each line
+    longint      released_at [line_addr_t];
 
     // Totals
     longint inv_count;
@@ -342,13 +350,13 @@ package ioc_socket_pkg;
 
     // A socket holds the line modified before any test traffic
     function void give_line(int socket, line_addr_t line, line_data_t data);
-      holders[line] = '{socket: socket, staged: 1'b0, written: 1'b0, id: 0, data: data, other: 1'b0};
+      holders[line] = '{socket: socket, staged: 1'b0, written: 1'b0, id: 0, data: data, other: 1'b0, earlier: 0};
       model.socket_write(line, '1, data);
     endfunction
 
     // The socket holds the line staged for the hub's other agent
     function void give_staged(int socket, line_addr_t line, line_data_t data);
-      holders[line] = '{socket: socket, staged: 1'b1, written: 1'b0, id: -1, data: data, other: 1'b1};
+      holders[line] = '{socket: socket, staged: 1'b1, written: 1'b0, id: -1, data: data, other: 1'b1, earlier: 0};
       model.socket_write(line, '1, data);
     endfunction
 
@@ -488,7 +496,7 @@ package ioc_socket_pkg;
       for (int count = rng.range(1, 8); count > 0; count--) mask[rng.range(0, LINE_BITS / 8 - 1)] = 1'b1;
       data = rng.line();
       value = merge_bytes(value, mask, data);
-      holders[line] = '{socket: socket, staged: 1'b0, written: 1'b0, id: 0, data: value, other: 1'b0};
+      holders[line] = '{socket: socket, staged: 1'b0, written: 1'b0, id: 0, data: value, other: 1'b0, earlier: 0};
       model.socket_write(line, mask, data);
     endfunction
 
@@ -509,19 +517,25 @@ package ioc_socket_pkg;
         if (!states[line].ordered) lost.push_back(line);
       end
       foreach (holders[line]) begin
-        if (holders[line].staged && !holders[line].other) lost.push_back(line);
+        if (holders[line].staged && !holders[line].other && !holders[line].written) lost.push_back(line);
       end
       foreach (lost[index]) model.forget(lost[index]);
       sharers.delete();
 
-      // A staged line goes back to its socket, unless the home has it
-      lost.delete();
+      // Every line staged for the agent goes back to its socket as a RET
+      // would, so a completed write whose REL has not arrived loses its bytes
       foreach (holders[line]) begin
-        if (holders[line].other) continue;
-        if (holders[line].staged && holders[line].written) lost.push_back(line);
-        holders[line].staged = 1'b0;
+        if (holders[line].other || !holders[line].staged) continue;
+        if (holders[line].written) begin
+          if (model.completed_after(line, holders[line].earlier)) begin
+            fail($sformatf("line %s: a DMA write completed on cpl_, but its REL had not reached socket %0d at the core reset, which takes the staged line back and loses the write",
+                           hex_line(line), holders[line].socket));
+          end
+          model.taken_back(line, holders[line].data);
+        end
+        holders[line].staged  = 1'b0;
+        holders[line].written = 1'b0;
       end
-      foreach (lost[index]) holders.delete(lost[index]);
       states.delete();
       tokens.delete();
       clear_links();
@@ -802,6 +816,7 @@ package ioc_socket_pkg;
           end
           if (kind == SNP_REL) begin
             rel_count++;
+            released_at[line] = cycle;
             if (!holders[line].written) begin
               fail($sformatf("port %0d: REL for line %s before its home has the merged line, so the socket's data is lost", socket, hex_line(line)));
             end
@@ -976,6 +991,7 @@ package ioc_socket_pkg;
       line_mask_t  wrong;
       line_state_t state;
       int          taken;
+      int          earlier;
       line  = high.line;
       mask  = {high.mask, low.mask};
       data  = {high.data, low.data};
@@ -993,13 +1009,17 @@ package ioc_socket_pkg;
       if (sharers.exists(line) && shared_data.exists(line) && shared_copy_differs(line, written)) begin
         fail($sformatf("home %0d: line %s written while sockets %b still hold a shared copy of the old data", socket, hex_line(line), sharers[line]));
       end
+      earlier = model.committed_writes(line);
       taken = model.home_write(line, written, wrong);
       if (taken == 0) begin
         fail($sformatf("home %0d: line %s written with wrong data in bytes 0x%016h (be 0x%016h, %0d DMA writes pending)",
                        socket, hex_line(line), wrong, mask, model.pending_writes(line)));
       end
       memory[line] = written;
-      if (staged_line(line)) holders[line].written = 1'b1;
+      if (staged_line(line)) begin
+        holders[line].written = 1'b1;
+        holders[line].earlier = earlier;
+      end
 
       state.ordered    = 1'b1;
       state.ordered_at = cycle;
@@ -1050,7 +1070,7 @@ package ioc_socket_pkg;
     function void send(int socket, port_out_t port, ref port_in_t next);
       // Credit pulses, one a cycle on each wire, once the agent's level is up
       if (link_seen[socket] && !config_of[socket].hold_credits) begin
-        if (snp_grants[socket] > 0) begin
+        if (snp_grants[socket] > 0 && !config_of[socket].hold_snp_credits) begin
           next.snp_credit = 1'b1;
           snp_grants[socket]--;
         end
