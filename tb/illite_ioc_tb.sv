@@ -1252,8 +1252,10 @@ module illite_ioc_tb;
   // ------------------------------------------------------------------------
   // streams: page-aligned sequential streams at one line a cycle
   // ------------------------------------------------------------------------
-  localparam int STREAM_WARM_CYCLES    = 1500;
-  localparam int STREAM_MEASURE_CYCLES = 4000;
+  localparam int STREAM_WARM_CYCLES     = 1500;
+  localparam int STREAM_MEASURE_CYCLES  = 4000;
+  localparam int ANSWER64_CYCLES        = 6000;
+  localparam int ANSWER64_PLACEMENTS    = 6;
 
   // Placements come from their own source, so that every run that plays the
   // streams places them alike
@@ -1293,46 +1295,76 @@ module illite_ioc_tb;
     end
   endfunction
 
-  // Line k of every stream in turn, then line k+1, counted in lines a
-  // cycle over a window after the warm-up
-  task automatic stream_rate(input string name, input line_addr_t pages [$], output longint taken);
+  // Line k of every stream in turn, then line k+1, counted in lines taken
+  // over a window of span cycles after the warm-up
+  task automatic stream_rate(input line_addr_t pages [$], input int span, output longint taken);
     longint first;
-    for (int index = 0; index < STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 200; index++) begin
+    for (int index = 0; index < STREAM_WARM_CYCLES + span + 200; index++) begin
       push_full(pages[index % pages.size()] + line_addr_t'(index / pages.size()));
     end
     wait_cycles(STREAM_WARM_CYCLES);
     first = accepted_total;
-    wait_cycles(STREAM_MEASURE_CYCLES);
+    wait_cycles(span);
     taken = accepted_total - first;
-    if (taken < STREAM_MEASURE_CYCLES) fail($sformatf("%s: %0d lines taken in %0d cycles", name, taken, STREAM_MEASURE_CYCLES));
     dma_queue.delete();
     drain(3000);
   endtask
+
+  // The figure is printed before the verdict, so a slow run still reports it
+  function automatic void judge_rate(string name, longint taken, int span);
+    if (taken < span) fail($sformatf("%s: %0d lines taken in %0d cycles", name, taken, span));
+  endfunction
 
   // Two placements of each stream count, and the figure of the slower
   task automatic test_streams();
     line_addr_t pages [$];
     longint     taken;
     longint     fewest;
+    string      slowest;
     placement = new(64'(seed) ^ 64'h5354_5245_414D);
     cycle_limit += 7 * (STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 1000);
+    cycle_limit += ANSWER64_PLACEMENTS * (STREAM_WARM_CYCLES + ANSWER64_CYCLES + 1000);
     set_answers(1, 64);
     set_apply(1, 2);
     cpl_ready_percent = 100;
     dma_gap_percent   = 0;
     for (int streams = 4; streams <= 16; streams *= 2) begin
-      fewest = STREAM_MEASURE_CYCLES;
+      fewest = STREAM_MEASURE_CYCLES + 1;
       for (int round = 0; round < 2; round++) begin
         pages.delete();
         repeat (streams) pages.push_back(random_page());
-        stream_rate($sformatf("%0d streams, placement %0d", streams, round), pages, taken);
-        if (taken < fewest) fewest = taken;
+        stream_rate(pages, STREAM_MEASURE_CYCLES, taken);
+        if (taken < fewest) begin
+          fewest  = taken;
+          slowest = $sformatf("%0d streams, placement %0d", streams, round);
+        end
       end
       $display("FIGURE stream%0d_rate_pct %0.1f", streams, 100.0 * real'(fewest) / real'(STREAM_MEASURE_CYCLES));
+      judge_rate(slowest, fewest, STREAM_MEASURE_CYCLES);
     end
     same_slice_pages(8, (STREAM_WARM_CYCLES + STREAM_MEASURE_CYCLES + 200) / 8, pages);
-    stream_rate("8 streams in one slice a turn", pages, taken);
+    stream_rate(pages, STREAM_MEASURE_CYCLES, taken);
     $display("FIGURE slice_turn_rate_pct %0.1f", 100.0 * real'(taken) / real'(STREAM_MEASURE_CYCLES));
+    judge_rate("8 streams in one slice a turn", taken, STREAM_MEASURE_CYCLES);
+
+    // Every INV answered at exactly 64 cycles, 16 page-aligned streams. Two
+    // decimals, because one line short of the window must not print 100.0.
+    set_answers(64, 64);
+    fewest = ANSWER64_CYCLES + 1;
+    for (int round = 0; round < ANSWER64_PLACEMENTS; round++) begin
+      pages.delete();
+      repeat (16) pages.push_back(random_page());
+      stream_rate(pages, ANSWER64_CYCLES, taken);
+      note($sformatf("16 streams, answers at 64 cycles, placement %0d: %0.2f lines per 100 cycles", round,
+                     100.0 * real'(taken) / real'(ANSWER64_CYCLES)));
+      if (taken < fewest) begin
+        fewest  = taken;
+        slowest = $sformatf("16 streams, answers at 64 cycles, placement %0d", round);
+      end
+    end
+    $display("FIGURE stream16_answer64_rate_pct %0.2f", 100.0 * real'(fewest) / real'(ANSWER64_CYCLES));
+    judge_rate(slowest, fewest, ANSWER64_CYCLES);
+    set_answers(1, 64);
     set_apply(1, 4);
   endtask
 
