@@ -257,6 +257,7 @@ module illite_ioc_tb;
   localparam int RESET_EXIT_EDGES  = 4;
 
   int          low_edges              = 0;
+  bit          model_reset_due        = 1'b0;
   int          high_edges             = 0;
   bit          core_quiet             = 1'b0;
   int          socket_delay [SOCKETS] = '{default: 2};
@@ -289,11 +290,15 @@ module illite_ioc_tb;
   int        tag_label [256]   = '{default: -1};
   longint    label_done [int];
 
-  // Last completion taken, and the cycle in which each watched line's last
-  // outstanding write completed
+  // Last completion taken, and for each watched line the cycle in which its
+  // home returned the credit of beat 1 and in which its last outstanding
+  // write completed
   line_addr_t completed_line    = '0;
   longint     completed_at      = -1;
+  line_addr_t closed_line       = '0;
+  longint     closed_at         = -1;
   bit         watched [line_addr_t];
+  longint     watched_closed [line_addr_t];
   longint     watched_done [line_addr_t];
 
   // Timed stimulus, fired when the ports show an event of a line
@@ -397,6 +402,10 @@ module illite_ioc_tb;
         if (tag_label[int'(cpl_tag)] >= 0) label_done[tag_label[int'(cpl_tag)]] = cycle;
         completed_line = model.tags[int'(cpl_tag)].line;
         completed_at   = cycle;
+        if (low_edges != 0 && sockets.reclaimed_write(completed_line, model.tags[int'(cpl_tag)].number)) begin
+          fail($sformatf("line %s: completion of tag %0d taken after rst_n fell, but the reset had handed the staged line back to its socket and the write is lost",
+                         hex_line(completed_line), cpl_tag));
+        end
         if (watched.exists(completed_line)) begin
           if (model.line_done(completed_line)) watched_done[completed_line] = cycle;
         end
@@ -494,7 +503,7 @@ module illite_ioc_tb;
       if (low_edges == 0) begin
         sockets.link_reset(cycle + RESET_ENTRY_EDGES - 1);
         sockets.clear_totals();
-        model.core_reset();
+        model_reset_due = 1'b1;
         triggers.delete();
         deferred.delete();
         reset_count++;
@@ -520,11 +529,25 @@ module illite_ioc_tb;
     foreach (sockets.snooped_now[index]) fire(sockets.snooped_now[index], ON_INV);
     foreach (sockets.written_now[index]) fire(sockets.written_now[index], ON_WRITE);
 
-    // Transfers once rst_n is low are lost with the reset
+    // DMA transfers once rst_n is low are lost with the reset. cpl_ works on
+    // until the reset reaches it, so the root port takes completions up to
+    // the third rising edge after the fall (none at power-on), and the
+    // writes in flight are dropped from the reference model only then.
     dma_step(low_edges != 0);
-    if (low_edges == 0) completion_step();
+    if (low_edges == 0 || (reset_count > 1 && low_edges < RESET_ENTRY_EDGES)) completion_step();
     else cpl_ready = 1'b0;
+    if (model_reset_due && (low_edges == 0 || low_edges >= RESET_ENTRY_EDGES - 1)) begin
+      model.core_reset();
+      model_reset_due = 1'b0;
+    end
     model.lines_closed(sockets.closed_now, sockets.closed_home_now, cycle);
+    foreach (sockets.closed_now[index]) begin
+      if (watched.exists(sockets.closed_now[index])) begin
+        closed_line = sockets.closed_now[index];
+        closed_at   = cycle;
+        watched_closed[closed_line] = cycle;
+      end
+    end
 
     if (cycle >= cycle_limit) fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
     if (errors >= max_errors && !finished) stop_failed();
@@ -2020,7 +2043,8 @@ module illite_ioc_tb;
   // ------------------------------------------------------------------------
   // A reset takes every staged line back to its socket, so a line whose
   // write has completed must have had its REL by then. The socket model
-  // fails the run at the reset otherwise.
+  // fails the run at the reset otherwise, and completion_step for the
+  // completions that cpl_ still passes after the fall.
 
   // rst_n falls after the rising edge that is offset edges after this one
   task automatic reset_after_edge(input int offset, input int low_cycles);
@@ -2033,14 +2057,18 @@ module illite_ioc_tb;
     rst_n = 1'b1;
   endtask
 
-  // Stops at the rising edge that takes the last outstanding completion of a
-  // watched line
-  task automatic wait_watched_done(input int limit, output line_addr_t line, output bit found);
+  // Stops at the rising edge that takes the credit of beat 1 of a watched
+  // line, or the last outstanding completion of one
+  task automatic wait_watched(input bit on_credit, input int limit, output line_addr_t line, output bit found);
     found = 1'b0;
     line  = '0;
     for (int waited = 0; waited < limit && !found; waited++) begin
       @(posedge clk);
-      if (completed_at == cycle && watched_done.exists(completed_line)) begin
+      if (on_credit && closed_at == cycle) begin
+        found = 1'b1;
+        line  = closed_line;
+      end
+      if (!on_credit && completed_at == cycle && watched_done.exists(completed_line)) begin
         if (watched_done[completed_line] == cycle) begin
           found = 1'b1;
           line  = completed_line;
@@ -2051,6 +2079,7 @@ module illite_ioc_tb;
 
   function automatic void watch_none();
     watched.delete();
+    watched_closed.delete();
     watched_done.delete();
   endfunction
 
@@ -2069,35 +2098,49 @@ module illite_ioc_tb;
     end
   endfunction
 
-  // Cycles from each forwarded line's last completion to its REL, without
-  // a reset. A gap above zero is a window in which a reset loses the line.
-  task automatic rel_timing(input line_addr_t base, output int widest);
-    int narrowest;
+  // Cycles from the credit of beat 1 of each forwarded line to its REL and
+  // to its last completion, without a reset. window is the widest span from
+  // the credit to the later of the two.
+  task automatic rel_timing(input line_addr_t base, output int window);
+    int rel_low;
+    int rel_high;
+    int done_low;
+    int done_high;
     int measured;
     owned_burst(base, 96);
     drain(3000);
-    narrowest = 1 << 30;
-    widest    = -(1 << 30);
+    rel_low   = 1 << 30;
+    rel_high  = -(1 << 30);
+    done_low  = 1 << 30;
+    done_high = -(1 << 30);
+    window    = 0;
     measured  = 0;
     foreach (watched[line]) begin
-      int gap;
-      if (!watched_done.exists(line) || !sockets.released_at.exists(line)) begin
-        fail($sformatf("core_reset: forwarded line %s has no completion or no REL", hex_line(line)));
+      int to_rel;
+      int to_done;
+      if (!watched_closed.exists(line) || !watched_done.exists(line) || !sockets.released_at.exists(line)) begin
+        fail($sformatf("core_reset: forwarded line %s has no credit of beat 1, completion or REL", hex_line(line)));
         continue;
       end
-      gap = int'(sockets.released_at[line] - watched_done[line]);
-      if (gap < narrowest) narrowest = gap;
-      if (gap > widest) widest = gap;
+      to_rel  = int'(sockets.released_at[line] - watched_closed[line]);
+      to_done = int'(watched_done[line] - watched_closed[line]);
+      if (to_rel < rel_low) rel_low = to_rel;
+      if (to_rel > rel_high) rel_high = to_rel;
+      if (to_done < done_low) done_low = to_done;
+      if (to_done > done_high) done_high = to_done;
+      if (to_rel > window) window = to_rel;
+      if (to_done > window) window = to_done;
       measured++;
     end
-    note($sformatf("core_reset: REL of %0d forwarded lines %0d to %0d cycles after their last completion", measured, narrowest, widest));
+    note($sformatf("core_reset: %0d forwarded lines, REL %0d to %0d and last completion %0d to %0d cycles after the credit of beat 1",
+                   measured, rel_low, rel_high, done_low, done_high));
   endtask
 
-  task automatic reset_after_completion(input int offset, input string what);
+  task automatic reset_after_event(input bit on_credit, input int offset, input string what);
     line_addr_t line;
     bit         found;
-    wait_watched_done(1500, line, found);
-    if (!found) fail($sformatf("core_reset: no forwarded line completed (%s)", what));
+    wait_watched(on_credit, 1500, line, found);
+    if (!found) fail($sformatf("core_reset: no forwarded line reached its %s (%s)", on_credit ? "credit" : "completion", what));
     else reset_after_edge(offset, 6);
     wait_linked(400);
   endtask
@@ -2116,13 +2159,19 @@ module illite_ioc_tb;
     watched[line] = 1'b1;
     push_write(line, random_mask(), rng.line());
     push_write(line, random_mask(), rng.line());
-    wait_watched_done(1000, done, found);
+    wait_watched(1'b0, 1000, done, found);
     if (!found) fail($sformatf("core_reset: line %s never completed", hex_line(line)));
     else if (sockets.inv_count != invs + 1 || sockets.fwdm_count != answers + 1) begin
       fail($sformatf("core_reset: the two writes of line %s took %0d INVs and %0d FWDM answers, not one each", hex_line(line),
                      sockets.inv_count - invs, sockets.fwdm_count - answers));
     end
-    else reset_after_edge(0, 6);
+    else begin
+      if (watched_closed.exists(line)) begin
+        note($sformatf("core_reset: line %s had the credit of beat 1 in cycle %0d and its last completion in cycle %0d", hex_line(line),
+                       watched_closed[line], cycle));
+      end
+      reset_after_edge(0, 6);
+    end
     wait_linked(400);
   endtask
 
@@ -2151,7 +2200,7 @@ module illite_ioc_tb;
         sockets.config_of[3].hold_snp_credits = 1'b0;
         released = cycle;
       end
-      reset_after_completion(offset, $sformatf("port 3 without snp credits, offset %0d", offset));
+      reset_after_event(1'b0, offset, $sformatf("port 3 without snp credits, offset %0d", offset));
     join
     set_answers(1, 24);
 
@@ -2166,7 +2215,7 @@ module illite_ioc_tb;
   endtask
 
   task automatic completed_across_reset(input line_addr_t base);
-    int widest;
+    int window;
     int last_offset;
     int starved_offsets [7] = '{0, 1, 2, 5, 10, 50, 200};
     set_answers(1, 24);
@@ -2174,14 +2223,16 @@ module illite_ioc_tb;
     rel_cycle_exact(base);
     drain(3000);
 
-    rel_timing(base + 46'h100, widest);
-    last_offset = widest > 9 ? widest : 9;
+    // Resets from the credit of beat 1 to past the later of REL and
+    // completion, so that rst_n also falls just before a REL leaves
+    rel_timing(base + 46'h100, window);
+    last_offset = window + 3 > 12 ? window + 3 : 12;
     if (last_offset > 64) last_offset = 64;
-    note($sformatf("core_reset: resets 0 to %0d cycles after a forwarded line's last completion", last_offset));
+    note($sformatf("core_reset: resets 0 to %0d cycles after the credit of beat 1 of a forwarded line", last_offset));
     for (int offset = 0; offset <= last_offset; offset++) begin
-      for (int round = 0; round < 4; round++) begin
-        owned_burst(base + 46'h1000 + line_addr_t'(64 * (4 * offset + round)), 16);
-        reset_after_completion(offset, $sformatf("offset %0d", offset));
+      for (int round = 0; round < 3; round++) begin
+        owned_burst(base + 46'h1000 + line_addr_t'(64 * (3 * offset + round)), 16);
+        reset_after_event(1'b1, offset, $sformatf("offset %0d", offset));
       end
     end
     drain(3000);

@@ -217,8 +217,11 @@ package ioc_socket_pkg;
     // Lines whose INV answers wait until the bench lets them go
     bit          held_lines [line_addr_t];
 
-    // Cycle of the last REL of each line
+    // Cycle of the last REL of each line, and the lines that the last core
+    // reset took back after their homes had the merged write, with the
+    // number of the line's writes ordered before that write
     longint      released_at [line_addr_t];
+    int          reclaimed [line_addr_t];
 
     // Totals
     longint inv_count;
@@ -524,9 +527,11 @@ package ioc_socket_pkg;
 
       // Every line staged for the agent goes back to its socket as a RET
       // would, so a completed write whose REL has not arrived loses its bytes
+      reclaimed.delete();
       foreach (holders[line]) begin
         if (holders[line].other || !holders[line].staged) continue;
         if (holders[line].written) begin
+          reclaimed[line] = holders[line].earlier;
           if (model.completed_after(line, holders[line].earlier)) begin
             fail($sformatf("line %s: a DMA write completed on cpl_, but its REL had not reached socket %0d at the core reset, which takes the staged line back and loses the write",
                            hex_line(line), holders[line].socket));
@@ -539,6 +544,12 @@ package ioc_socket_pkg;
       states.delete();
       tokens.delete();
       clear_links();
+    endfunction
+
+    // Write number of a line that the last core reset took back
+    function bit reclaimed_write(line_addr_t line, int number);
+      if (!reclaimed.exists(line)) return 1'b0;
+      return number > reclaimed[line];
     endfunction
 
     function void release_socket(int socket, longint at);
