@@ -23,6 +23,7 @@ module ioc_slice_tracker
   input  logic                          fill_done,
   input  logic                          fill_combine,
   input  logic [INDEX_BITS-1:0]         fill_entry,
+  input  logic [1:0]                    fill_home,
 
   // Incoming snoop lookup
   input  logic                          snoop_valid,
@@ -65,6 +66,7 @@ module ioc_slice_tracker
   output logic [ENTRIES-1:0]            commit_request,
   input  logic                          commit_start,
   input  logic [INDEX_BITS-1:0]         commit_start_entry,
+  input  logic                          commit_read,
   input  logic [INDEX_BITS-1:0]         commit_read_entry,
   output logic [SOCKETS-1:0]            commit_cnflt,
   output logic                          commit_merged,
@@ -109,6 +111,7 @@ module ioc_slice_tracker
   entry_state_t            state           [ENTRIES];
   logic [ADDR_BITS-1:0]    addr            [ENTRIES];
   logic [INDEX_BITS-1:0]   pred            [ENTRIES];
+  logic [1:0]              home            [ENTRIES];
   logic [1:0]              tag_count       [ENTRIES];
   logic [3:0]              beats           [ENTRIES];
   logic [SOCKETS-1:0]      answered        [ENTRIES];
@@ -424,10 +427,53 @@ module ioc_slice_tracker
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      commit_request[entry] = state[entry] == COMMIT && !wr_started[entry];
-      reportable[entry]     = state[entry] == DONE && !reported[entry];
-      merged[entry]         = fwdm[entry] != '0;
-      single_tag[entry]     = tag_count[entry] == 2'd0;
+      reportable[entry] = state[entry] == DONE && !reported[entry];
+      merged[entry]     = fwdm[entry] != '0;
+      single_tag[entry] = tag_count[entry] == 2'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Commit order
+  // ------------------------------------------------------------------------
+  // Lines of one home arrive in runs, and a line waiting in the fabric for a
+  // busy home holds up the slice's later lines to idle homes. The commit
+  // therefore prefers a line for another home than the line last read out.
+  // The request is registered off the tally close, so the pick starts from
+  // flops. It lags the pick by a cycle, which is harmless because no commit
+  // starts in the cycle after another.
+  logic [ENTRIES-1:0] commit_waiting;
+  logic [ENTRIES-1:0] commit_other;
+  logic [1:0]         read_home;
+  logic [1:0]         last_home;
+
+  always_comb begin
+    read_home = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (commit_read_hot[entry]) begin
+        read_home = read_home | home[entry];
+      end
+    end
+    if (!commit_read) begin
+      read_home = last_home;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      commit_waiting[entry] = (state[entry] == COMMIT && !wr_started[entry])
+                              || (close_hot[entry] && !retry_vector[entry]);
+      commit_other[entry]   = commit_waiting[entry] && home[entry] != read_home;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_request <= '0;
+      last_home      <= '0;
+    end else begin
+      commit_request <= (commit_other != '0) ? commit_other : commit_waiting;
+      last_home      <= read_home;
     end
   end
 
@@ -471,6 +517,7 @@ module ioc_slice_tracker
       for (int entry = 0; entry < ENTRIES; entry++) begin
         state[entry]          <= FREE;
         pred[entry]           <= '0;
+        home[entry]           <= '0;
         tag_count[entry]      <= '0;
         beats[entry]          <= '0;
         answered[entry]       <= '0;
@@ -537,6 +584,7 @@ module ioc_slice_tracker
           blocked[entry] <= 1'b0;
         end
         if (fill_hot[entry] && !fill_combine && state[entry] == FILL) begin
+          home[entry] <= fill_home;
           if (blocked[entry] && !unblock[entry]) begin
             state[entry] <= WAIT;
           end else begin
