@@ -498,15 +498,16 @@ sequential streams taken in turn, each from any line address, 4 KB-aligned
 included. Every line is a full-line write and ``dma_valid`` stays high. Homes
 are interleaved over the four sockets by the reset value of ``HOME``, no
 socket has a conflicting request and ``cpl_ready`` stays high. Every socket
-answers each INV after 1 to 64 cycles, spread evenly, grants 16 initial
-credits on ``snp``, ``wr`` and ``isr``, and as a home orders each ``wr`` beat
-within 2 cycles of its arrival.
+answers each INV within 64 cycles of its arrival, with any spread of answer
+times (every answer at 64 cycles included), grants 16 initial credits on
+``snp``, ``wr`` and ``isr``, and as a home orders each ``wr`` beat within 2
+cycles of its arrival.
 
-With ``ENTRIES`` = 24 the same workload measured from 98.7 to 100 lines per 100
-cycles, because the entries of a slice then bound the rate. With smaller
-grants the credit loops rather than the entries can bound the rate. With one
-home socket the rate over a long window is at most 50, because each line takes
-two beats of that home's ``wr`` channel.
+With ``ENTRIES`` = 24 the entries of a slice bound the rate, and the same
+workload gives at least 94 lines per 100 cycles. With smaller grants the
+credit loops rather than the entries can bound the rate. With one home socket
+the rate over a long window is at most 50, because each line takes two beats
+of that home's ``wr`` channel.
 
 8. Requests that meet
 =====================

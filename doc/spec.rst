@@ -362,7 +362,8 @@ An entry passes through FREE, FILL, WAIT, SNOOP, COMMIT and DONE.
      - two-beat bank read, mask and record read, ``wr`` to the fabric,
        completions when the fabric reports the write done, or once the REL has
        left for an entry with an FWDM answer; entries whose tally has closed
-       start their commit round robin
+       start their commit round robin, those for another home than the line
+       last read out first (section 8.1)
 
 .. list-table:: Slice macros
    :header-rows: 1
@@ -620,7 +621,7 @@ OK.
      - Figure
    * - Entries
      - 4 x ``ENTRIES`` / (snoop round trip + ``wr`` credit round trip + about
-       15 internal cycles)
+       20 internal cycles)
    * - Snoop slots
      - one INV on every port for each line, so 1 / (1 + retry share)
    * - Home ports
@@ -632,29 +633,82 @@ OK.
 8.1 Derivation
 --------------
 
-An entry lives from allocation to free. Its life is the FILL of two beats, the
-snoop round trip (fabric port output stage, socket, fabric port input stage and
-the answer lanes), the commit of two beats through the fabric, and the ``wr``
-credit round trip until the home has ordered the write. The entry waits for the
-slowest of four answers: with answers spread over 1 to 64 cycles that averages
-about 52 cycles, and at one line a cycle every socket's ``rsp`` channel carries
-one answer each cycle, which queues about 7 more. With about 21 cycles of the
-agent's own stages and the home's ``wr`` credits, an entry lives about 91
-cycles, measured in the workload run. An entry with an FWDM answer lives at
-least six cycles longer, because its completions wait until its REL has left
-(section 5.2). The workload's sockets hold no modified lines, so none of its
-entries waits for a REL.
+An entry lives from allocation to free. The sizing takes every answer at 64
+cycles, the slowest that the *Illite-IOC Interface*, section 7, allows, with
+16 interleaved streams from 4 KB-aligned pages. An entry's life then divides as
+in the following table, in mean cycles over a window of 6,000 cycles.
 
-``ENTRIES`` is the smallest size that meets the sustained rate, which then also
-brings the slice nearest its planned 22,000 cells. At 24 entries (23,141 cells
-at the first synthesis) four slices hold 96 lines for a life of 91 cycles, a
-bound of 1.05 lines a cycle, and the workload of the *Illite-IOC Interface*,
-section 7, measured from 98.7 to 100 lines per 100 cycles, under the goal of
-100. A pool of 16 lines in the top left the rate under 100 as well, so at 24
-the entries bound it, not the pool. At 32 entries every stream count and
-placement of the workload measured 100.0, so ``ENTRIES`` is 32. The slice is
-then about 28,000 cells, which is reported against the plan's estimate rather
-than cut.
+.. list-table:: Entry life with every answer at 64 cycles
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - FILL of two beats
+     - 2
+   * - INV pick and send stage
+     - 2
+   * - INV to the socket port (slice output, fabric input and port output
+       registers, and the fabric's one snoop a cycle)
+     - 5
+   * - socket
+     - 64
+   * - answer to the tally (fabric port input, answer lanes, slice input)
+     - 4
+   * - tally close
+     - 2
+   * - wait for the commit
+     - 12
+   * - commit read of two beats
+     - 2
+   * - ``wr`` to the home and the done report on its second beat's credit
+     - 11
+   * - completion and free
+     - 2
+   * - total
+     - 106
+
+The wait for the commit is the stage that this workload lengthens. Under the
+reset value of ``HOME`` each turn of 16 page-aligned lines goes to one home,
+and with a fixed answer time the tally closes repeat the turns. A home port
+takes a line every two cycles, so a turn's lines wait about 8 cycles for their
+home on average even when every port is kept busy. A slice has two lines of
+``wr`` credits, and a line held in the fabric for a busy home would hold back
+the slice's lines for an idle one. The commit therefore starts a line for
+another home than the line last read out whenever one has closed. With
+answers spread over 1 to 64 cycles the slowest of four answers, with the queue
+on each socket's ``rsp`` channel, takes about 62 cycles and the commit waits
+about 7, so an entry lives about 98 cycles. An entry with an FWDM answer
+lives at least six cycles longer, because its completions wait until its REL
+has left (section 5.2). The workload's sockets hold no modified lines, so
+none of its entries waits for a REL.
+
+At one line a cycle a slice takes a quarter of the lines on average, so with
+answers at 64 cycles about 27 of its entries are in use. The slice of a line in
+a 4 KB page is the page's slice XOR the slice of its offset, so page-aligned
+streams load the slices unevenly from one turn to the next, and over one
+entry life a slice can take several lines more than its share. The slice's
+four ingress lines and the top's pool then hold its lines while all its
+entries are in use, and the other slices go on. ``ENTRIES`` is the smallest
+size that meets the sustained rate with that margin, which then also brings
+the slice nearest its planned 22,000 cells. At 28 entries 16 page-aligned
+streams with answers at 64 cycles gave 99.7 lines per 100 cycles on the
+slowest of 12 placements. At 32 entries every run of the workload gave 100, so
+``ENTRIES`` is 32. Those runs took 1 to 6, 8, 10, 12 and 16 streams from
+4 KB-aligned and from random line addresses, and 8 streams whose turns meet in
+one slice, each with answers at 64 cycles and spread over 1 to 64 cycles, on 8
+to 30 placements, and 16 page-aligned streams with every answer at 1, 16 or
+32 cycles or spread over 32, 48 or 60 to 64 cycles. The slice is then
+about 28,000 cells, which is reported against the plan's estimate rather than
+cut.
+
+At 24 entries (23,141 cells at the first synthesis) the entries bound the
+rate. The bound of 94 lines per 100 cycles in the *Illite-IOC Interface*,
+section 7, is the slowest of 612 runs, each counted over 6,000 cycles after
+1,500 of warm-up, rounded down. They took 1, 2, 3, 4, 6, 8, 12 and 16 streams
+from 4 KB-aligned and from random line addresses, and 8 streams whose turns
+meet in one slice, each with answers at 64 cycles and spread over 1 to 64
+cycles, on 6 to 130 placements. The slowest, 16 page-aligned streams with
+answers at 64 cycles, gave 94.68.
 
 At one line a cycle every port carries one INV each cycle. The ``snp`` credit
 loop (fabric port output register, the socket's return of the credit on
