@@ -290,6 +290,10 @@ module illite_ioc_tb;
   int        tag_label [256]   = '{default: -1};
   longint    label_done [int];
 
+  // First cycle of the completion now on cpl_
+  longint    offered_at        = -1;
+  int        offered_tag       = -1;
+
   // Last completion taken, and for each watched line the cycle in which its
   // home returned the credit of beat 1 and in which its last outstanding
   // write completed
@@ -396,9 +400,17 @@ module illite_ioc_tb;
   function automatic void completion_step();
     string why;
     cpl_ready = rng.chance(cpl_ready_percent);
+    if (cpl_valid !== 1'b1) offered_at = -1;
+    else if (offered_at < 0 || offered_tag != int'(cpl_tag)) begin
+      offered_at  = cycle;
+      offered_tag = int'(cpl_tag);
+    end
     if (cpl_valid === 1'b1 && cpl_ready) begin
       if (!model.complete(int'(cpl_tag), why)) fail(why);
       else begin
+        if (!sockets.judge_margin(model.tags[int'(cpl_tag)].line, model.tags[int'(cpl_tag)].number, int'(cpl_tag), offered_at, why)) begin
+          fail(why);
+        end
         if (tag_label[int'(cpl_tag)] >= 0) label_done[tag_label[int'(cpl_tag)]] = cycle;
         completed_line = model.tags[int'(cpl_tag)].line;
         completed_at   = cycle;
@@ -410,6 +422,7 @@ module illite_ioc_tb;
           if (model.line_done(completed_line)) watched_done[completed_line] = cycle;
         end
       end
+      offered_at    = -1;
       last_progress = cycle;
     end
   endfunction
@@ -535,9 +548,13 @@ module illite_ioc_tb;
     // writes in flight are dropped from the reference model only then.
     dma_step(low_edges != 0);
     if (low_edges == 0 || (reset_count > 1 && low_edges < RESET_ENTRY_EDGES)) completion_step();
-    else cpl_ready = 1'b0;
+    else begin
+      cpl_ready  = 1'b0;
+      offered_at = -1;
+    end
     if (model_reset_due && (low_edges == 0 || low_edges >= RESET_ENTRY_EDGES - 1)) begin
       model.core_reset();
+      sockets.forget_entries();
       model_reset_due = 1'b0;
     end
     model.lines_closed(sockets.closed_now, sockets.closed_home_now, cycle);
@@ -3335,6 +3352,11 @@ module illite_ioc_tb;
     check_entries();
     sockets.final_check();
     if (ring_received.size() != 0) fail($sformatf("%0d ring packets arrived unasked", ring_received.size()));
+    if (sockets.margin_judged != 0) begin
+      note($sformatf("%0d completions of forwarded entries judged against their REL, %0d more whose entry the data left open",
+                     sockets.margin_judged, sockets.margin_loose));
+      $display("FIGURE rel_cpl_margin_cycles %0d", sockets.margin_min);
+    end
     $display("FIGURE cycles %0d", cycle);
     // $finish ends the run only once this process blocks, so the pass line
     // must not follow a failure

@@ -11,6 +11,10 @@ package ioc_socket_pkg;
   // and the buffer write with two cycles to spare
   localparam int FORWARD_SETTLE = 5;
 
+  // Fewest cycles from the last REL of an entry on snp to its first
+  // completion on cpl_
+  localparam int REL_CPL_MARGIN = 6;
+
   typedef enum int {
     REQUEST_QUEUED,
     REQUEST_ISSUED,
@@ -98,6 +102,18 @@ package ioc_socket_pkg;
     int         retries;
     logic [3:0] retry_due;
   } line_state_t;
+
+  // A line write ordered at its home. Its entry holds DMA writes of the line
+  // numbered above after and at most upto, and owes a REL to the ports in
+  // rel_due when it merged an FWDM.
+  typedef struct {
+    int         id;
+    int         after;
+    int         upto;
+    bit         forwarded;
+    logic [3:0] rel_due;
+    longint     rel_last;
+  } entry_write_t;
 
   // ------------------------------------------------------------------------
   // Behaviour of one socket
@@ -223,6 +239,16 @@ package ioc_socket_pkg;
     longint      released_at [line_addr_t];
     int          reclaimed [line_addr_t];
 
+    // Line writes ordered at the homes since the last core reset, and the
+    // line's accepted writes when its entry's first wr beat left
+    entry_write_t entry_writes [line_addr_t][$];
+    int           accepted_by_write [line_addr_t];
+
+    // REL to completion spacing over the run
+    int          margin_min;
+    longint      margin_judged;
+    longint      margin_loose;
+
     // Totals
     longint inv_count;
     longint rel_count;
@@ -257,7 +283,10 @@ package ioc_socket_pkg;
         peer_at[socket]         = 0;
         next_request_id[socket] = 0;
       end
-      ignore_until = 0;
+      ignore_until  = 0;
+      margin_min    = 1 << 30;
+      margin_judged = 0;
+      margin_loose  = 0;
       clear_links();
       clear_totals();
     endfunction
@@ -828,6 +857,7 @@ package ioc_socket_pkg;
           if (kind == SNP_REL) begin
             rel_count++;
             released_at[line] = cycle;
+            release_entry(socket, line, id);
             if (!holders[line].written) begin
               fail($sformatf("port %0d: REL for line %s before its home has the merged line, so the socket's data is lost", socket, hex_line(line)));
             end
@@ -908,6 +938,7 @@ package ioc_socket_pkg;
       state.written = cycle;
       states[line]  = state;
       written_now.push_back(line);
+      accepted_by_write[line] = model.accepted[line];
     endfunction
 
     function void receive_answer(int socket, int id, logic [1:0] kind);
@@ -1027,6 +1058,7 @@ package ioc_socket_pkg;
                        socket, hex_line(line), wrong, mask, model.pending_writes(line)));
       end
       memory[line] = written;
+      if (taken != 0) record_entry(line, state.id, earlier);
       if (staged_line(line)) begin
         holders[line].written = 1'b1;
         holders[line].earlier = earlier;
@@ -1039,6 +1071,105 @@ package ioc_socket_pkg;
       for (int other = 0; other < SOCKETS; other++) begin
         if (low.cnflt[other]) pair_write(other, line);
       end
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // REL to completion margin
+    // ----------------------------------------------------------------------
+    // Which DMA writes the entry held is known from the data up to writes
+    // that change nothing, so the entry's range runs from the writes that
+    // the home had for certain to the most that it can have. Writes taken
+    // after the first wr beat left cannot have joined the entry.
+    function void record_entry(line_addr_t line, int id, int earlier);
+      entry_write_t entry;
+      entry.id        = id;
+      entry.after     = earlier;
+      entry.upto      = model.reached[line];
+      if (accepted_by_write.exists(line) && accepted_by_write[line] < entry.upto) entry.upto = accepted_by_write[line];
+      entry.forwarded = staged_line(line) && !other_staged(line);
+      entry.rel_due   = entry.forwarded ? 4'(1 << holders[line].socket) : 4'b0;
+      entry.rel_last  = -1;
+      entry_writes[line].push_back(entry);
+    endfunction
+
+    // A REL carries the snp_id of its entry's INV
+    function void release_entry(int socket, line_addr_t line, int id);
+      if (!entry_writes.exists(line)) return;
+      foreach (entry_writes[line][index]) begin
+        if (entry_writes[line][index].id == id && entry_writes[line][index].rel_due[socket]) begin
+          entry_writes[line][index].rel_due[socket] = 1'b0;
+          entry_writes[line][index].rel_last        = cycle;
+          return;
+        end
+      end
+    endfunction
+
+    function void forget_entries();
+      entry_writes.delete();
+      accepted_by_write.delete();
+    endfunction
+
+    // Judge the completion of a line's write number, offered on cpl_ from
+    // cycle offered. Where the data leave the write's entry open, the entry
+    // that allows the completion earliest is taken. A REL that a port in
+    // reset could not take is left to the core reset's own check.
+    function bit judge_margin(line_addr_t line, int number, int tag, longint offered, output string why);
+      int     candidates;
+      bit     free;
+      longint spacing;
+      int     entry_id;
+      longint rel_at;
+      why        = "";
+      candidates = 0;
+      free       = 1'b0;
+      spacing    = -(1 << 30);
+      entry_id   = -1;
+      rel_at     = -1;
+      if (entry_writes.exists(line)) begin
+        foreach (entry_writes[line][index]) begin
+          entry_write_t entry;
+          bit           lost;
+          entry = entry_writes[line][index];
+          if (number <= entry.after || number > entry.upto) continue;
+          candidates++;
+          lost = 1'b0;
+          for (int socket = 0; socket < SOCKETS; socket++) begin
+            if (entry.rel_due[socket] && in_reset[socket]) lost = 1'b1;
+          end
+          if (!entry.forwarded || lost) free = 1'b1;
+          else if (entry.rel_due != '0) begin
+            if (rel_at < 0) entry_id = entry.id;
+          end
+          else if (offered - entry.rel_last > spacing) begin
+            spacing  = offered - entry.rel_last;
+            entry_id = entry.id;
+            rel_at   = entry.rel_last;
+          end
+        end
+      end
+
+      if (candidates == 0) begin
+        why = $sformatf("line %s: completion of tag %0d (write %0d of the line) belongs to no line write that its home has ordered",
+                        hex_line(line), tag, number);
+        return 1'b0;
+      end
+      if (candidates > 1) margin_loose++;
+      if (free) return 1'b1;
+      if (rel_at < 0) begin
+        why = $sformatf("line %s: completion of tag %0d offered on cpl_ in cycle %0d before entry 0x%02h sent its REL on snp; an entry with an FWDM answer completes only after its REL",
+                        hex_line(line), tag, offered, entry_id);
+        return 1'b0;
+      end
+      if (candidates == 1) begin
+        margin_judged++;
+        if (spacing < margin_min) margin_min = int'(spacing);
+      end
+      if (spacing < REL_CPL_MARGIN) begin
+        why = $sformatf("line %s: completion of tag %0d offered on cpl_ in cycle %0d, %0d cycles after the last REL of entry 0x%02h left on snp in cycle %0d; at least %0d are required",
+                        hex_line(line), tag, offered, spacing, entry_id, rel_at, REL_CPL_MARGIN);
+        return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // A write that names a socket in wr_cnflt releases its waiting request
