@@ -61,18 +61,8 @@ if {[info exists ::env(REPAIR_FLAVOUR)]} {
   write_db $out/repair.odb
   exit
 }
-# A second round (REPAIR_ROUND=2, flow/repair.sh) starts from the first
-# round's result and its extraction, when the flavour round left a net over
-# the 150 ps limit: its slew sizing may then split nets, which needs a route.
-set repair_round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
-if {$repair_round == 1} {
-  set repair_input $build_dir/route/route.odb
-  set repair_spef  $out/route.spef
-} else {
-  set repair_input $out/repair_round[expr {$repair_round - 1}].odb
-  set repair_spef  $out/repair_round[expr {$repair_round - 1}].spef
-}
-puts "repair: round $repair_round on $repair_input"
+set repair_input $build_dir/route/route.odb
+set repair_spef  $out/route.spef
 if {![info exists ::env(REPAIR_SPEF_DONE)]} {
   read_db $build_dir/route/route.odb
   define_process_corner -ext_model_index 0 X
@@ -270,7 +260,7 @@ foreach inst [$block getInsts] {
 # Nets with a marker left by the route stage, which ends after its last pass
 # whatever it leaves (R80: one M3 spacing marker between _09593_ and VDD after
 # 40 passes); the repair's route must end clean, so they are routed anew
-if {$repair_round == 1 && [file exists $build_dir/route/route_drc.rpt]} {
+if {[file exists $build_dir/route/route_drc.rpt]} {
   set handle [open $build_dir/route/route_drc.rpt]
   set marked 0
   foreach line [split [read $handle] \n] {
