@@ -55,11 +55,11 @@ FLOORPLAN_IN := $(SETTINGS) flow/floorplan.tcl flow/pins.tcl $(PIN_FILES) \
                 $(BUILD_DIR)/synth/synth.v $(BLOCK_VIEWS)
 SCAN_IN      := $(SETTINGS) flow/scan.tcl $(BUILD_DIR)/floorplan/floorplan.odb $(BLOCK_VIEWS)
 PDN_IN       := $(SETTINGS) flow/pdn.tcl $(BUILD_DIR)/scan/scan.odb $(BLOCK_VIEWS)
-PLACE_IN     := $(SETTINGS) flow/place.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
+PLACE_IN     := $(SETTINGS) flow/place.tcl flow/port_chains.tcl constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
                 $(BUILD_DIR)/pdn/pdn.odb $(BLOCK_VIEWS)
-CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/clone_gates.tcl flow/restitch.tcl flow/tree_trim.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+CTS_IN       := $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/port_chains.tcl flow/clone_gates.tcl flow/restitch.tcl flow/tree_trim.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/place/place.odb $(BLOCK_VIEWS)
-GRT_IN       := $(SETTINGS) flow/grt.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
+GRT_IN       := $(SETTINGS) flow/grt.tcl flow/port_chains.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \
                 /opt/signoff/sdc.tcl $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
 ROUTE_IN     := $(SETTINGS) flow/route.tcl $(BUILD_DIR)/grt/grt.odb $(BLOCK_VIEWS)
 REPAIR_IN    := $(SETTINGS) flow/repair.sh flow/repair.tcl flow/repair_route.tcl flow/slew_sizing.tcl flow/reports.tcl constraints/$(LEVEL).func.sdc \

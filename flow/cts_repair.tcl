@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/common.tcl
 source flow/reports.tcl
+source flow/port_chains.tcl
 read_db $build_dir/cts/tree.odb
 prepare_design
 
@@ -72,6 +73,9 @@ if {[info exists strip_port_layer]} {
     }
   }
   puts "strip ports: $moved hold buffers moved beside their port buffers"
+}
+if {[info exists port_chain_reach]} {
+  pull_port_chains $port_chain_reach
 }
 detailed_placement
 optimize_mirroring

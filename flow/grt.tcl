@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/common.tcl
 source flow/reports.tcl
+source flow/port_chains.tcl
 read_db $build_dir/cts/cts.odb
 prepare_design
 
@@ -63,6 +64,9 @@ estimate_parasitics -global_routing
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
+  if {[info exists port_chain_reach]} {
+    pull_port_chains $port_chain_reach
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_design.rpt
 
@@ -71,6 +75,9 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
+  if {[info exists port_chain_reach]} {
+    pull_port_chains $port_chain_reach
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_timing.rpt
 }

@@ -2,6 +2,7 @@
 # place.tcl : global placement, scan stitching, repair and legalization
 # ---------------------------------------------------------------------------
 source flow/common.tcl
+source flow/port_chains.tcl
 read_db $build_dir/pdn/pdn.odb
 prepare_design
 
@@ -430,6 +431,9 @@ estimate_parasitics -placement
 if {![info exists hold_after_tree]} {
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $hold_margin
+}
+if {[info exists port_chain_reach]} {
+  pull_port_chains $port_chain_reach
 }
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

@@ -54,6 +54,14 @@ set place_timing_driven 0
 # free during global placement, the south centre pushes the hub north.
 set place_keep_outs {{200.0 0.0 260.0 30.0}}
 
+# Each legalization in the packed north band pushes the port and hold buffers
+# of the socket inputs sideways, and hold repair places its next buffer
+# halfway along the drifted chain. In R90, 194 hold buffers and 74 port
+# buffers of skt*_isn_addr lay across x = 270 um from their pins and loads.
+# After each hold repair, chain cells more than 5 um outside the span from
+# their port to its loads are moved back into it.
+set port_chain_reach 5.0
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
