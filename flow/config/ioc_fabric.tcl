@@ -52,7 +52,13 @@ set place_timing_driven 0
 # south end of the centre, beside the slices' pins, and every header crosses
 # the fabric's middle in the lower half of the core (1,147 overflows). Kept
 # free during global placement, the south centre pushes the hub north.
-set place_keep_outs {{200.0 0.0 260.0 30.0}}
+#
+# The incoming hub sits under the snoop and answer pins (x = 243 to 269.5 um)
+# and spreads east across x = 270 um, where the crossbars are densest. A
+# strip kept free there during global placement parts the hub to either side
+# of it, off the crossing.
+set place_keep_outs {{200.0 0.0 260.0 30.0}
+                     {268.0 0.0 276.0 72.9}}
 
 # Each legalization in the packed north band pushes the port and hold buffers
 # of the socket inputs sideways, and hold repair places its next buffer
