@@ -120,12 +120,130 @@ if {[info exists strip_port_layer]} {
   global_connect
   puts "strip ports: [llength $strip_buffers] buffers in the strip's northmost row"
 }
+
+# Flops that a level holds in a stretch of the top strip (place_anchors: x in
+# um and a pattern of instance names) go to free sites spread evenly over the
+# strip's rows there and stay fixed through global placement, so that the
+# placer gathers their logic around them. Repair and legalization may move
+# them afterwards.
+set anchored {}
+if {[info exists place_anchors]} {
+  set strip_low  [expr {round([lindex $top_strip_band 0] * $dbu)}]
+  set strip_high [expr {round([lindex $top_strip_band 1] * $dbu)}]
+  foreach anchor $place_anchors {
+    lassign $anchor x_low x_high pattern
+    set x_low  [expr {round($x_low * $dbu)}]
+    set x_high [expr {round($x_high * $dbu)}]
+
+    set named {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # The database keeps the brackets of bus bits escaped
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp $pattern $name]} {
+        lappend named [list $name $inst]
+      }
+    }
+    set members {}
+    foreach item [lsort -dictionary -index 0 $named] {
+      lappend members [lindex $item 1]
+    }
+
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $strip_low && [$box yMax] <= $strip_high &&
+          [$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+        lappend rows [list [$box yMin] $row]
+      }
+    }
+    set rows [lsort -integer -decreasing -index 0 $rows]
+    if {[llength $members] == 0 || [llength $rows] == 0} {
+      error "place_anchors: no flop matches $pattern, or no strip row spans x = $x_low to $x_high"
+    }
+
+    # Cells already placed there (taps, strip port buffers), by row
+    set taken {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isPlaced] && ![[$inst getMaster] isBlock] &&
+          [$box xMax] > $x_low && [$box xMin] < $x_high &&
+          [$box yMax] > $strip_low && [$box yMin] < $strip_high} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+
+    # Rows with less than half of the stretch open in gaps that take a flop
+    # (the strip port buffers' row) are left out
+    set widest 0
+    foreach inst $members {
+      set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+    }
+    set open_rows {}
+    foreach item $rows {
+      set spans [expr {[dict exists $taken [lindex $item 0]] ? [dict get $taken [lindex $item 0]] : {}}]
+      set edge $x_low
+      set open 0
+      foreach span [lsort -integer -index 0 [concat $spans [list [list $x_high $x_high]]]] {
+        if {[lindex $span 0] - $edge >= $widest} {
+          incr open [expr {[lindex $span 0] - $edge}]
+        }
+        set edge [expr {max($edge, [lindex $span 1])}]
+      }
+      if {2 * $open >= $x_high - $x_low} {
+        lappend open_rows $item
+      }
+    }
+    set rows $open_rows
+
+    set per_row [expr {([llength $members] + [llength $rows] - 1) / [llength $rows]}]
+    set pitch   [expr {double($x_high - $x_low) / $per_row}]
+    set index 0
+    foreach inst $members {
+      lassign [lindex $rows [expr {$index / $per_row}]] y row
+      set slot   [expr {$index % $per_row}]
+      set site   [[$row getSite] getWidth]
+      set width  [[$inst getMaster] getWidth]
+      set origin [[$row getBBox] xMin]
+      set centre [expr {round(($x_low + ($slot + 0.5) * $pitch - $width / 2.0 - $origin) / $site)}]
+      set used   [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      set found  0
+      for {set step 0} {$step < 2 * $pitch / $site && !$found} {incr step} {
+        set x [expr {$origin + ($centre + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $site}]
+        if {$x < $x_low || $x + $width > $x_high} {
+          continue
+        }
+        set found 1
+        foreach span $used {
+          if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+            set found 0
+            break
+          }
+        }
+      }
+      if {!$found} {
+        error "place_anchors: no free site for [$inst getName] at y = [expr {$y / double($dbu)}] um"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      lappend anchored $inst
+      incr index
+    }
+    puts "anchors: [llength $members] flops held at x = [expr {$x_low / double($dbu)}] to\
+          [expr {$x_high / double($dbu)}] um over [llength $rows] rows"
+  }
+}
+
 global_placement -routability_driven -density $place_density {*}$placer_options
 foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage
 }
-foreach buffer $strip_buffers {
-  $buffer setPlacementStatus PLACED
+foreach inst [concat $strip_buffers $anchored] {
+  $inst setPlacementStatus PLACED
 }
 
 # ---------------------------------------------------------------------------

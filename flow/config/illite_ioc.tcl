@@ -37,6 +37,14 @@ set rebuffer_fanout 40
 # 1,712 overflow units at its centre (R50).
 set strip_port_layer M7
 
+# The ingress order queues, pick, sent and after_last settled at x = 193 to
+# 246 um, where the whole line bus crosses the strip, and the strip overflowed
+# there at global route (R85). Their flops are held over slice 0 between its
+# west and east line pins during global placement, where about half of the
+# bus crosses. A region fence does the same but stops check_placement (R86).
+#                   x from  x to  flops
+set place_anchors {{55      71    {^u_ingress\.(g_order|sent|pick|after_last)\[}}}
+
 # The partitions' views carry their clock insertion delay, which only the
 # top's tree offsets, so hold is repaired once that tree is built
 set hold_after_tree 1
