@@ -123,6 +123,13 @@ R87  b9583f0  ioc_slice   sign-off    +1.5      0.0       +12.8                0
 R88  5e4f3b5  ioc_slice   final       +1.4      0.0       +13.5                0        6,051
 R88  5e4f3b5  ioc_slice   sign-off    +1.4      0.0       +13.4                0        6,051
 R89  trial    ioc_slice   final       +1.4      0.0       +13.6                1,086
+R90  01f28cb  ioc_fabric  grt         +3.4      0.0       +0.9       63                 13,862
+R91  trial    ioc_slice   grt         +10.4     0.0       +13.1      0                  6,044
+R92  01f28cb  ioc_slice   grt         +11.8     0.0       +13.5      0                  6,168
+R92  01f28cb  ioc_slice   route       n/a       n/a       n/a        0         123      6,168
+R93  7708263  ioc_fabric  grt         -6.3      -23.7     +1.8       16                 13,824
+R94  c053784  ioc_fabric  grt         -13.0     -115.0    +3.4       28                 13,822
+R95  5f0436b  illite_ioc  grt         +10.3     0.0       +14.9      2,681              6,209
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -296,6 +303,16 @@ its slew targets, R89 a trial of that stage with its route cut short. The
 record is *R84 to R89 The slice's second repair
 round, its ECO stage, the top strip*.
 
+R90 is the fabric rebuilt on R81's inputs, R91 the slice with the
+completion-order mend alone, in a copy of the tree, and R92 the slice with
+both slice mends, through its detailed route. R93 and R94 are the fabric
+with its input port chains kept between port and loads, with and without
+x = 268 to 276 um kept free in global placement, and R95 the top on the
+clock-tree views of R90 and R92 with the ingress order flops held over
+slice 0; R93 to R95 ran in copies of the tree on the commits named. The
+record is *R90 to R95 The completion and commit order mends, the fabric's
+and top's cuts*.
+
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the
 working tree. R05 and R06 ran on inputs (RTL, scripts, settings and
 constraints) equal to those of commit 9a2fca7. The records are:
@@ -323,6 +340,7 @@ constraints) equal to those of commit 9a2fca7. The records are:
 * R80, R81: *R80 and R81 A rebuild with the slice's closure mends, the fabric's band*
 * R82, R83: *R82 and R83 The slice's two repair rounds, a fabric route taken up*
 * R84 to R89: *R84 to R89 The slice's second repair round, its ECO stage, the top strip*
+* R90 to R95: *R90 to R95 The completion and commit order mends, the fabric's and top's cuts*
 
 2. Own checks
 =============
@@ -449,9 +467,11 @@ level within its target passes.
 
 The layout pictures are drawn by the project's picture script from the
 slice's final database of R88 (``layout_ioc_slice.png``), the fabric's
-global route on the grid with the crossing band (R81,
+global route with its input port chains kept between port and loads and
+x = 268 to 276 um kept free in global placement (R93,
 ``layout_ioc_fabric.png``), the top's global route on the partitions'
-clock-tree views (R85, ``layout_illite_ioc.png``) and the top's floorplan of the 470.88 um die (R44,
+clock-tree views with the ingress order flops held over slice 0 (R95,
+``layout_illite_ioc.png``) and the top's floorplan of the 470.88 um die (R44,
 ``layout_illite_ioc_floorplan.png``): macros and hardened partitions grey, flip-flops orange, logic blue, buffers green,
 clock gates red, filler light grey.
 
@@ -602,20 +622,20 @@ The following are known and not yet closed.
   ring of two agents under the ring master's rule, checked by 3,504 random
   runs of a harness, not by a proof. Beyond the rule an agent can leave a
   request unanswered (a loss of a whole answer, never of a forwarded word).
-* The top strip's first global route overflows by 3,111 on the clock-tree
-  views of R80 and R81 (R85; 2,807 in R78), 857 of its 1,080 congested
-  places at x = 200 to 240 um. There 963 nets cross the strip on 1,049
-  horizontal tracks after the flow's reduction, M4 and M6 full: the line
-  bus (626) is the floor at every cut, and the ingress order logic (99),
-  the completion merge and the DMA control ports add to it at the middle
-  only. A fence that moves the order logic over slice 0 stopped the
-  placement stage's check on a tool fault with regions in banded rows
-  (R86), and a copy of the line select per slice column is an RTL change;
-  neither is in. The strip's static drop is the flow's own estimate until a
+* The top strip's first global route overflows by 2,681 on the clock-tree
+  views of R90 and R92 with the ingress order flops held over slice 0
+  during global placement (R95; 3,111 without, R85), 449 of its 813
+  congested places at x = 200 to 240 um, where 888 nets cross the strip on
+  1,049 horizontal tracks after the flow's reduction. The line bus (626) is
+  the floor at every cut; the line bus header, the completion tags, the
+  pool's clock-gate trees and the DMA port nets add to it at the middle. A
+  copy of the line select for each quarter of the bit columns placed worse
+  than the anchors alone (R95's trial) and is not in. The strip's static drop is the flow's own estimate until a
   routed top is signed off (R78).
 
-* The bench's workload run now plays the stream workloads as well and takes
-  43,941 cycles (4,651 before), which lengthens the gate-level runs of
+* The bench's workload run now plays the stream workloads as well, with
+  every answer at 64 cycles among them, and takes 89,676 cycles (4,651
+  before the stream workloads), which lengthens the gate-level runs of
   sign-off and every mutant's run.
 * The slice intake of one line every three cycles and the rates at
   ``ENTRIES`` = 24 are measured, not derived.
@@ -637,8 +657,9 @@ The following are known and not yet closed.
   at 67.1 ps at TT and one load at 170.1 ps (R87). The ECO stage changes
   twelve nets, and its route too drew other wires anew: R88's sign-off
   reads 12 pins over the limit at SS, up to 195.5 ps on ``_26283_``, which
-  it had not touched.
-  ``flow/repair.tcl`` keeps the second round's code path, unused.
+  it had not touched. The ECO stage now ends with a flavour round on its own
+  route's extraction, which changes no wire (commit c66598d); it has not
+  run on a database.
 * The register files' lead of 12 ps after the tree rests on one register
   file's drift between the tree and sign-off (R79, R80).
 
@@ -646,5 +667,22 @@ The following are known and not yet closed.
   takes whatever its last pass leaves, and only the repair stage's route
   must end clean (commit b3b0de1 routes the marker's nets there).
 * The fabric's crossing band (commit 8022daf) rests on the flow's own static
-  drop on one placement, not on sign-off's, and its global route lists more
-  congested places after its repairs (705) than R72's (375).
+  drop on one placement, not on sign-off's.
+* The fabric's input port chains are kept between their ports and loads and
+  x = 268 to 276 um is kept free during global placement (commits c053784
+  and 7708263): its global route overflows by 16 with 112 congested places,
+  but setup reads -6.3 ps at SS inside the incoming logic (R93), whose
+  cause was not found, and no detailed route has run on it. The strip
+  split the incoming logic rather than moving it west.
+* The completion order of an entry with an FWDM answer rests on the
+  fabric's snoop path: in-order grants for each slice, a credit returned no
+  earlier than the cycle after the grant, every port reached two cycles
+  after it, and an initial grant equal to the slice's queue depth. The
+  specification states these and the bench's margin check (six cycles from
+  the REL to the completion) would fail if they changed, but no check of the
+  fabric alone holds them. The socket model stages a line at one socket
+  only, so a REL to several ports is not played.
+* The commit's preference for another home than the line last read out was
+  measured with ``HOME`` at its reset value only; at 32 entries a slice is
+  still full on 1 to 3% of cycles in the slowest placements, which its
+  ingress and the top's pool absorb.
