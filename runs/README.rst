@@ -130,6 +130,7 @@ R92  01f28cb  ioc_slice   route       n/a       n/a       n/a        0         1
 R93  7708263  ioc_fabric  grt         -6.3      -23.7     +1.8       16                 13,824
 R94  c053784  ioc_fabric  grt         -13.0     -115.0    +3.4       28                 13,822
 R95  5f0436b  illite_ioc  grt         +10.3     0.0       +14.9      2,681              6,209
+R96  5f0436b  ioc_slice   grt         +11.2     0.0       +11.3      15                 6,174
 ===  =======  ==========  ==========  ========  ========  =========  ========  =======  ========
 
 R03 measured the sustained rate: 100.0 lines per 100 cycles (95.0 at commit
@@ -309,8 +310,9 @@ both slice mends, through its detailed route. R93 and R94 are the fabric
 with its input port chains kept between port and loads, with and without
 x = 268 to 276 um kept free in global placement, and R95 the top on the
 clock-tree views of R90 and R92 with the ingress order flops held over
-slice 0; R93 to R95 ran in copies of the tree on the commits named. The
-record is *R90 to R95 The completion and commit order mends, the fabric's
+slice 0; R93 to R95 ran in copies of the tree on the commits named. R96 is
+the slice laid out again on the placement scripts of R93 to R95, whose
+detailed route was running at the stop. The record is *R90 to R95 The completion and commit order mends, the fabric's
 and top's cuts*.
 
 R01 and R02 ran on the RTL of their commit with the flow scripts then in the

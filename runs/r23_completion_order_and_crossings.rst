@@ -107,6 +107,12 @@ violations after its first 13 passes (R80 on the RTL before the mends: 27,238, 8
 commit 01f28cb; the fabric's and top's mends of commits c053784 and 5f0436b
 change the placement, clock-tree and global-route scripts that every level
 reads, so the slice is to be laid out again from its placement on them.
+R96 did so at commit 5f0436b (``make LEVEL=ioc_slice THREADS=4
+ROUTE_THREADS=8 final``): at global route it reads +11.2 ps at SS and
++11.3 ps of hold at FF, 35,638 cells, 50.8% utilization, hold buffers 2.53%
+of cell area and SLVT 6.7%, and its first global route overflows by 15,
+where R92's, at four threads, did not overflow. Its detailed route was
+running at this record's stop.
 
 4. The fabric's crossing (R90)
 ==============================

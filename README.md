@@ -45,9 +45,11 @@ The current sources stand as follows.
   detailed route read 123 violations after 13 of its 40 passes when it
   was stopped (R80 on the RTL before the mends: 23
   after 13). The fabric's and top's placement mends below change scripts
-  that every level reads, so the slice is to be laid out again from its
-  placement; its repair, ECO, final stage and sign-off have not run on the
-  current sources.
+  that every level reads, so the slice was laid out again from its
+  placement on them (R96, commit 5f0436b): +11.2 ps of setup and +11.3 ps of
+  hold at global route, an overflow of 15 in its first global route, and its
+  detailed route running at this stop. Its repair, ECO, final stage and
+  sign-off have not run on the current sources.
 * Fabric (RTL unchanged since its last layout): R90 rebuilt it to global
   route, +3.4 ps at SS and +0.9 ps of hold at FF, overflowing by 63 in its
   first route with 610 of its 784 congested places at x = 260 to 280 um.
